@@ -1,0 +1,482 @@
+=================================================
+Amherstia-BUC Scan Brightness Uniformity Compensator
+=================================================
+
+Specification
+=============
+
+1 Design
+--------
+
+Amherstia-BUC sits between the scan-timing generator of a laser-scanning AR display processor and the
+laser-driver serializers. The chip drives two projectors of four emitter clusters each. Every cluster has its
+own lane, and each lane takes up to one pulse per cycle. For each pulse the lane turns the mirror position into
+a cell of a 32 x 32 calibration lattice, reads the cell's four corner knots, interpolates six calibration
+fields bilinearly, multiplies them into one gain per color and applies the gains to the pulse's red, green and
+blue 12-bit intensities. The drive code leaves the block a fixed 20 cycles after the pulse entered it, on every
+lane.
+
+The block is built in ASAP7 at 1.0 GHz as one top level (``buc``) and ``LANES`` copies of one hardened lane
+partition (``buc_lane``). ``LANES`` is 8. Each lane holds its lattice in four ``fakeram_256x64`` single-port
+SRAMs. The top holds the pulse distribution and drive-code collection pipelines, the grid loader, the register
+ring station and the memory BIST controller.
+
+The top-level units are listed below in data-flow order.
+
+====================== =========================================================================
+Unit                   Function
+====================== =========================================================================
+pulse distribution     west port registers, spine stages to each lane, ``pulse_ready`` registers
+drive collection       spine stages from each lane, east port registers, overrun and drop counts
+grid loader            header check, knot write bus, per-lane credits, length check
+register ring          ring station, register file, transfer and snapshot units (``ring_clk``)
+memory BIST controller March C- sequencer, command broadcast, result collection
+====================== =========================================================================
+
+The lane units are listed below in data-flow order.
+
+====================== =========================================================================
+Unit                   Function
+====================== =========================================================================
+coordinate             offset, scale, clamp, cell index and fraction per axis
+knot store             corner addresses, four banks with BIST collars, four-entry write buffer
+corner steer           banks into corner order, knot parity check
+interpolate            bilinear interpolation of six fields, along x then along y
+gain                   field products, color gain and intensity, rounding and saturation
+config                 origin, scale, enable and arm state, written over the ``cfg_*`` bus
+====================== =========================================================================
+
+Ports and registers are given in the document *Amherstia-BUC Interface*. This document gives the function,
+the arithmetic, the timing of resets and modes, and the physical plan.
+
+2 Pulse Processing
+------------------
+
+2.1 Notation
+~~~~~~~~~~~~
+
+All quantities are unsigned integers unless marked signed. ``>>`` is a shift toward minus infinity of an exact
+integer value, ``a[m:n]`` is a bit field, and ``min`` and ``max`` act on integers. Fixed-point formats are
+written Um.n (m integer bits, n fraction bits).
+
+2.2 Coordinate
+~~~~~~~~~~~~~~
+
+Each axis is handled alike, with the pulse's ``pulse_x`` and the lane's ``ORIGIN_X`` and ``SCALE_X`` for x, and
+``pulse_y``, ``ORIGIN_Y`` and ``SCALE_Y`` for y. The scale is U4.12.
+
+.. code-block:: text
+
+   d     = x - ORIGIN_X                       signed, 17 bits
+   p     = d * SCALE_X                        signed, 33 bits
+   u     = p >> 12                            signed, 21 bits
+   uc    = min(max(u, 0), 31743)              15 bits, 31743 = 31 x 1024 - 1
+   cx    = uc[14:10]                          cell column, 0 to 30
+   fx    = uc[9:0]                            U0.10 fraction
+
+One lattice cell is 1024 units of ``uc``. The clamp holds every pulse inside cells 0 to 30, so the far corner of
+a cell is at most knot 31 and no corner address wraps. A pulse beyond the east or north edge of the lattice takes
+cell 30 with fraction 1023. The y axis gives the cell row ``cy`` and fraction ``fy`` in the same way.
+
+2.3 Knots and Banks
+~~~~~~~~~~~~~~~~~~~
+
+The lattice has 32 rows and 32 columns of knots. Knot (row r, column c) has the index ``32 r + c``, as used by
+the grid loader. It lies in bank ``{r[0], c[0]}`` at word ``{r[4:1], c[4:1]}``. The four corners of a cell
+therefore always lie in four different banks, and all four banks are read in the same cycle.
+
+A knot word holds six U1.9 fields and four parity bits. The fields are listed below.
+
+============ ========== ======================
+Bits         Field      Format
+============ ========== ======================
+[9:0]        dwell      U1.9, 512 = 1.0
+[19:10]      velocity   U1.9
+[29:20]      density    U1.9
+[39:30]      red gain   U1.9
+[49:40]      green gain U1.9
+[59:50]      blue gain  U1.9
+[63:60]      parity     odd, one bit per group
+============ ========== ======================
+
+Parity bit ``60 + i`` (i from 0 to 3) makes the sixteen bits ``{word[60+i], word[15i+14:15i]}`` hold an odd
+number of ones. An all-zero or all-one word fails the check. A failed check in any of the four corners sets the
+lane's sticky parity-error flag, and the pulse is still processed with the fields as read.
+
+The corners of cell (cy, cx) are named as follows.
+
+====== ================== ====================
+Corner Knot (row, column) Bank
+====== ================== ====================
+k00    (cy, cx)           {cy[0], cx[0]}
+k01    (cy, cx + 1)       {cy[0], not cx[0]}
+k10    (cy + 1, cx)       {not cy[0], cx[0]}
+k11    (cy + 1, cx + 1)   {not cy[0], not cx[0]}
+====== ================== ====================
+
+Bank ``{br, bc}`` is read at row ``cy`` if ``cy[0] = br``, else at ``cy + 1``, and at column ``cx`` if
+``cx[0] = bc``, else at ``cx + 1``. Corner ``k`` comes from bank ``k xor {cy[0], cx[0]}``, which is the steer
+into corner order.
+
+2.4 Interpolation
+~~~~~~~~~~~~~~~~~
+
+Each of the six fields is interpolated alike. With ``a``, ``b``, ``c`` and ``d`` the field in k00, k01, k10 and
+k11:
+
+.. code-block:: text
+
+   top = (1024 a + (b - a) fx + 128) >> 8     U1.11, at most 4092
+   bot = (1024 c + (d - c) fx + 128) >> 8     U1.11
+   v   = (1024 top + (bot - top) fy + 512) >> 10   U1.11, at most 4092
+
+The differences are signed. Every sum inside the parentheses is a convex combination and never negative. The
+results are named ``dwell``, ``velocity``, ``density``, ``gain_red``, ``gain_green`` and ``gain_blue``.
+
+2.5 Gain and Drive Code
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each product is rounded half up to 11 fraction bits. The color ``k`` stands for red, green and blue, and
+``intensity_k`` is the pulse's 12-bit intensity of that color.
+
+.. code-block:: text
+
+   g1      = (dwell * velocity + 1024) >> 11        U2.11, at most 8176
+   g2      = (g1 * density + 1024) >> 11            U3.11, at most 16336
+   g3_k    = (g2 * gain_k + 1024) >> 11             U4.11, at most 32640
+   drive_k = min((g3_k * intensity_k + 1024) >> 11, 4095)
+
+A knot whose six fields are all 512 (1.0) leaves the intensity unchanged. ``drive_k`` is the 12-bit drive code.
+
+2.6 Pipeline and Latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is 20 cycles on every lane: a pulse taken at the clock edge ``t`` (``pulse_valid`` and
+``pulse_ready`` both high before it) is offered as a drive code with ``drive_valid`` high in the cycle that ends
+with edge ``t + 20``, where the serializer takes it. The specification limit is 25. The stages are listed below,
+one clock edge each.
+
+======= ====== ===========================================================================
+Stages  Where  Work
+======= ====== ===========================================================================
+1       top    west port register
+c       top    distribution stages to the lane in column c (0 at the west)
+1       lane   input register
+1       lane   subtract origin
+2       lane   multiply by scale, low and high scale bytes, then the sum
+1       lane   clamp, index and fraction, bank addresses into the SRAM
+1       lane   SRAM read, steer into corner order, register
+1       lane   parity check, x differences
+1       lane   x multiply-add
+1       lane   y difference
+1       lane   y multiply-add
+1       lane   dwell x velocity
+1       lane   x density
+1       lane   x color gain
+1       lane   x intensity
+1       lane   round and saturate, lane output register
+3 - c   top    collection stages from the lane in column c
+1       top    east port register
+20             total
+======= ====== ===========================================================================
+
+The lane alone has a latency of 15 cycles from its input pins to its output pins. The bank read stage holds the
+SRAM access, the steer and the wire across the bank row in one cycle. The five spare cycles against the limit
+are kept for later timing work and are not used.
+
+A lane never stalls. Data registers of each stage load only with a valid pulse (clock gating). The drive code
+outputs of the lane and of the top are zero in every cycle where their ``drive_valid`` is low.
+
+2.7 Drive Codes and Overrun
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A drive code is offered for exactly one cycle. The serializer must be ready in that cycle. A code offered while
+``drive_ready`` of its lane is low is dropped: the lane's sticky overrun flag is set and its 16-bit drop counter
+counts up, holding at 65535. ``drive_ready`` has no other effect.
+
+2.8 Pulse Ready
+~~~~~~~~~~~~~~~
+
+``pulse_ready`` of a lane is a registered status that never depends on ``pulse_valid``. It is high only while
+all of the following hold: the core domain is out of reset, the lane's ``ENABLE`` register is 1, the lane is
+armed, and memory BIST is inactive. It falls in the cycle after any of these ends, except that a disarm by
+command reaches the port within 8 cycles. A lane is armed by an ``ARM`` command over the ring and disarmed by a
+``DISARM`` command, by any core reset and by any memory BIST run. Arming is a command and not a register, so
+it is never part of a register copy: after a core reset or a BIST run the lane stays disarmed until a new
+``ARM`` command arrives. An ``ARM`` command while BIST is active is ignored.
+
+Every pulse that the top accepts is processed and leaves as a drive code 20 cycles later, whatever happens to
+the lane's configuration or arm state meanwhile, unless a core reset intervenes.
+
+3 Grid Loader
+-------------
+
+3.1 Packets
+~~~~~~~~~~~
+
+Knots are written from the 64-bit AXI4-Stream ``grid_*`` during frame blanking. A packet starts with a header
+beat (``grid_tuser`` high) and carries ``count`` knot beats (``grid_tuser`` low), the last with
+``grid_tlast``. The header fields are listed below.
+
+========== ========= ====================================================
+Bits       Field     Rule
+========== ========= ====================================================
+[3:0]      lane      below ``LANES``
+[13:4]     first     first knot index, 0 to 1023
+[24:14]    count     1 to 1024 - first
+[63:25]    reserved  zero
+========== ========= ====================================================
+
+Knot beat ``k`` (from 0) carries the 64-bit knot word for index ``first + k`` of the named lane. A header that
+breaks any rule is bad.
+
+3.2 Loader States
+~~~~~~~~~~~~~~~~~
+
+The loader takes a beat in a cycle where ``grid_tvalid`` and ``grid_tready`` are both high. Its behavior by
+state is listed below. ``error`` sets the sticky loader error flag.
+
+=========== ============================== ===============================================================
+State       Beat                           Outcome
+=========== ============================== ===============================================================
+sync        knot beat                      dropped without error (left from a packet cut by core reset)
+sync, idle  good header without tlast      load
+sync, idle  header with tlast              error, idle (no knot can follow)
+sync, idle  bad header                     error, idle if tlast, else discard
+idle        knot beat                      error, idle if tlast, else discard
+load        knot beat, count not reached   written, load; with tlast: error, idle
+load        knot beat, count reached       written; idle with tlast, else error and discard
+load        header                         not written, error, idle if tlast, else discard
+discard     any beat                       dropped, idle after the beat with tlast
+=========== ============================== ===============================================================
+
+The loader enters ``sync`` at every core reset, and stays there until a header arrives. Knots written before an
+error stay written.
+
+3.3 Ready and Credits
+~~~~~~~~~~~~~~~~~~~~~
+
+``grid_tready`` is low during core reset, while memory BIST is active (section 5), and in ``load`` while the
+addressed lane has no credit. It is high otherwise, so a packet being discarded drains at one beat per cycle.
+``grid_tready`` depends only on registered state, never on ``grid_tvalid``.
+
+The loader holds four credits for each lane. It spends one for each knot sent to the lane and gets it back when
+the lane's registered ``knot_credit`` pulse reports that knot written. A lane holds up to four knots in its write
+buffer, in order, and writes one to its bank in a cycle in which no pulse reads the banks. A knot in flight can
+therefore never find the buffer full, and a lane that takes a pulse in every cycle writes nothing until the
+pulses pause. A pulse reads the knot that the bank holds in its read cycle. Two knots to one index are written in
+the order they arrived.
+
+4 Register Ring
+---------------
+
+4.1 Frames
+~~~~~~~~~~
+
+The block is one station on a register ring clocked by ``ring_clk``. A frame is three 16-bit words taken on
+three consecutive ``ring_clk`` cycles with ``ring_in_valid`` high. The first is marked by ``ring_in_start``.
+The frame fields are listed below.
+
+====== ========= ===================================================================
+Word   Bits      Field
+====== ========= ===================================================================
+0      [15]      write (1) or read (0)
+0      [14]      done: set by the station that served the frame
+0      [13:10]   hops: the frame is for the first station that sees 0
+0      [9:0]     register address
+1      [15:0]    data[31:16]
+2      [15:0]    data[15:0]
+====== ========= ===================================================================
+
+A station serves a frame whose done bit is 0 and whose hop count is 0. It writes the register for a write, or
+puts the register's value in words 1 and 2 for a read, and sets done. It forwards a frame with done 0 and a hop
+count above 0 with the count one lower, and forwards a frame with done 1 unchanged.
+
+A frame is complete when its three words arrive on consecutive cycles with ``ring_in_valid`` high and with
+``ring_in_start`` only on the first. A frame cut short, by ``ring_in_valid`` low, by a new start marker or by a
+reset here or upstream, is discarded whole and never forwarded. Words without a start marker that do not belong
+to a frame are ignored, so after a ring reset the station waits for the next start marker.
+
+Each word of a complete frame is driven on ``ring_out_*`` in the cycle that starts three ``ring_clk`` edges
+after the edge at which the station took it, so the next station takes it four edges later. A write takes effect
+at the edge after the last word is taken. ``ring_out_valid`` is low in every cycle that carries no word, and
+during ring reset.
+
+4.2 Transfer Unit
+~~~~~~~~~~~~~~~~~
+
+The lane configuration registers live in the ring domain and are copied to the lanes by the transfer unit. A copy
+is one request and acknowledge through two-flop synchronizers, with the data held until acknowledged. Commands
+(``ARM``, ``DISARM``, ``CLEAR``) travel the same way and are never stored as registers.
+
+The transfer unit follows these rules.
+
+* A register write marks the register for copying. A later write to a register whose copy is in flight marks it
+  again, so the lane ends with the last value written.
+* A register whose copy is pending is copied before any command written after it. A command therefore takes
+  effect only after every register write that the station took before it.
+* A single copy takes at most 8 ``ring_clk`` cycles. A full copy of every lane register completes within
+  ``8 (5 LANES + 1)`` ``ring_clk`` cycles, 3.4 us for eight lanes.
+* A ``DISARM`` command drops ``pulse_ready`` of the lanes that it names, and its acknowledge waits 64 ``clk``
+  cycles, so every pulse accepted before ``pulse_ready`` fell has passed the coordinate unit before any later
+  copy reaches a lane.
+* After a ring reset ends, the first transfer is a ``DISARM`` of every lane, and every register is then copied
+  with its default value.
+* After a core reset ends, every register is copied with its current value, and commands that were pending when
+  the core reset was seen are dropped.
+
+Once a transfer completes, the lanes' copies equal the ring registers. A configuration write to an armed lane
+takes effect between two pulses, and the order against pulses in flight is free: each register of a pulse in
+flight can hold its old or its new value. Software disarms a lane before it changes the lane's configuration.
+
+4.3 Snapshot Unit
+~~~~~~~~~~~~~~~~~
+
+Status that lives in the core domain (BIST results, armed lanes, overrun flags, drop counters, parity-error and
+loader-error flags) is read over the ring from a ring-side shadow. The snapshot unit refreshes the shadow
+continuously: it requests a snapshot, the core side captures every status bit in one cycle and holds it until
+acknowledged, and the ring side copies it. A value read over the ring was captured in the core at most 16
+``ring_clk`` cycles (160 ns) before the edge that took the read frame's first word, and a multi-bit value is
+never torn.
+
+The core reset state enters the ring domain through its own two-flop synchronizer, outside the handshake. While
+it shows the core in reset, ``STATUS.core_in_reset`` reads 1, ``STATUS.shadow_valid`` reads 0 and every other
+status field reads 0, which is the core's own reset state. After the core reset, ``shadow_valid`` rises with the
+first complete snapshot.
+
+5 Memory BIST
+-------------
+
+The controller runs March C- on all banks of all lanes in parallel, with all-zero and all-one data words. The
+march elements are listed below, over the 256 word addresses.
+
+======= ========= ==================
+Element Order     Operations
+======= ========= ==================
+M0      up        write 0
+M1      up        read 0, write 1
+M2      up        read 1, write 0
+M3      down      read 0, write 1
+M4      down      read 1, write 0
+M5      up        read 0
+======= ========= ==================
+
+One operation takes one cycle, so the sequence is 2560 cycles long. ``mbist_en`` is asynchronous and enters the
+core through a two-flop synchronizer. Once it is seen high, BIST is active: every ``pulse_ready`` falls at the
+next edge, every lane is disarmed, and ``grid_tready`` is low. The controller then waits 64 cycles, by which
+every pulse in flight has passed its bank read and every write buffer is empty, hands the banks to the collars
+and starts the march. A packet interrupted by BIST resumes when BIST ends.
+
+The controller broadcasts registered commands (valid, write, data, address) to every collar. Each collar applies
+them to its bank and compares each read with the expected word, delayed by the read latency, and keeps a sticky
+fail bit for its bank. Lanes at different distances from the controller need no alignment. ``mbist_done`` rises
+once the march and the result pipeline have finished, and stays high until ``mbist_en`` is seen low.
+``mbist_fail`` is the OR of all fail bits. The fail bits are cleared when BIST starts and by core reset, and are
+readable over the ring (``MBIST_FAIL``).
+
+When ``mbist_en`` is seen low, the controller stops issuing commands at once, the collars keep the banks until
+the last command has retired (16 cycles), and BIST is inactive. ``mbist_done`` falls. Every lane stays disarmed,
+with ``pulse_ready`` low, until it is armed over the ring. BIST overwrites the lattice, which must be loaded
+again before the lanes are armed.
+
+6 Resets
+--------
+
+6.1 Reset Scheme
+~~~~~~~~~~~~~~~~
+
+Each clock domain has one reset input, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. Each enters its
+domain through a two-flop synchronizer for both assertion and release, and every register uses a synchronous
+reset. Reset assertion is therefore timed as an ordinary path, and no register that drives an SRAM pin changes
+inside the SRAM's setup and hold window when a reset arrives. The synchronized core reset reaches the lanes
+through one register stage in the top, and each lane registers it at its pin. The core reset takes effect in
+every register within 5 ``clk`` edges of the first edge that sees ``rst_n`` low. In ``test_mode`` the
+synchronizers are bypassed and the reset pins drive the resets directly, so scan can control them.
+
+Both clocks must run during either reset. A reset shorter than its minimum length may leave a domain partly
+reset, and is not supported.
+
+The minimum lengths are listed below.
+
+============== ==================== ===============================================================
+Reset          Minimum low time     Reason
+============== ==================== ===============================================================
+``rst_n``      40 ns                4 ``ring_clk`` cycles, so that the ring side sees the core reset
+``ring_rst_n`` 40 ns                4 ``ring_clk`` cycles, for the synchronizer and the station
+============== ==================== ===============================================================
+
+6.2 Core Reset Alone
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears every core-domain register: the pipelines, the lanes' configuration copies and arm state,
+the loader and its credits, the drop counters and flags, and the BIST controller and collars. Pulses and knots in
+flight are lost. ``pulse_ready`` and ``grid_tready`` are each the AND of a status register and the inverse of
+the reset register that clears it, so they are low in every cycle in which the reset of their port logic is
+asserted, and no port accepts a transfer while the logic behind it is in reset. The ring registers keep their
+values. After the
+reset ends, the transfer unit copies every ring register to the lanes. The lanes stay disarmed until an ``ARM``
+command. The loader starts in ``sync``.
+
+6.3 Ring Reset Alone
+~~~~~~~~~~~~~~~~~~~~
+
+A ring reset returns the ring registers to their defaults and clears the station, the ring halves of the
+transfer and snapshot units and the shadow. Words arriving during it are lost and ``ring_out_valid`` stays low.
+The lanes keep running with their configuration while the ring is in reset. After it ends, the transfer unit
+first disarms every lane and then copies the defaults, so no pulse is accepted with a partly reset configuration.
+
+6.4 Both Resets
+~~~~~~~~~~~~~~~
+
+Both domains return to their reset states. The order in which the two resets end is free. Once both have ended
+and the transfer is complete, the lanes hold the defaults, disarmed.
+
+7 Modes
+-------
+
+The block has three timing modes, set by the test ports.
+
+======= ============= =========== ============ ===============================================
+Mode    ``test_mode`` ``scan_en`` ``mbist_en`` Use
+======= ============= =========== ============ ===============================================
+func    0             0           0            pulses, loader and ring
+shift   1             1           0            scan shift at 100 MHz on both clocks
+bist    0             0           1            March C- on every SRAM at 1 GHz
+======= ============= =========== ============ ===============================================
+
+Every register is on a scan chain. The lane has four chains on ``clk``. The top has five scan ports: chains 0
+to 3 on ``clk`` pass through the top's ``clk`` registers and chain 0 to 3 of every lane, and chain 4 on
+``ring_clk`` holds the ring domain. No chain mixes clocks or ends on a synchronizer's first stage. Clock gates
+have their test enable on ``scan_en``.
+
+8 Clocks and Crossings
+----------------------
+
+The two clocks are asynchronous to each other. Their periods by mode are listed below.
+
+============ ============ ===================== ==============
+Clock        Port         func and bist period  shift period
+============ ============ ===================== ==============
+``clk``      ``clk``      1.000 ns              10 ns
+``ring_clk`` ``ring_clk`` 10 ns                 10 ns
+============ ============ ===================== ==============
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Derates are 5% early and late on cells and
+nets and 10% on the SRAMs, whose only timing view is typical. Setup is signed off at SS (0.63 V, 100 C) and hold
+at SS and FF.
+
+The crossings are listed below. Every one passes through a two-flop synchronizer or is data held stable until a
+synchronized acknowledge.
+
+============================= ========== ========== ==============================================
+Crossing                      From       To         Scheme
+============================= ========== ========== ==============================================
+``rst_n``                     pin        ``clk``    two-flop synchronizer
+``ring_rst_n``                pin        ring       two-flop synchronizer
+``mbist_en``                  pin        ``clk``    two-flop synchronizer
+transfer request and data     ring       ``clk``    request synchronized, data held
+transfer acknowledge          ``clk``    ring       two-flop synchronizer
+snapshot request              ring       ``clk``    two-flop synchronizer
+snapshot acknowledge and data ``clk``    ring       acknowledge synchronized, data held
+core reset state              ``clk``    ring       two-flop synchronizer
+============================= ========== ========== ==============================================

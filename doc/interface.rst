@@ -93,23 +93,23 @@ Registers are 32 bits wide and addressed by the 10-bit address of a ring frame. 
 of a command register return zero. Writes to an unmapped or read-only address are served (done is set) and
 change nothing. The register map is given below.
 
-=============== ======= ====== =========== ===========================================================
-Address         Name    Access Default     Function
-=============== ======= ====== =========== ===========================================================
-0x000           ID      RO     0x42554308  block identity, low byte ``LANES``
-0x001           SCRATCH RW     0x00000000  ring-side register for ring tests, not copied
-0x004           ARM     WO     none        [7:0] lanes to arm
-0x005           DISARM  WO     none        [7:0] lanes to disarm
-0x006           CLEAR   WO     none        [7:0] lanes whose overrun, drop count and parity flags clear; [8] loader error
-0x008           STATUS  RO     0x00000000  status word, fields below
-0x009           MBIST   RO     0x00000000  fail bit ``4 l + b`` for bank ``b`` of lane ``l``
-0x010 + l       DROPS   RO     0x00000000  [15:0] drop counter of lane ``l``
-0x100 + 16 l    ORIGIN_X RW    0x00000000  [15:0] x origin of lane ``l``
-0x101 + 16 l    ORIGIN_Y RW    0x00000000  [15:0] y origin
-0x102 + 16 l    SCALE_X RW     0x00000800  [15:0] x scale, U4.12 (0x0800 is 0.5)
-0x103 + 16 l    SCALE_Y RW     0x00000800  [15:0] y scale, U4.12
-0x104 + 16 l    ENABLE  RW     0x00000000  [0] lane enable
-=============== ======= ====== =========== ===========================================================
+=============== ======== ====== =========== ===========================================================
+Address         Name     Access Default     Function
+=============== ======== ====== =========== ===========================================================
+0x000           ID       RO     0x42554308  block identity, low byte ``LANES``
+0x001           SCRATCH  RW     0x00000000  ring-side register for ring tests, not copied
+0x004           ARM      WO     none        [7:0] lanes to arm
+0x005           DISARM   WO     none        [7:0] lanes to disarm
+0x006           CLEAR    WO     none        [7:0] lanes whose overrun, drop count and parity flags clear; [8] loader error
+0x008           STATUS   RO     0x00000000  status word, fields below
+0x009           MBIST    RO     0x00000000  fail bit ``4 l + b`` for bank ``b`` of lane ``l``
+0x010 + l       DROPS    RO     0x00000000  [15:0] drop counter of lane ``l``
+0x100 + 16 l    ORIGIN_X RW     0x00000000  [15:0] x origin of lane ``l``
+0x101 + 16 l    ORIGIN_Y RW     0x00000000  [15:0] y origin
+0x102 + 16 l    SCALE_X  RW     0x00000800  [15:0] x scale, U4.12 (0x0800 is 0.5)
+0x103 + 16 l    SCALE_Y  RW     0x00000800  [15:0] y scale, U4.12
+0x104 + 16 l    ENABLE   RW     0x00000000  [0] lane enable
+=============== ======== ====== =========== ===========================================================
 
 Bits [31:16] of the lane registers, and [31:1] of ``ENABLE``, read as zero and ignore writes. The fields of
 ``STATUS`` are listed below.
@@ -136,18 +136,18 @@ Every field but ``core_in_reset`` and ``shadow_valid`` reads zero while ``shadow
 The top writes lane registers and commands over the lane's ``cfg_*`` pins, one write per cycle at most. The
 addresses are listed below.
 
-============= ============ ============================================================
-``cfg_address`` Register   Effect of a write
-============= ============ ============================================================
-0             ORIGIN_X     origin, x
-1             ORIGIN_Y     origin, y
-2             SCALE_X      scale, x
-3             SCALE_Y      scale, y
-4             ENABLE       ``cfg_data[0]``
-5             ARM          ``cfg_data[0]`` 1 arms the lane, 0 disarms it
-6             CLEAR        clears the parity-error flag
-7 to 15       none         ignored
-============= ============ ============================================================
+=============== ============ ============================================================
+``cfg_address`` Register     Effect of a write
+=============== ============ ============================================================
+0               ORIGIN_X     origin, x
+1               ORIGIN_Y     origin, y
+2               SCALE_X      scale, x
+3               SCALE_Y      scale, y
+4               ENABLE       ``cfg_data[0]``
+5               ARM          ``cfg_data[0]`` 1 arms the lane, 0 disarms it
+6               CLEAR        clears the parity-error flag
+7 to 15         none         ignored
+=============== ============ ============================================================
 
 A lane is disarmed by ``rst_n`` and while its ``mbist_en`` is high. An arm write while ``mbist_en`` is high is
 ignored. ``pulse_ready`` of the lane is the registered AND of enable, armed and not ``mbist_en``.

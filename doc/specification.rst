@@ -1,6 +1,6 @@
-=================================================
+====================================================
 Amherstia-BUC Scan Brightness Uniformity Compensator
-=================================================
+====================================================
 
 Specification
 =============
@@ -480,3 +480,66 @@ snapshot request              ring       ``clk``    two-flop synchronizer
 snapshot acknowledge and data ``clk``    ring       acknowledge synchronized, data held
 core reset state              ``clk``    ring       two-flop synchronizer
 ============================= ========== ========== ==============================================
+
+9 Floorplan
+-----------
+
+9.1 Lane
+~~~~~~~~
+
+The lane is a rectangle of about 1:1.7 at 52% utilization, counted as standard cells, taps and macros over the
+core area of the placed design before the clock tree. In its master orientation (R0) every port lies on the south
+(long) edge: pulse pins on the west half, drive pins on the east half, and configuration, knot, BIST and test pins
+in the middle, with ``clk`` at the centre. The four SRAMs stand in one row along the north edge, all R0, each with
+a channel of at least 14 um on its west side, where its pins lie, so that the channel rows get taps and room for
+hold buffers. The logic band lies between the bank row and the port edge: the coordinate unit by the pulse pins,
+the steer and interpolation under the bank row, and the gain chain toward the drive pins.
+
+The lane routes signals on M2 to M6. One third of its M6 tracks is left free for the top's buses to the far lanes,
+as horizontal bands at a regular pitch, and the lane's abstract shows those bands free. The lane's power pins are
+horizontal M6 straps in the other two thirds.
+
+9.2 Top
+~~~~~~~
+
+The lanes stand in two rows of four about a horizontal spine. The north row (lanes 0 to 3) is R0 and the south
+row (lanes 4 to 7) is MX, so every lane's ports face the spine. Lane ``l`` stands in column ``l mod 4``, counted
+from the west. Lanes in a row are separated by plain channels of at most 10 um. A column of top logic about 12 um
+wide at each end of the spine holds the pulse port registers (west) and drive port registers (east), so those pins
+spread over the whole edge in lane order. The grid, ring, clock, reset and test pins enter on the north edge at the
+mouth of the centre channel. The top routes signals on M2 to M7, using M7 and the free M6 bands over the lanes.
+M8 and M9 carry power only.
+
+10 Power Grid
+-------------
+
+Package bumps stand at a 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard, centred at
+(25 + 50 i, 25 + 50 j) um from the die origin. Each bump feeds the M9 straps under a pad of at most 20 um square,
+and these points are the top's power sources. M9 (vertical) and M8 (horizontal) cover the die with interleaved
+VDD and VSS straps, at least 40% of each layer per rail, aligned so that every bump lands on its own rail. M7
+straps cross the lanes' M6 power pins at a pitch of at most 10 um per rail, and the standard cells hang on M1 and
+M2 rails.
+
+The specification allows a static drop of 3% per rail at 1.25 times the peak workload's power. Static drop is
+linear in current, so the limit at the workload's own power is 3% / 1.25 = 2.4%. The levels' drops add, so the
+limit is shared out: 0.5% inside a lane and 1.9% at the top (bumps to the lane pins and the spine cells), both at
+the workload's power. The lane's own analysis is fed at the planned M7 crossing points on its M6 pins, so the drop
+along the M6 straps between crossings counts in the lane's share. The workload is the testbench's sustained run:
+all eight lanes take one pulse per cycle, with random mirror positions and toggling intensities.
+
+The SRAM's Liberty charges 1.345 pJ on each clock edge and 0.13 mW of leakage, about 2.8 mW at 1 GHz with one
+read per cycle. This is more than the 2.5 mW per SRAM that the specification counts, so nothing is added for the
+SRAMs.
+
+11 Timing Plan
+--------------
+
+The ``clk`` pin enters at the north centre, runs down the centre channel to the spine's middle and feeds a
+balanced tree to the eight lane clock pins and the top's registers. Every top ``clk`` register, the west, east and
+north port registers included, is balanced to one target arrival: the top tree's delay to a lane pin plus the
+lane's insertion delay, taken from the lane's timing view at each corner. Boundary skew then stays near zero, and
+every port register stays within 30 ps of the mean arrival. LVT is the base flavor, RVT may recover leakage, and
+SLVT is held under 28% of cells.
+
+Every lane input is registered next to its pin and every lane output comes from a register. The lane's own
+constraints give each side of the boundary half the period (500 ps).

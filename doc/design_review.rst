@@ -1,0 +1,74 @@
+==================================
+Amherstia-BUC Design Review Record
+==================================
+
+1 Review Results
+----------------
+
+The architecture plan was reviewed against the requirements before design work began, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. A second review of the plan added cases S1 to S4. Every fault
+below was shown on a concrete case and fixed in the plan, and the fix is part of the specification. The last
+column names the testbench run (``+test=NAME``) or flow run that covers the case.
+
+The faults and their cover are listed below.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+R1   high     A pulse clamped to 0x7FFF lands in cell 31,  Clamp to 0 .. 31 x 1024 - 1, so the cell is  ``edges``
+              whose far corner (knot 32) wraps to column   0 to 30 and the fraction reaches 1023
+              0, so the last 1/32 of each axis takes its
+              gain from the opposite edge
+R2   high     A lane reading every cycle holds a knot in a Four-entry lane write buffer, four credits   ``loader``
+              one-entry buffer; the registered ready takes per lane in the loader, returned by a
+              4 to 5 cycles to fall, and knots accepted in registered ``knot_credit`` pulse per knot
+              between are overwritten or dropped           written; ``grid_tready`` from the credits
+R3   high     ``mbist_en`` rises with pulses in flight:    Drain before the first command, collars keep ``bist``
+              far lanes read banks the collars already     the banks until the last command retires,
+              own; on exit an all-ones lattice passes even lanes disarmed until armed over the ring,
+              parity and drives full scale                 odd parity
+R4   high     A ring reset released in mid-frame decodes a Start markers on ring input and output; a    ``ring_reset``
+              data word as a command, and every later      cut frame is discarded whole; after reset
+              frame is a word off, here and downstream     the station waits for a start marker
+R5   high     A core reset in mid-packet makes the loader  Header beats marked by ``grid_tuser`` and    ``loader``, ``core_reset``
+              take a knot as a header; a header for lane 6 checked before any write; bad packets
+              or 7 with six lanes, or first 1020 with      discarded to ``tlast``; after core reset
+              count 8, writes past the lanes or wraps      the loader drops beats until a header
+R6   medium   A ring read of a core counter stepping       Ring-side shadow refreshed by request and    ``overrun``; crossings check
+              0x7FFF to 0x8000 can return 0xFFFF           acknowledge with held data; age bounded
+                                                           (160 ns); core-in-reset status bit
+R7   high     Only top registers that drive a lane were to Every top ``clk`` register balanced to one   sign-off clocks check at the
+              be clocked late by the lane's insertion      target arrival: the top tree's delay to a    top; flat timing at SS and FF
+              delay, so port registers of columns 1 to 3   lane pin plus the lane's insertion delay
+              missed the 30 ps window and every early to
+              late hop needed hold buffers
+R8   high     At about 0.4 W on 590 x 185 um each VDD bump Shares of 0.5% (lane) and 1.9% (top) at the  static IR at the floorplan and
+              carries about 24 mA; a 1.8% top share would  workload's power; M8 and M9 at 40% per       at sign-off of both levels;
+              not hold while the lane's 0.6% was slack     rail with resistance set; IR run at the      grid note
+                                                           floorplan with trial power
+R9   medium   8 um SRAM pin channels are row segments      Channels of at least 14 um on each SRAM's    sign-off placement check;
+              closed by macros, with no taps, so hold      west side                                    floorplan check in CI
+              buffers there break the 30 um tap rule
+R10  medium   The lane's IR run fed its M6 pins along      Lane run fed at the planned M7 crossing      lane IR with those sources;
+              their whole length and the top's stops at    points; M7 over the lanes at most 10 um per  floorplan check (M7 pitch)
+              its M7 vias, so the drop along the M6 straps rail
+              between crossings counted nowhere
+S1   high     Lanes armed, BIST leaves every word zero and Arming is a command, never part of the       ``core_reset``
+              disarms on the core side only; a core reset  register copy; any core reset or BIST run
+              alone then copies arm = 1 back and every     leaves every lane disarmed until a new
+              lane fires zero drive codes                  ``ARM`` command
+S2   high     ``rst_n`` falls just before a ``clk`` edge;  Core and ring resets synchronized for        timing of the reset paths at
+              asynchronously reset registers change the    assertion as well as release; every          sign-off (ordinary ``clk``
+              SRAM address and enable pins inside the      register has a synchronous reset, so reset   paths); ``reset_min``
+              macro's setup and hold window and can damage assertion is timed; minimum reset length of
+              the lattice                                  40 ns
+S3   high     A ring reset alone copies the defaults one   After a ring reset the transfer unit first   ``ring_reset``
+              register at a time while lanes run, so       disarms every lane and waits for the
+              pulses are accepted with a mixed origin and  pipelines to drain past the coordinate unit,
+              scale                                        then copies the defaults
+S4   medium   The core-in-reset status crosses by the      Core reset state on its own two-flop         ``core_reset``
+              snapshot handshake, which the core reset     synchronizer into ``ring_clk``; shadow
+              stops, so the bit never reads as set and the marked invalid and read as zero while it
+              shadow's age bound breaks                    is set
+==== ======== ============================================ ============================================ ==========================

@@ -65,7 +65,6 @@ Port                    Dir   Width Function
 ``pulse_x``             in    16    mirror x position
 ``pulse_y``             in    16    mirror y position
 ``pulse_red``           in    12    red intensity (also ``pulse_green``, ``pulse_blue``)
-``pulse_ready``         out   1     lane enabled and armed, BIST inactive
 ``drive_valid``         out   1     drive code present, 15 cycles after its pulse entered the lane
 ``drive_red``           out   12    red drive code, zero while invalid (also ``drive_green``, ``drive_blue``)
 ``cfg_write``           in    1     configuration write
@@ -79,7 +78,6 @@ Port                    Dir   Width Function
 ``mbist_command``       in    11    BIST command (table in section 5)
 ``mbist_fail``          out   4     sticky fail bit per bank
 ``status_parity_error`` out   1     sticky knot parity error
-``status_armed``        out   1     lane armed
 ``test_mode``           in    1     scan test
 ``scan_en``             in    1     scan shift enable
 ``scan_in``             in    4     scan chain inputs
@@ -143,14 +141,12 @@ addresses are listed below.
 1               ORIGIN_Y     origin, y
 2               SCALE_X      scale, x
 3               SCALE_Y      scale, y
-4               ENABLE       ``cfg_data[0]``
-5               ARM          ``cfg_data[0]`` 1 arms the lane, 0 disarms it
 6               CLEAR        clears the parity-error flag
-7 to 15         none         ignored
+4, 5, 7 to 15   none         ignored
 =============== ============ ============================================================
 
-A lane is disarmed by ``rst_n`` and while its ``mbist_en`` is high. An arm write while ``mbist_en`` is high is
-ignored. ``pulse_ready`` of the lane is the registered AND of enable, armed and not ``mbist_en``.
+A core reset returns origin to 0 and scale to 0x0800, the ring defaults. Enable and arm state are held in the top
+and never reach the lane.
 
 5 BIST Command
 --------------

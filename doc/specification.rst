@@ -43,7 +43,7 @@ knot store             corner addresses, four banks with BIST collars, four-entr
 corner steer           banks into corner order, knot parity check
 interpolate            bilinear interpolation of six fields, along x then along y
 gain                   field products, color gain and intensity, rounding and saturation
-config                 origin, scale, enable and arm state, written over the ``cfg_*`` bus
+config                 origin and scale per axis, written over the ``cfg_*`` bus
 ====================== =========================================================================
 
 Ports and registers are given in the document *Amherstia-BUC Interface*. This document gives the function,
@@ -201,7 +201,8 @@ counts up, holding at 65535. ``drive_ready`` has no other effect.
 all of the following hold: the core domain is out of reset, the lane's ``ENABLE`` register is 1, the lane is
 armed, and memory BIST is inactive. It falls in the cycle after any of these ends, except that a disarm by
 command reaches the port within 8 cycles. A lane is armed by an ``ARM`` command over the ring and disarmed by a
-``DISARM`` command, by any core reset and by any memory BIST run. Arming is a command and not a register, so
+``DISARM`` command, by any core reset and by any memory BIST run. The enable and arm state of every lane is held
+in the top, next to the ``pulse_ready`` registers, and the lanes hold only their origin and scale. Arming is a command and not a register, so
 it is never part of a register copy: after a core reset or a BIST run the lane stays disarmed until a new
 ``ARM`` command arrives. An ``ARM`` command while BIST is active is ignored.
 
@@ -299,8 +300,8 @@ to a frame are ignored, so after a ring reset the station waits for the next sta
 
 Each word of a complete frame is driven on ``ring_out_*`` in the cycle that starts three ``ring_clk`` edges
 after the edge at which the station took it, so the next station takes it four edges later. A write takes effect
-at the edge after the last word is taken. ``ring_out_valid`` is low in every cycle that carries no word, and
-during ring reset.
+at the edge after the last word is taken. ``ring_out_valid``, ``ring_out_start`` and ``ring_out_data`` are
+low in every cycle that carries no word, and ``ring_out_valid`` is low during ring reset.
 
 4.2 Transfer Unit
 ~~~~~~~~~~~~~~~~~
@@ -313,8 +314,8 @@ The transfer unit follows these rules.
 
 * A register write marks the register for copying. A later write to a register whose copy is in flight marks it
   again, so the lane ends with the last value written.
-* A register whose copy is pending is copied before any command written after it. A command therefore takes
-  effect only after every register write that the station took before it.
+* ``DISARM`` and ``CLEAR`` go ahead of pending register copies. ``ARM`` goes last: it is sent only once no
+  register copy is pending, so a lane is armed only with every earlier register write in place.
 * A single copy takes at most 8 ``ring_clk`` cycles. A full copy of every lane register completes within
   ``8 (5 LANES + 1)`` ``ring_clk`` cycles, 3.4 us for eight lanes.
 * A ``DISARM`` command drops ``pulse_ready`` of the lanes that it names, and its acknowledge waits 64 ``clk``
@@ -322,8 +323,8 @@ The transfer unit follows these rules.
   copy reaches a lane.
 * After a ring reset ends, the first transfer is a ``DISARM`` of every lane, and every register is then copied
   with its default value.
-* After a core reset ends, every register is copied with its current value, and commands that were pending when
-  the core reset was seen are dropped.
+* After a core reset ends, every register is copied with its current value. Commands written while the ring side
+  sees the core in reset, or pending when it first sees the reset, are dropped.
 
 Once a transfer completes, the lanes' copies equal the ring registers. A configuration write to an armed lane
 takes effect between two pulses, and the order against pulses in flight is free: each register of a pulse in
@@ -371,11 +372,12 @@ The controller broadcasts registered commands (valid, write, data, address) to e
 them to its bank and compares each read with the expected word, delayed by the read latency, and keeps a sticky
 fail bit for its bank. Lanes at different distances from the controller need no alignment. ``mbist_done`` rises
 once the march and the result pipeline have finished, and stays high until ``mbist_en`` is seen low.
-``mbist_fail`` is the OR of all fail bits. The fail bits are cleared when BIST starts and by core reset, and are
-readable over the ring (``MBIST_FAIL``).
+``mbist_fail`` is the OR of all fail bits. The fail bits are cleared when the collars take the banks, at the end
+of the drain, and by core reset, and are readable over the ring (``MBIST``).
 
-When ``mbist_en`` is seen low, the controller stops issuing commands at once, the collars keep the banks until
-the last command has retired (16 cycles), and BIST is inactive. ``mbist_done`` falls. Every lane stays disarmed,
+When ``mbist_en`` is seen low, the controller stops issuing commands at once and ``mbist_done`` falls. The
+collars keep the banks until the last command has retired (16 cycles), and BIST is then inactive. A run stopped
+during the drain also waits the 16 cycles. Every lane stays disarmed,
 with ``pulse_ready`` low, until it is armed over the ring. BIST overwrites the lattice, which must be loaded
 again before the lanes are armed.
 

@@ -7,7 +7,9 @@ Amherstia-BUC Design Review Record
 
 The architecture plan was reviewed against the requirements before design work began, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
-and power plans, and the design's own hazards. A second review of the plan added cases S1 to S4. Every fault
+and power plans, and the design's own hazards. A second review of the plan added cases S1 to S4. The
+specification, which changes the plan where S1 to S4 required it, was then reviewed in the same way, which added
+cases A1 to A5. Every fault
 below was shown on a concrete case and fixed in the plan, and the fix is part of the specification. The last
 column names the testbench run (``+test=NAME``) or flow run that covers the case.
 
@@ -71,4 +73,20 @@ S4   medium   The core-in-reset status crosses by the      Core reset state on i
               snapshot handshake, which the core reset     synchronizer into ``ring_clk``; shadow
               stops, so the bit never reads as set and the marked invalid and read as zero while it
               shadow's age bound breaks                    is set
+A1   high     ARM held behind pending copies, then DISARM  A DISARM cancels a pending ARM of the same   ``ring``
+              of the same lane: the held ARM went out      lane; an ARM reaching the core during BIST
+              after the DISARM and armed the lane in the   is ignored; software reads STATUS.armed
+              middle of its reconfiguration                before it starts BIST
+A2   medium   The interface said every command follows     Ordering rows rewritten: DISARM and CLEAR    ``ring``
+              earlier writes, while the transfer unit      go ahead of pending copies, ARM follows
+              sends DISARM and CLEAR ahead of them         every earlier write
+A3   low      The full-copy bound left out the DISARM      DISARM bound of 14 ring cycles; full copy    ``reset_min``
+              drain: 334 ring cycles, not 328              bound of 334 cycles from the first edge that
+                                                           sees the reset ended
+A4   low      A ring reset that lands two edges after a    A fragment of one or two words can leave     ``ring_reset``
+              complete frame still sends its first words,  the station and is discarded by the next
+              so "never forwarded" cannot hold             one
+A5   low      Data registers that load only with a valid   Lane output and east port data registers     ``workload``
+              pulse cannot give zero drive codes between   load zero without a valid code
+              codes
 ==== ======== ============================================ ============================================ ==========================

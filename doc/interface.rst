@@ -182,7 +182,11 @@ two knots to one index                           written in arrival order, the l
 header in mid-packet                             not written, loader error, rest of the packet discarded
 core reset in mid-packet                         loader enters sync and drops knot beats until the next header
 ring write to a register whose copy is in flight the lane receives the old value, then the new one
-command and earlier register writes              the command takes effect after every earlier write has reached the lane
+``ARM`` and earlier register writes              the ``ARM`` takes effect after every earlier write has reached the lane
+``DISARM`` or ``CLEAR`` and pending copies       the command goes ahead of the pending copies
+``ARM`` then ``DISARM`` of one lane              the lane ends disarmed
+``CLEAR`` and a drop in the same cycle           the flag and counter clear and the drop is not counted
+``CLEAR`` and a parity or loader error together  the flag stays set
 configuration write while the lane is armed      each pulse in flight sees the old or the new value of each register
                                                  (order free); disarm first
 BIST started during pulse traffic                ``pulse_ready`` falls at once, accepted pulses complete with the old

@@ -184,8 +184,9 @@ The lane alone has a latency of 15 cycles from its input pins to its output pins
 SRAM access, the steer and the wire across the bank row in one cycle. The five spare cycles against the limit
 are kept for later timing work and are not used.
 
-A lane never stalls. Data registers of each stage load only with a valid pulse (clock gating). The drive code
-outputs of the lane and of the top are zero in every cycle where their ``drive_valid`` is low.
+A lane never stalls. The data registers of each stage load only with a valid pulse (clock gating), except the
+lane's output registers and the top's east port registers, which load zero in every cycle without a valid code. The drive code outputs of the lane and of the top are therefore zero in every cycle where their
+``drive_valid`` is low.
 
 2.7 Drive Codes and Overrun
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,7 +301,9 @@ to a frame are ignored, so after a ring reset the station waits for the next sta
 
 Each word of a complete frame is driven on ``ring_out_*`` in the cycle that starts three ``ring_clk`` edges
 after the edge at which the station took it, so the next station takes it four edges later. A write takes effect
-at the edge after the last word is taken. ``ring_out_valid``, ``ring_out_start`` and ``ring_out_data`` are
+at the edge after the last word is taken. Because a ring reset takes effect two edges after the pin falls, a
+frame that was complete before that can leave the station as a fragment of one or two words, which the next
+station discards. ``ring_out_valid``, ``ring_out_start`` and ``ring_out_data`` are
 low in every cycle that carries no word, and ``ring_out_valid`` is low during ring reset.
 
 4.2 Transfer Unit
@@ -316,8 +319,19 @@ The transfer unit follows these rules.
   again, so the lane ends with the last value written.
 * ``DISARM`` and ``CLEAR`` go ahead of pending register copies. ``ARM`` goes last: it is sent only once no
   register copy is pending, so a lane is armed only with every earlier register write in place.
-* A single copy takes at most 8 ``ring_clk`` cycles. A full copy of every lane register completes within
-  ``8 (5 LANES + 1)`` ``ring_clk`` cycles, 3.4 us for eight lanes.
+* The handshake is four-phase: the ring side raises the request with the data, the core side applies it and
+  raises the acknowledge, the ring side drops the request, and the core side drops the acknowledge. A core reset
+  withdraws the ring side's request and clears the core half, and the ring side starts no request while it sees
+  the core in reset or an acknowledge still high.
+* A single copy takes at most 8 ``ring_clk`` cycles, and a ``DISARM`` at most 14 because of its drain. Pending
+  copies go out in address order of the lane registers (every ``ORIGIN_X`` from lane 0 up, then ``ORIGIN_Y``,
+  ``SCALE_X``, ``SCALE_Y`` and ``ENABLE``), so ``ENABLE`` is copied after the origin and scale of every lane.
+  Counted from the first ``ring_clk`` edge that sees a reset ended, a full copy completes within
+  ``8 x 5 LANES + 14`` cycles, 334 cycles or 3.34 us for eight lanes.
+* A ``DISARM`` written while an ``ARM`` for the same lane is still pending cancels that ``ARM``. An ``ARM`` takes
+  effect when it reaches the core, and is ignored there while memory BIST is active. Software that arms lanes and
+  then starts BIST reads ``STATUS.armed`` first, because an ``ARM`` held behind a full copy can reach the core
+  after a short BIST run.
 * A ``DISARM`` command drops ``pulse_ready`` of the lanes that it names, and its acknowledge waits 64 ``clk``
   cycles, so every pulse accepted before ``pulse_ready`` fell has passed the coordinate unit before any later
   copy reaches a lane.
@@ -362,7 +376,8 @@ M4      down      read 1, write 0
 M5      up        read 0
 ======= ========= ==================
 
-One operation takes one cycle, so the sequence is 2560 cycles long. ``mbist_en`` is asynchronous and enters the
+One operation takes one cycle, so the sequence is 2560 cycles long, and ``mbist_done`` rises at most 2700
+``clk`` cycles after ``mbist_en`` rises. ``mbist_en`` is asynchronous and enters the
 core through a two-flop synchronizer. Once it is seen high, BIST is active: every ``pulse_ready`` falls at the
 next edge, every lane is disarmed, and ``grid_tready`` is low. The controller then waits 64 cycles, by which
 every pulse in flight has passed its bank read and every write buffer is empty, hands the banks to the collars
@@ -377,7 +392,8 @@ of the drain, and by core reset, and are readable over the ring (``MBIST``).
 
 When ``mbist_en`` is seen low, the controller stops issuing commands at once and ``mbist_done`` falls. The
 collars keep the banks until the last command has retired (16 cycles), and BIST is then inactive. A run stopped
-during the drain also waits the 16 cycles. Every lane stays disarmed,
+during the drain also waits the 16 cycles, and the fail bits of the previous run stay. If ``mbist_en`` is still or
+again high after the retire, or after a core reset, a new run starts with a new drain. Every lane stays disarmed,
 with ``pulse_ready`` low, until it is armed over the ring. BIST overwrites the lattice, which must be loaded
 again before the lanes are armed.
 
@@ -411,8 +427,13 @@ Reset          Minimum low time     Reason
 ~~~~~~~~~~~~~~~~~~~~
 
 A core reset clears every core-domain register: the pipelines, the lanes' configuration copies and arm state,
-the loader and its credits, the drop counters and flags, and the BIST controller and collars. Pulses and knots in
-flight are lost. ``pulse_ready`` and ``grid_tready`` are each the AND of a status register and the inverse of
+the loader and its credits, the drop counters and flags, and the BIST controller and collars. With ``e0`` the first
+``clk`` edge that sees ``rst_n`` low, the reset is in effect in the top's port logic at edge ``e0 + 3`` (two
+synchronizer stages and the distribution register) and in the lanes at ``e0 + 4``. Pulses and beats taken before
+that, and drive codes due after edge ``e0 + 3``, are lost. Knots that have already reached a lane's write buffer
+may still be written. The order of these against the reset is given by the edges above, with one edge of
+uncertainty from the asynchronous pin. After ``rst_n`` rises, the port logic leaves reset at the third edge that
+sees it high, and ``grid_tready`` can rise in the next cycle. ``pulse_ready`` and ``grid_tready`` are each the AND of a status register and the inverse of
 the reset register that clears it, so they are low in every cycle in which the reset of their port logic is
 asserted, and no port accepts a transfer while the logic behind it is in reset. The ring registers keep their
 values. After the
@@ -430,7 +451,10 @@ first disarms every lane and then copies the defaults, so no pulse is accepted w
 6.4 Both Resets
 ~~~~~~~~~~~~~~~
 
-Both domains return to their reset states. The order in which the two resets end is free. Once both have ended
+Both domains return to their reset states. The order in which the two resets end is free. A reset of one
+domain alone leaves the other domain's state as it was. From an arbitrary start state the lanes' configuration
+and arm state are unknown until the first ``DISARM`` of every lane or the first full copy completes, so drive codes
+before that are not defined. Once both have ended
 and the transfer is complete, the lanes hold the defaults, disarmed.
 
 7 Modes

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# bist.sdc : top clocks and mode, memory BIST
+# ----------------------------------------------------------------------------
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Mode
+# mbist_en is left free: it is asynchronous and bounded into its synchronizer below.
+# Test mode is off while BIST runs.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off while BIST runs.
+set_case_analysis 0 [get_ports scan_en]

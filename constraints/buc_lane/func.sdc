@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# func.sdc : lane clock and mode, functional
+# ----------------------------------------------------------------------------
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+
+# Mode
+# Test mode is off in normal operation.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off, so the flops take D.
+set_case_analysis 0 [get_ports scan_en]
+# The collars leave the banks to the pulse pipeline.
+set_case_analysis 0 [get_ports mbist_en]

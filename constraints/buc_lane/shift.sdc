@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# shift.sdc : lane clock and mode, scan shift
+# ----------------------------------------------------------------------------
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Mode
+# Test mode holds the scan configuration.
+set_case_analysis 1 [get_ports test_mode]
+# Scan shift is on, so the flops take SI.
+set_case_analysis 1 [get_ports scan_en]
+# BIST stays off while the chains shift.
+set_case_analysis 0 [get_ports mbist_en]

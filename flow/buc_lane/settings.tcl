@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : lane layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.52
+set aspect_ratio       1.7
+# Area that scan flops, port buffers and repair add to the synthesized cells before the tree.
+set cell_growth        1.10
+set core_margin        0.54
+set site_width         0.054
+set row_height         0.27
+
+set sram_master        fakeram_256x64
+# Channel on each SRAM's west (pin) side, 260 sites
+set sram_channel       14.04
+set sram_halo          1.08
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+
+set pin_layer          M5
+# Share of the port edge that each group spans, west to east.
+set pin_groups {
+    pulse  0.02 0.36 {pulse_valid pulse_x* pulse_y* pulse_red* pulse_green* pulse_blue*}
+    middle 0.36 0.64 {cfg_* knot_* rst_n test_mode scan_* mbist_* status_*}
+    drive  0.64 0.98 {drive_valid drive_red* drive_green* drive_blue*}
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers and M6 bands
+# ----------------------------------------------------------------------------
+set signal_layers      M2-M6
+# One third of M6 is left to the top as free horizontal bands.
+set band_pitch         5.76
+set band_height        1.92
+set band_offset        0.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+set m5_strap_width     0.216
+set m5_strap_spacing   0.072
+set m5_strap_pitch     1.08
+set m6_strap_width     0.544
+set m6_strap_spacing   0.192
+# M7 straps of the top cross the lane every 5 um per rail.
+set m7_feed_pitch      5.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_corners      {ss}
+set place_density      0.60
+# Scan chains, input and output port of each
+set scan_chains {
+    scan_in[0] scan_out[0]
+    scan_in[1] scan_out[1]
+    scan_in[2] scan_out[2]
+    scan_in[3] scan_out[3]
+}
+
+# ----------------------------------------------------------------------------
+# Static drop at the floorplan
+# ----------------------------------------------------------------------------
+set trial_input_activity 0.2
+# M7 straps of the top over the lane, x of the first crossing by rail
+set m7_feed_offset     {VDD 2.5 VSS 5.0}

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : layout picture of a stage from its DEF
+# ----------------------------------------------------------------------------
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x64.lef
+if {[info exists ::env(BLOCK_LEF)]} { read_lef $::env(BLOCK_LEF) }
+read_def $::env(PICTURE_DEF)
+
+# Supply straps would hide the cells.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -569,3 +569,39 @@ SLVT is held under 28% of cells.
 
 Every lane input is registered next to its pin and every lane output comes from a register. The lane's own
 constraints give each side of the boundary half the period (500 ps).
+
+12 Size
+-------
+
+12.1 Lane Count
+~~~~~~~~~~~~~~~
+
+``LANES`` is set from the first synthesis to the value that brings the placed total nearest 205,000 cells. The
+counts of run ``lane_pins_settled`` and of the first top synthesis are given below, with taps counted as placed.
+
+================ ================ ============== ==================================
+Level            Synthesized      Placed         Note
+================ ================ ============== ==================================
+lane             13,203           15,729         13,895 cells and 1,834 taps
+top (own cells)  12,902           not placed yet lanes as black boxes
+================ ================ ============== ==================================
+
+With eight lanes the placed total is about 8 x 15,729 + 12,902 = 138,700 cells, and with six lanes about
+6 x 15,729 + 11,000 = 105,400. Eight lanes lie nearer 205,000, so ``LANES`` is 8. The lane came out at about
+half of its planned 24,000 cells, because its arithmetic needs no more. No logic is added to reach the planned
+size.
+
+12.2 Lane Outline
+~~~~~~~~~~~~~~~~~
+
+The outline is derived from the trial netlist. Standard-cell area is taken 10% above the synthesized area, for
+scan flops, port buffers and repair, and the four SRAMs add 4 x 16.72 x 42.0 = 2,809 um2:
+
+.. code-block:: text
+
+   cells   1,984.5 um2 x 1.10  =  2,183 um2
+   taps                           about 1,846 cells
+   macros                         2,809 um2
+   core    129.55 x 77.22 um   =  10,004 um2 at 1:1.68, utilization 51.9%
+
+The bank row needs 4 x (16.72 + 14.04) = 123 um of the 129.55 um width.

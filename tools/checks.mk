@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------------
+# checks.mk : scan, reset, BIST and cell mix check commands
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR    = $(BUILD)/checks
+CHECK_THREADS = 4
+CHECK_SEED   ?= 1
+CHECK_LIMIT   = timeout 900
+
+# Netlists under check: each level's final netlist once routed, else the placed one.
+# Until the top's layout writes one, the BIST run takes the RTL top.
+LANE_GATES ?= $(firstword $(wildcard $(LANE_DIR)/final.v) $(LANE_DIR)/4_place.v)
+TOP_GATES  ?= $(firstword $(wildcard $(TOP_DIR)/final.v $(TOP_DIR)/4_place.v))
+
+# Databases for the cell mix: the placed one, and the final one where it exists
+LANE_DEF   ?= $(LANE_DIR)/4_place.def $(wildcard $(LANE_DIR)/final.def)
+TOP_DEF    ?= $(TOP_DIR)/4_place.def $(wildcard $(TOP_DIR)/final.def)
+
+CHECK_RTL_DIR    ?= rtl
+CHECK_SRAM_MODEL ?= sim/fakeram_256x64.sv
+CHECK_RTL         = $(sort $(wildcard $(CHECK_RTL_DIR)/*.sv))
+CHECK_RTL_NO_LANE = $(filter-out %/buc_lane.sv,$(CHECK_RTL))
+
+# ----------------------------------------------------------------------------
+# Simulator and cell models
+# ----------------------------------------------------------------------------
+# The kit ships RVT models alone. Each flavour's copy renames the cells, and the
+# LVT clock gate comes from sim/, whose model the RTL uses too.
+SIMULATE    = $(CHECK_LIMIT) poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --seed $(CHECK_SEED) +incdir+scripts
+CELL_DIR    = $(CHECKS_DIR)/cells
+CELL_MODELS = $(CELL_DIR)/cells_L.v $(CELL_DIR)/cells_R.v $(CELL_DIR)/cells_SL.v
+KIT_MODELS  = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+              asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIMULATE_GATES = $(SIMULATE) -nospecify $(CELL_MODELS) sim/ICGx1_ASAP7_75t_L.sv
+
+$(CELL_DIR)/cells_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) | sed '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' > $@
+
+# A run passes only on exit status 0; its log is kept and its verdict lines shown.
+# $(1) folder, $(2) simulator command
+define simulate
+	@mkdir -p $(1)
+	$(2) > $(1)/run.log 2>&1 || { grep -E '^(PASS|FAIL|ERROR)|error' $(1)/run.log | head -40; echo "FAIL  see $(1)/run.log"; exit 1; }
+	@grep -E '^(PASS|FAIL)|passed|known after' $(1)/run.log
+endef
+
+define require
+	@test -n "$(1)" -a -f "$(1)" || { echo "FAIL  $(2) netlist missing: '$(1)'"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# $(1) folder, $(2) top module, $(3) netlists, $(4) clock ports, $(5) ports held high
+define scan_shift
+	@mkdir -p $(1)
+	@echo "scan shift of $(2): $(3)"
+	tclsh scripts/scan_chains.tcl -top $(2) -bench $(1)/scan_shift_tb.sv -clocks "$(4)" -high "$(5)" $(3) > $(1)/chains.log \
+	    || { cat $(1)/chains.log; exit 1; }
+	@cat $(1)/chains.log
+	$(call simulate,$(1),$(SIMULATE_GATES) $(CHECK_SRAM_MODEL) $(3) $(1)/scan_shift_tb.sv --top scan_shift_tb)
+endef
+
+SCAN_LANE_DIR ?= $(CHECKS_DIR)/scan_lane
+SCAN_TOP_DIR  ?= $(CHECKS_DIR)/scan_top
+
+check-scan-lane: $(CELL_MODELS)
+	$(call require,$(LANE_GATES),lane)
+	$(call scan_shift,$(SCAN_LANE_DIR),buc_lane,$(LANE_GATES),clk,rst_n test_mode scan_en)
+
+check-scan-top: $(CELL_MODELS)
+	$(call require,$(TOP_GATES),top layout)
+	$(call require,$(LANE_GATES),lane)
+	$(call scan_shift,$(SCAN_TOP_DIR),buc,$(TOP_GATES) $(LANE_GATES),clk ring_clk,rst_n ring_rst_n test_mode scan_en)
+
+# Each fault must fail the lane check, and for the reason named beside it.
+SCAN_FAULTS = cut:'ends without reaching' swap:'on no chain' enable:'bits wrong'
+
+check-scan-faults: $(CELL_MODELS)
+	$(call require,$(LANE_GATES),lane)
+	@for fault in $(SCAN_FAULTS); do \
+	    kind=$${fault%%:*}; reason=$${fault#*:}; folder=$(CHECKS_DIR)/scan_fault_$$kind; \
+	    mkdir -p $$folder && tclsh scripts/scan_fault.tcl $$kind $(LANE_GATES) $$folder/netlist.v || exit 1; \
+	    if $(MAKE) --no-print-directory check-scan-lane LANE_GATES=$$folder/netlist.v SCAN_LANE_DIR=$$folder > $$folder/check.log 2>&1; then \
+	        echo "FAIL  scan fault '$$kind' passed the check"; exit 1; \
+	    fi; \
+	    grep -q "$$reason" $$folder/check.log || { echo "FAIL  scan fault '$$kind' failed for another reason, see $$folder/check.log"; exit 1; }; \
+	    echo "caught scan fault '$$kind':"; grep -E '^FAIL' $$folder/check.log | grep -v 'see ' | head -3; \
+	done
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset, from an unknown start
+# ----------------------------------------------------------------------------
+RESET_DIR ?= $(CHECKS_DIR)/reset
+
+check-reset-rtl:
+	$(call simulate,$(RESET_DIR)/rtl_top,$(SIMULATE) $(CHECK_RTL) sim/*.sv scripts/reset_known_top_tb.sv --top reset_known_top_tb)
+	$(call simulate,$(RESET_DIR)/rtl_lane,$(SIMULATE) $(CHECK_RTL) sim/*.sv scripts/reset_known_lane_tb.sv --top reset_known_lane_tb)
+
+check-reset-gates: $(CELL_MODELS)
+	$(call require,$(LANE_GATES),lane)
+	@echo "reset of the lane netlist $(LANE_GATES)"
+	$(call simulate,$(RESET_DIR)/gates_lane,$(SIMULATE_GATES) $(CHECK_SRAM_MODEL) $(LANE_GATES) scripts/reset_known_lane_tb.sv --top reset_known_lane_tb)
+	$(call require,$(or $(TOP_GATES),$(TOP_NETLIST)),top)
+	@echo "reset of the top netlist $(or $(TOP_GATES),$(TOP_NETLIST)) with $(LANE_GATES)"
+	$(call simulate,$(RESET_DIR)/gates_top,$(SIMULATE_GATES) $(CHECK_SRAM_MODEL) $(LANE_GATES) $(or $(TOP_GATES),$(TOP_NETLIST)) \
+	    scripts/reset_known_top_tb.sv --top reset_known_top_tb)
+
+# The patched copy drops the reset of the BIST collars' sticky fail bit.
+RESET_FAULT_DIR = $(CHECKS_DIR)/reset_fault
+
+check-reset-fault:
+	rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
+	cp -r rtl $(RESET_FAULT_DIR)/rtl
+	patch -s -p1 -d $(RESET_FAULT_DIR) < tests/cases/collar_fail_without_reset.patch
+	@if $(MAKE) --no-print-directory check-reset-rtl CHECK_RTL_DIR=$(RESET_FAULT_DIR)/rtl RESET_DIR=$(RESET_FAULT_DIR) \
+	        > $(RESET_FAULT_DIR)/check.log 2>&1; then \
+	    echo "FAIL  the RTL without the collar reset passed the check"; exit 1; \
+	fi
+	@grep -q '^FAIL  mbist_fail unknown' $(RESET_FAULT_DIR)/check.log \
+	    || { echo "FAIL  the patched RTL failed for another reason, see $(RESET_FAULT_DIR)/check.log"; exit 1; }
+	@echo "caught the removed reset:"; grep '^FAIL  mbist_fail' $(RESET_FAULT_DIR)/check.log
+
+# ----------------------------------------------------------------------------
+# Memory BIST on the lane netlists
+# ----------------------------------------------------------------------------
+BIST_DIR ?= $(CHECKS_DIR)/bist
+BIST_TOP  = $(or $(TOP_GATES),$(CHECK_RTL_NO_LANE))
+
+check-bist: $(CELL_MODELS)
+	$(call require,$(LANE_GATES),lane)
+	@echo "BIST on $(if $(TOP_GATES),the top netlist $(TOP_GATES),the RTL top) with $(LANE_GATES) and $(CHECK_SRAM_MODEL)"
+	$(call simulate,$(BIST_DIR),$(SIMULATE_GATES) $(CHECK_SRAM_MODEL) $(LANE_GATES) $(BIST_TOP) scripts/bist_run_tb.sv --top bist_run_tb)
+
+check-bist-fault: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/bist_fault
+	@if $(MAKE) --no-print-directory check-bist CHECK_SRAM_MODEL=tests/cases/fakeram_256x64_stuck_bit.sv BIST_DIR=$(CHECKS_DIR)/bist_fault \
+	        > $(CHECKS_DIR)/bist_fault/check.log 2>&1; then \
+	    echo "FAIL  BIST passed with a stuck SRAM bit"; exit 1; \
+	fi
+	@grep -q '^FAIL .*mbist_fail high' $(CHECKS_DIR)/bist_fault/check.log \
+	    || { echo "FAIL  the stuck-bit run failed for another reason, see $(CHECKS_DIR)/bist_fault/check.log"; exit 1; }
+	@echo "caught the stuck SRAM bit:"; grep '^FAIL .*mbist_fail' $(CHECKS_DIR)/bist_fault/check.log
+
+# ----------------------------------------------------------------------------
+# SLVT share and utilization
+# ----------------------------------------------------------------------------
+CELL_MIX = $(CHECK_LIMIT) laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_cell_mix.tcl
+CELL_MIX_DIR ?= $(CHECKS_DIR)/cell_mix
+
+# $(1) level, $(2) databases, $(3) utilization target or empty
+define cell_mix
+	@mkdir -p $(CELL_MIX_DIR)
+	@for database in $(2); do \
+	    test -f $$database || { echo "FAIL  $(1) database missing: $$database"; exit 1; }; \
+	    log=$(CELL_MIX_DIR)/$(1)_$$(basename $$database .def).log; \
+	    echo "cell mix of $$database"; \
+	    LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) LANE_VIEWS=$(LANE_VIEWS) CHECK_DB=$$database UTILIZATION=$(3) $(CELL_MIX) > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(PASS|FAIL|INFO)' $$log; \
+	    test $$status -eq 0 || { grep -iE 'error' $$log | head -5; exit 1; }; \
+	done
+endef
+
+check-cell-mix-lane:
+	$(call cell_mix,buc_lane,$(LANE_DEF),52)
+
+check-cell-mix-top:
+	$(call cell_mix,buc,$(TOP_DEF),)
+
+# The copy turns every RVT cell into SLVT and doubles each row, halving the utilization.
+check-cell-mix-fault:
+	@mkdir -p $(CHECKS_DIR)/cell_mix_fault
+	awk '/^ROW / { for (i = 1; i <= NF; i++) if ($$i == "DO") $$(i + 1) = 2 * $$(i + 1) } { gsub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' \
+	    $(firstword $(LANE_DEF)) > $(CHECKS_DIR)/cell_mix_fault/fault.def
+	@if $(MAKE) --no-print-directory check-cell-mix-lane LANE_DEF=$(CHECKS_DIR)/cell_mix_fault/fault.def CELL_MIX_DIR=$(CHECKS_DIR)/cell_mix_fault \
+	        > $(CHECKS_DIR)/cell_mix_fault/check.log 2>&1; then \
+	    echo "FAIL  the faulty DEF passed the check"; exit 1; \
+	fi
+	@grep -q '^FAIL  slvt_share' $(CHECKS_DIR)/cell_mix_fault/check.log && grep -q '^FAIL  utilization' $(CHECKS_DIR)/cell_mix_fault/check.log \
+	    || { echo "FAIL  the faulty DEF failed for another reason, see $(CHECKS_DIR)/cell_mix_fault/check.log"; exit 1; }
+	@echo "caught the faulty DEF:"; grep '^FAIL' $(CHECKS_DIR)/cell_mix_fault/check.log

@@ -3,8 +3,11 @@
 # ----------------------------------------------------------------------------
 # The commands of synthesis, layout and equivalence stand in tools/flow.mk.
 include tools/flow.mk
+include tools/checks.mk
+include tools/top.mk
 
 .PHONY: all synth lane top-synth check-floorplan equivalence early early-lane early-top ci clean
+.PHONY: lane-gds signoff-lane-timing signoff-lane
 
 all: lane top-synth
 
@@ -12,6 +15,9 @@ synth: $(LANE_NETLIST) $(TOP_NETLIST)
 
 # Lane through global placement, with its drop at the feed points and a picture
 lane: $(LANE_DIR)/4_place.odb $(LANE_DIR)/reports/ir_VDD.csv $(LANE_DIR)/4_place.png
+
+# Lane through the clock tree, routing and fill to its GDS and picture
+lane-gds: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
 
 top-synth: $(TOP_NETLIST)
 
@@ -32,9 +38,44 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/buc.toml --early $(TOP_NETLIST)
 
 # ----------------------------------------------------------------------------
+# Lane sign-off: timing alone while closing, then the whole run
+# ----------------------------------------------------------------------------
+signoff-lane-timing: lane-gds
+	signoff run signoff/buc_lane.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
+	    --out $(BUILD)/signoff_lane_timing
+
+signoff-lane: lane-gds
+	signoff run signoff/buc_lane.toml
+
+# ----------------------------------------------------------------------------
 # Continuous integration: the lane through global placement and its checks
 # ----------------------------------------------------------------------------
 ci: lane check-floorplan equivalence early
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR) $(BUILD)/flow/sources.f
+
+# ----------------------------------------------------------------------------
+# Top through placement, with the lane's views, its drop at the bumps and its checks
+# ----------------------------------------------------------------------------
+.PHONY: lane-views top check-floorplan-top top-power-sources
+
+lane-views: $(LANE_LEF) $(LANE_LIBS)
+
+top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/ir_VDD.csv $(TOP_DIR)/4_place.png
+
+check-floorplan-top: $(TOP_DIR)/reports/check_floorplan.txt
+	cat $<
+
+# ----------------------------------------------------------------------------
+# Project checks: scan shift, reset, BIST and cell mix, and their fault runs
+# ----------------------------------------------------------------------------
+.PHONY: checks checks-lane check-faults check-scan-lane check-scan-top check-scan-faults \
+        check-reset-rtl check-reset-gates check-reset-fault check-bist check-bist-fault \
+        check-cell-mix-lane check-cell-mix-top check-cell-mix-fault
+
+checks: checks-lane check-scan-top check-cell-mix-top
+
+checks-lane: check-scan-lane check-reset-rtl check-reset-gates check-bist check-cell-mix-lane
+
+check-faults: check-scan-faults check-reset-fault check-bist-fault check-cell-mix-fault

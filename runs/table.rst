@@ -12,6 +12,8 @@ Run                  Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   
 lane_first_place     placement    +41.5      0         +19.1     0        n/a   5105 (52%)
 lane_grid_drop       placement    +41.5      0         +19.1     0        n/a   5105 (52%)
 lane_pins_settled    placement    -7.5       -9.0      +8.0      0        n/a   5077 (52%)
+top_first_place      placement    -52.4      -52.4     +41.6     0        n/a   83085 (80%)
+top_place_repaired   placement    +61.3      0         +48.9     0        n/a   83087 (80%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
@@ -24,3 +26,12 @@ lane_first_place     M5 4.32 um   1.32%       1.63%
 lane_grid_drop       M5 1.08 um   0.27%       0.33%
 lane_pins_settled    M5 1.08 um   0.28%       0.31%
 ==================== ============ =========== ===========
+
+The static drop of the top is listed below, fed at the bump points, at the top's own
+trial power and 44 mW for each lane (368 mW), against the top's limit of 1.9%.
+
+==================== ================== =========== ===========
+Run                  Grid               VDD drop    VSS drop
+==================== ================== =========== ===========
+top_place_repaired   M8, M9 0.44/1.0 um 0.59%       0.83%
+==================== ================== =========== ===========

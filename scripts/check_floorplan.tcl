@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl : placed lane held to floorplan and scan targets
+# check_floorplan.tcl : placed lane or top held to floorplan targets
 # ----------------------------------------------------------------------------
-# Reads the placed database named by PLACED_DB and the lane's layout settings, and
-# prints one line a rule. Any failed rule ends the run with exit status 1.
+# Reads the placed database named by PLACED_DB and the level's layout settings, and
+# prints one line a rule. Any failed rule ends the run with exit status 1. The top's
+# rules come first; the lane's follow.
 
 source [file dirname [info script]]/../flow/common.tcl
 read_db $::env(PLACED_DB)
@@ -22,6 +23,259 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
+
+# ----------------------------------------------------------------------------
+# Top: lane rows and channels
+# ----------------------------------------------------------------------------
+if {$level eq "buc"} {
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lane_master} continue
+        regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> index
+        lappend lanes [list $index $inst]
+    }
+    set lanes [lsort -integer -index 0 $lanes]
+    set columns [expr {[llength $lanes] / 2}]
+    rule lane_count [expr {[llength $lanes] == 8}] "[llength $lanes] lanes"
+
+    set misplaced {}
+    foreach entry $lanes {
+        lassign $entry index inst
+        set box [$inst getBBox]
+        if {$index < $columns} {
+            set ok [expr {[$inst getOrient] eq "R0" && [$box yMax] == [$core yMax]}]
+        } else {
+            set ok [expr {[$inst getOrient] eq "MX" && [$box yMin] == [$core yMin]}]
+        }
+        if {!$ok} { lappend misplaced "$index [$inst getOrient]" }
+    }
+    rule lane_rows [expr {![llength $misplaced]}] "north row R0 (lanes 0 to 3), south row MX (4 to 7); wrong: [join $misplaced {, }]"
+
+    # Columns, channels and pitch, each row west to east
+    set wrong_columns {}
+    set channels {}
+    set pitches {}
+    foreach row {0 1} {
+        set members [lsearch -all -inline -regexp $lanes [expr {$row ? {^[4-7] } : {^[0-3] }}]]
+        set by_x [lsort -integer -index 1 [lmap entry $members { list [lindex $entry 0] [[[lindex $entry 1] getBBox] xMin] [[[lindex $entry 1] getBBox] xMax] }]]
+        set column 0
+        set previous ""
+        foreach entry $by_x {
+            lassign $entry index x0 x1
+            if {$index % $columns != $column} { lappend wrong_columns $index }
+            if {$previous ne ""} {
+                lappend channels [format %.3f [um [expr {$x0 - [lindex $previous 2]}]]]
+                lappend pitches  [format %.3f [um [expr {$x0 - [lindex $previous 1]}]]]
+            }
+            set previous $entry
+            incr column
+        }
+        if {$row == 0} {
+            set west_column [um [lindex $by_x 0 1]]
+            set east_column [expr {$die_width - [um [lindex $by_x end 2]]}]
+        }
+    }
+    rule lane_columns [expr {![llength $wrong_columns]}] "lane l in column l mod 4 from the west; wrong: $wrong_columns"
+    set widest [tcl::mathfunc::max {*}$channels]
+    set narrowest [tcl::mathfunc::min {*}$channels]
+    rule lane_channels [expr {$narrowest > 0 && $widest <= 10.0}] "channels [lsort -unique $channels] um (at most 10)"
+    # place_macro moves a lane by less than one M5 track to put its pins on the top's tracks.
+    set off_grid 0
+    foreach pitch $pitches { if {abs($pitch - 5.0 * round($pitch / 5.0)) > 0.048} { incr off_grid } }
+    rule lane_pitch [expr {!$off_grid}] "pitches [lsort -unique $pitches] um (a multiple of 5 within a track)"
+    rule end_columns [expr {$west_column >= 10.0 && $west_column <= 15.0 && $east_column >= 10.0 && $east_column <= 15.0}] \
+        [format "west %.2f um, east %.2f um (10 to 15)" $west_column $east_column]
+
+    # Channels plain
+    set in_channel 0
+    foreach entry $lanes {
+        lassign $entry index inst
+        if {$index % $columns == $columns - 1} continue
+        set box  [$inst getBBox]
+        set next [[lindex [lsearch -inline -integer -index 0 $lanes [expr {$index + 1}]] 1] getBBox]
+        foreach cell [$block getInsts] {
+            if {[[$cell getMaster] isBlock]} continue
+            set cell_box [$cell getBBox]
+            if {[$cell_box xMax] > [$box xMax] && [$cell_box xMin] < [$next xMin] && [$cell_box yMax] > [$box yMin] && [$cell_box yMin] < [$box yMax]} { incr in_channel }
+        }
+    }
+    rule channels_plain [expr {$in_channel == 0}] "$in_channel cells between lanes of a row"
+
+    # ----------------------------------------------------------------------------
+    # Top: pins
+    # ----------------------------------------------------------------------------
+    set west_lane [lindex [lsearch -inline -integer -index 0 $lanes [expr {$columns / 2 - 1}]] 1]
+    set east_lane [lindex [lsearch -inline -integer -index 0 $lanes [expr {$columns / 2}]] 1]
+    set mouth [expr {([um [[$west_lane getBBox] xMax]] + [um [[$east_lane getBBox] xMin]]) / 2}]
+
+    set wrong_side {}
+    set far_north {}
+    set high_layers {}
+    set lane_spans {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set box [$bterm getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                set routing_level [[$shape getTechLayer] getRoutingLevel]
+                if {$routing_level < 2 || $routing_level > 7} { lappend high_layers $name }
+            }
+        }
+        if {[regexp {^(pulse|drive)_[a-z]+(?:\[(\d+)\])?$} $name -> side bit]} {
+            set edge_ok [expr {$side eq "pulse" ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]}]
+            if {!$edge_ok} { lappend wrong_side $name }
+            set bus [lindex [split $name {[}] 0]
+            set width [expr {[llength [get_ports $bus*]] / [llength $lanes]}]
+            set lane [expr {$bit eq "" ? 0 : $bit / $width}]
+            dict lappend lane_spans $side,$lane $y
+        } else {
+            if {[$box yMax] != [$die yMax]} { lappend wrong_side $name }
+            if {abs($x - $mouth) > 15.0} { lappend far_north $name }
+            if {$name eq "clk"} { set clk_x $x }
+        }
+    }
+    rule top_pin_sides [expr {![llength $wrong_side]}] "pulse west, drive east, the rest north; wrong: [llength $wrong_side] [lrange $wrong_side 0 4]"
+    rule north_pins_mouth [expr {![llength $far_north]}] [format "%d north pins over 15 um from the centre channel at %.2f um %s" [llength $far_north] $mouth [lrange $far_north 0 4]]
+    rule clock_pin_mouth [expr {[info exists clk_x] && abs($clk_x - $mouth) <= 1.0}] [format "clk at %.2f um, channel centre %.2f um" [expr {[info exists clk_x] ? $clk_x : -1}] $mouth]
+    rule top_pin_layers [expr {![llength $high_layers]}] "[llength $high_layers] pins off M2 to M7"
+
+    # Lane order: every pin of lane l lies north of every pin of lane l + 1.
+    set out_of_order {}
+    foreach side {pulse drive} {
+        for {set lane 1} {$lane < [llength $lanes]} {incr lane} {
+            if {![dict exists $lane_spans $side,$lane] || ![dict exists $lane_spans $side,[expr {$lane - 1}]]} { lappend out_of_order "$side $lane missing"; continue }
+            if {[tcl::mathfunc::max {*}[dict get $lane_spans $side,$lane]] >= [tcl::mathfunc::min {*}[dict get $lane_spans $side,[expr {$lane - 1}]]]} { lappend out_of_order "$side $lane" }
+        }
+    }
+    rule edge_pin_order [expr {![llength $out_of_order]}] "pulse and drive pins in lane order, north to south; wrong: $out_of_order"
+
+    # ----------------------------------------------------------------------------
+    # Top: layers, M7 crossings and the M8 and M9 mesh
+    # ----------------------------------------------------------------------------
+    lassign [split $signal_layers -] low high
+    rule top_signal_layers [expr {$low eq "M2" && $high eq "M7"}] "signals on $signal_layers (M2-M7)"
+
+    # Signal nets: no special wire at all, and no route guide on M8 or M9
+    set on_power_layers {}
+    set guides 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getSWires]]} { lappend on_power_layers [$net getName] }
+        foreach guide [$net getGuides] {
+            incr guides
+            if {[[$guide getLayer] getName] in {M8 M9}} { lappend on_power_layers [$net getName] }
+        }
+    }
+    rule m8_m9_power_only [expr {![llength $on_power_layers] && $guides > 0}] \
+        "[llength [lsort -unique $on_power_layers]] signal nets on M8 or M9 among $guides route guides"
+
+    # Straps by net and layer
+    foreach net_name {VDD VSS} {
+        foreach layer {M7 M8 M9} { dict set straps $net_name $layer {} }
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M7 M8 M9}} continue
+                dict with straps { dict lappend $net_name $layer [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] }
+            }
+        }
+    }
+
+    set die_area [expr {$die_width * $die_height}]
+    set shares {}
+    set thin 0
+    foreach net_name {VDD VSS} {
+        foreach layer {M8 M9} {
+            set area 0.0
+            foreach box [dict get $straps $net_name $layer] {
+                lassign $box x0 y0 x1 y1
+                set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+            }
+            set share [expr {100.0 * $area / $die_area}]
+            lappend shares [format "%s %s %.1f%%" $net_name $layer $share]
+            if {$share < 40.0} { incr thin }
+        }
+    }
+    rule m8_m9_share [expr {!$thin}] "[join $shares {, }] (at least 40% each)"
+
+    # Every planned lane feed point (VDD 2.5 um, VSS 5.0 um from the lane's west edge,
+    # then every 5 um) lies on an M7 strap of its rail that crosses all the lane's M6
+    # pins of that rail.
+    set missed {}
+    set crossings 0
+    foreach entry $lanes {
+        set inst [lindex $entry 1]
+        set box [$inst getBBox]
+        set x0 [um [$box xMin]]
+        set x1 [um [$box xMax]]
+        foreach {net_name first} {VDD 2.5 VSS 5.0} {
+            set pins [[$inst findITerm $net_name] getBBox]
+            for {set x [expr {$x0 + $first}]} {$x < $x1} {set x [expr {$x + 5.0}]} {
+                set found 0
+                foreach strap [dict get $straps $net_name M7] {
+                    lassign $strap sx0 sy0 sx1 sy1
+                    if {$x >= $sx0 && $x <= $sx1 && $sy0 <= [um [$pins yMin]] && $sy1 >= [um [$pins yMax]]} { set found 1; break }
+                }
+                if {$found} { incr crossings } else { lappend missed [format "%s %s %.2f" [lindex $entry 0] $net_name $x] }
+            }
+        }
+    }
+    rule m7_crossings [expr {![llength $missed] && $crossings > 0}] "$crossings lane feed points on M7 straps (5 um per rail); missed: [llength $missed] [lrange $missed 0 3]"
+
+    # ----------------------------------------------------------------------------
+    # Top: bump sources of the sign-off settings
+    # ----------------------------------------------------------------------------
+    # Points of each rail: on an M9 strap of that rail, inside the 20 um pad of a bump of
+    # that rail on the checkerboard (VDD where i + j is even), and every bump fed.
+    set sources {VDD {} VSS {}}
+    set current ""
+    set config [open $::env(SIGNOFF_CONFIG)]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^sources\.(VDD|VSS)\s*=} $line -> current]} continue
+        if {[regexp {^\]} $line]} { set current ""; continue }
+        if {$current ne "" && [regexp {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line -> layer x y]} {
+            dict lappend sources $current [list $layer $x $y]
+        }
+    }
+    close $config
+
+    set bad_points {}
+    set fed_bumps {}
+    foreach net_name {VDD VSS} {
+        foreach point [dict get $sources $net_name] {
+            lassign $point layer x y
+            set i [expr {int(floor($x / 50.0))}]
+            set j [expr {int(floor($y / 50.0))}]
+            set on_pad [expr {abs($x - (25.0 + 50 * $i)) <= 10.0 && abs($y - (25.0 + 50 * $j)) <= 10.0}]
+            set own_rail [expr {(($i + $j) % 2 == 0) == ($net_name eq "VDD")}]
+            set on_strap 0
+            foreach strap [dict get $straps $net_name M9] {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} { set on_strap 1; break }
+            }
+            if {$layer ne "M9" || !$on_pad || !$own_rail || !$on_strap} { lappend bad_points "$net_name $x $y" } else { dict set fed_bumps $net_name,$i,$j 1 }
+        }
+    }
+    set unfed {}
+    set bump_count 0
+    for {set i 0} {25.0 + 50 * $i + 10.0 <= $die_width} {incr i} {
+        for {set j 0} {25.0 + 50 * $j + 10.0 <= $die_height} {incr j} {
+            set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+            incr bump_count
+            if {![dict exists $fed_bumps $net_name,$i,$j]} { lappend unfed "$net_name $i $j" }
+        }
+    }
+    set point_count [expr {[llength [dict get $sources VDD]] + [llength [dict get $sources VSS]]}]
+    rule bump_points [expr {$point_count > 0 && ![llength $bad_points]}] "$point_count points, [llength $bad_points] off their rail's M9 strap or pad [lrange $bad_points 0 2]"
+    rule bumps_fed [expr {![llength $unfed]}] "$bump_count bumps at 50 um, [llength $unfed] without a point [lrange $unfed 0 3]"
+
+    puts "check_floorplan: $failures failed"
+    exit [expr {$failures ? 1 : 0}]
+}
 
 # ----------------------------------------------------------------------------
 # Outline and utilization

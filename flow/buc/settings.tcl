@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : top layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+set block_lef          $::env(LANE_VIEWS)/buc_lane.lef
+set block_lib          $::env(LANE_VIEWS)/buc_lane_%s.lib
+set lane_master        buc_lane
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_width         0.054
+set row_height         0.27
+# The lane pitch is the least multiple of the M7 strap period that leaves this channel.
+set lane_pitch_step    5.0
+set least_channel      4.0
+set most_channel       10.0
+set end_column         12.5
+set spine_height       30.78
+# A row of margin north and south keeps the edge rails' via stacks inside the die.
+set core_margin_y      0.27
+
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+set lane_halo_y        1.08
+
+# Pins: pulse on the west edge and drive on the east, both on M4 in lane order; the rest
+# on M7 at the mouth of the centre channel, clear of the M7 straps.
+set edge_pin_layer     M4
+set north_pin_layer    M7
+set north_pin_pitch    0.128
+set lane_pin_order {
+    west {pulse_valid pulse_ready pulse_x pulse_y pulse_red pulse_green pulse_blue}
+    east {drive_valid drive_ready drive_red drive_green drive_blue}
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layers      M2-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.018
+# M7 crosses each lane's M6 pins every 5 um per rail, VDD at 2.5 um and VSS at 5.0 um
+# from the lane's west edge.
+set m7_strap_width     0.544
+set m7_strap_pitch     5.0
+set m7_vdd_offset      2.5
+# M8 and M9 straps stay under 0.5 um, where the spacing is 0.04 um; wider ones need
+# 0.5 to 1.0 um, and no rail could then reach 40% of the layer. 0.44 um every 1.0 um
+# per rail is 44%.
+set m8_strap_width     0.44
+set m8_strap_pitch     1.0
+set m9_strap_width     0.44
+set m9_strap_pitch     1.0
+set bump_pitch         50.0
+set bump_offset        25.0
+set bump_pad           20.0
+set bump_point_step    4.0
+set cut_pitch_m6_m7    0.078
+set cut_pitch_m8_m9    0.114
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_corners      {ss}
+set place_density      0.60
+set scan_chains {
+    scan_in[0] scan_out[0]
+    scan_in[1] scan_out[1]
+    scan_in[2] scan_out[2]
+    scan_in[3] scan_out[3]
+    scan_in[4] scan_out[4]
+}
+# Chain 4 holds the ring_clk domain; chains 0 to 3 the clk domain and the lanes' own chains.
+set ring_chain         4
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+set supply_volts       0.70
+set trial_input_activity 0.2
+# Trial power of one lane at an input activity of 0.2, from its placed run
+set lane_power_mw      44.0

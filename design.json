@@ -50,7 +50,29 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "buc_tb",
+  "files": [
+   "model/buc_model_pkg.sv",
+   "tb/buc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 25,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=ring +seed=1",
+   "+test=ring_frames +seed=1",
+   "+test=core_reset +seed=1",
+   "+test=ring_reset +seed=1",
+   "+test=reset_sweep +seed=1",
+   "+test=mbist +seed=1",
+   "+test=overrun +seed=1",
+   "+test=clamp +seed=1",
+   "+test=load_stream +seed=1",
+   "+test=loader_errors +seed=1"
+  ]
+ },
  "spec": "doc/specification.rst",
  "model": "model/buc_model_pkg.sv",
  "macros": [

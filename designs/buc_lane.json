@@ -25,7 +25,43 @@
   "active": "low",
   "sync": true
  },
- "bench": null,
+ "bench": {
+  "top": "buc_tb",
+  "files": [
+   "rtl/buc.sv",
+   "rtl/buc_core_control.sv",
+   "rtl/buc_drive_collection.sv",
+   "rtl/buc_grid_loader.sv",
+   "rtl/buc_mbist_controller.sv",
+   "rtl/buc_pulse_distribution.sv",
+   "rtl/buc_register_ring.sv",
+   "rtl/buc_reset_synchronizer.sv",
+   "rtl/buc_ring_registers.sv",
+   "rtl/buc_ring_snapshot.sv",
+   "rtl/buc_ring_station.sv",
+   "rtl/buc_ring_transfer.sv",
+   "rtl/buc_synchronizer.sv",
+   "model/buc_model_pkg.sv",
+   "tb/buc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 25,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=ring +seed=1",
+   "+test=ring_frames +seed=1",
+   "+test=core_reset +seed=1",
+   "+test=ring_reset +seed=1",
+   "+test=reset_sweep +seed=1",
+   "+test=mbist +seed=1",
+   "+test=overrun +seed=1",
+   "+test=clamp +seed=1",
+   "+test=load_stream +seed=1",
+   "+test=loader_errors +seed=1"
+  ],
+  "instance": "dut.g_lane[0].u_lane"
+ },
  "spec": "doc/specification.rst",
  "model": "model/buc_model_pkg.sv",
  "macros": [

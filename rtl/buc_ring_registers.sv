@@ -119,21 +119,25 @@ module buc_ring_registers #(
   // --------------------------------------------------------------------------
   // Core status reads as zero until a snapshot taken after the last core
   // reset has arrived.
+  logic        status_valid;
   logic [7:0]  armed_field;
   logic [7:0]  overrun_field;
   logic [7:0]  parity_field;
   logic [31:0] status_word;
   logic [31:0] mbist_word;
 
+  // The shadow flag clears one edge after the core reset is seen, so the
+  // reset state itself masks the fields in that edge
+  assign status_valid  = shadow_valid & ~core_in_reset;
   assign armed_field   = 8'(shadow_armed);
   assign overrun_field = 8'(shadow_overrun);
   assign parity_field  = 8'(shadow_parity_error);
 
   assign status_word = {{parity_field, overrun_field, armed_field, 2'b00,
                          shadow_bist_active, shadow_loader_error, |shadow_mbist_fail, shadow_mbist_done,
-                         1'b0, 1'b0} & {32{shadow_valid}}} |
-                       {30'd0, shadow_valid, core_in_reset};
-  assign mbist_word  = 32'(shadow_mbist_fail) & {32{shadow_valid}};
+                         1'b0, 1'b0} & {32{status_valid}}} |
+                       {30'd0, status_valid, core_in_reset};
+  assign mbist_word  = 32'(shadow_mbist_fail) & {32{status_valid}};
 
   // --------------------------------------------------------------------------
   // Read multiplexer
@@ -154,7 +158,7 @@ module buc_ring_registers #(
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (read_address == ADDRESS_DROPS + 10'(lane)) begin
-        read_data = {16'd0, shadow_drops[16*lane +: 16] & {16{shadow_valid}}};
+        read_data = {16'd0, shadow_drops[16*lane +: 16] & {16{status_valid}}};
       end
       if (read_address == ADDRESS_LANE + 10'(16 * lane)) begin
         read_data = {16'd0, origin_x[16*lane +: 16]};

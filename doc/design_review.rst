@@ -18,22 +18,22 @@ The faults and their cover are listed below.
 ==== ======== ============================================ ============================================ ==========================
 ID   Severity Failing case                                 Fix                                          Covered by
 ==== ======== ============================================ ============================================ ==========================
-R1   high     A pulse clamped to 0x7FFF lands in cell 31,  Clamp to 0 .. 31 x 1024 - 1, so the cell is  ``edges``
+R1   high     A pulse clamped to 0x7FFF lands in cell 31,  Clamp to 0 .. 31 x 1024 - 1, so the cell is  ``clamp``
               whose far corner (knot 32) wraps to column   0 to 30 and the fraction reaches 1023
               0, so the last 1/32 of each axis takes its
               gain from the opposite edge
-R2   high     A lane reading every cycle holds a knot in a Four-entry lane write buffer, four credits   ``loader``
+R2   high     A lane reading every cycle holds a knot in a Four-entry lane write buffer, four credits   ``load_stream``
               one-entry buffer; the registered ready takes per lane in the loader, returned by a
               4 to 5 cycles to fall, and knots accepted in registered ``knot_credit`` pulse per knot
               between are overwritten or dropped           written; ``grid_tready`` from the credits
-R3   high     ``mbist_en`` rises with pulses in flight:    Drain before the first command, collars keep ``bist``
+R3   high     ``mbist_en`` rises with pulses in flight:    Drain before the first command, collars keep ``mbist``
               far lanes read banks the collars already     the banks until the last command retires,
               own; on exit an all-ones lattice passes even lanes disarmed until armed over the ring,
               parity and drives full scale                 odd parity
-R4   high     A ring reset released in mid-frame decodes a Start markers on ring input and output; a    ``ring_reset``
+R4   high     A ring reset released in mid-frame decodes a Start markers on ring input and output; a    ``ring_frames``
               data word as a command, and every later      cut frame is discarded whole; after reset
               frame is a word off, here and downstream     the station waits for a start marker
-R5   high     A core reset in mid-packet makes the loader  Header beats marked by ``grid_tuser`` and    ``loader``, ``core_reset``
+R5   high     A core reset in mid-packet makes the loader  Header beats marked by ``grid_tuser`` and    ``loader_errors``, ``core_reset``
               take a knot as a header; a header for lane 6 checked before any write; bad packets
               or 7 with six lanes, or first 1020 with      discarded to ``tlast``; after core reset
               count 8, writes past the lanes or wraps      the loader drops beats until a header
@@ -56,13 +56,13 @@ R10  medium   The lane's IR run fed its M6 pins along      Lane run fed at the p
               their whole length and the top's stops at    points; M7 over the lanes at most 10 um per  floorplan check (M7 pitch)
               its M7 vias, so the drop along the M6 straps rail
               between crossings counted nowhere
-S1   high     Lanes armed, BIST leaves every word zero and Arming is a command, never part of the       ``core_reset``
+S1   high     Lanes armed, BIST leaves every word zero and Arming is a command, never part of the       ``core_reset``, ``mbist``
               disarms on the core side only; a core reset  register copy; any core reset or BIST run
               alone then copies arm = 1 back and every     leaves every lane disarmed until a new
               lane fires zero drive codes                  ``ARM`` command
-S2   high     ``rst_n`` falls just before a ``clk`` edge;  Core and ring resets synchronized for        timing of the reset paths at
-              asynchronously reset registers change the    assertion as well as release; every          sign-off (ordinary ``clk``
-              SRAM address and enable pins inside the      register has a synchronous reset, so reset   paths); ``reset_min``
+S2   high     ``rst_n`` falls just before a ``clk`` edge;  Core and ring resets synchronized for        reset paths timed as ordinary
+              asynchronously reset registers change the    assertion as well as release; every          ``clk`` paths at sign-off;
+              SRAM address and enable pins inside the      register has a synchronous reset, so reset   ``reset_sweep``
               macro's setup and hold window and can damage assertion is timed; minimum reset length of
               the lattice                                  40 ns
 S3   high     A ring reset alone copies the defaults one   After a ring reset the transfer unit first   ``ring_reset``
@@ -80,10 +80,10 @@ A1   high     ARM held behind pending copies, then DISARM  A DISARM cancels a pe
 A2   medium   The interface said every command follows     Ordering rows rewritten: DISARM and CLEAR    ``ring``
               earlier writes, while the transfer unit      go ahead of pending copies, ARM follows
               sends DISARM and CLEAR ahead of them         every earlier write
-A3   low      The full-copy bound left out the DISARM      DISARM bound of 14 ring cycles; full copy    ``reset_min``
+A3   low      The full-copy bound left out the DISARM      DISARM bound of 14 ring cycles; full copy    ``reset_sweep``
               drain: 334 ring cycles, not 328              bound of 334 cycles from the first edge that
                                                            sees the reset ended
-A4   low      A ring reset that lands two edges after a    A fragment of one or two words can leave     ``ring_reset``
+A4   low      A ring reset that lands two edges after a    A fragment of one or two words can leave     ``ring_frames``
               complete frame still sends its first words,  the station and is discarded by the next
               so "never forwarded" cannot hold             one
 A5   low      Data registers that load only with a valid   Lane output and east port data registers     ``workload``

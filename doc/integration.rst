@@ -38,7 +38,7 @@ The block is brought up over the register ring and the grid stream in the order 
 
 1. Release ``ring_rst_n`` and ``rst_n``, and wait until ``STATUS.core_in_reset`` reads 0 and
    ``STATUS.shadow_valid`` reads 1.
-2. Optionally run memory BIST: raise ``mbist_en`` and wait for ``mbist_done`` (at most 2,700 ``clk`` cycles),
+2. Optionally run memory BIST: raise ``mbist_en`` and wait for ``mbist_done`` (2,643 ``clk`` cycles),
    then read ``mbist_fail`` or the ``MBIST`` register, and lower ``mbist_en``.
 3. Write each lane's ``ORIGIN_X``, ``ORIGIN_Y``, ``SCALE_X``, ``SCALE_Y`` and ``ENABLE`` registers.
 4. Load every lane's lattice over ``grid_*``, one packet per lane or per part of a lattice.

@@ -323,7 +323,9 @@ The transfer unit follows these rules.
   raises the acknowledge, the ring side drops the request, and the core side drops the acknowledge. A core reset
   withdraws the ring side's request and clears the core half, and the ring side starts no request while it sees
   the core in reset or an acknowledge still high.
-* A single copy takes at most 8 ``ring_clk`` cycles, and a ``DISARM`` at most 14 because of its drain. Pending
+* A single copy takes at most 8 ``ring_clk`` cycles, and a ``DISARM`` at most 14 because of its drain. With no
+  transfer in flight, a register write reaches its lane within 3 ``ring_clk`` cycles of the edge that takes the
+  frame's last word. Pending
   copies go out in address order of the lane registers (every ``ORIGIN_X`` from lane 0 up, then ``ORIGIN_Y``,
   ``SCALE_X``, ``SCALE_Y`` and ``ENABLE``), so ``ENABLE`` is copied after the origin and scale of every lane.
   Counted from the first ``ring_clk`` edge that sees a reset ended, a full copy completes within
@@ -376,8 +378,9 @@ M4      down      read 1, write 0
 M5      up        read 0
 ======= ========= ==================
 
-One operation takes one cycle, so the sequence is 2560 cycles long, and ``mbist_done`` rises at most 2700
-``clk`` cycles after ``mbist_en`` rises. ``mbist_en`` is asynchronous and enters the
+One operation takes one cycle, so the sequence is 2560 cycles long. ``mbist_done`` rises 2,643 ``clk`` cycles
+after the edge that first sees ``mbist_en`` high, with one cycle of uncertainty from the synchronizer: 2 cycles
+of synchronizer, 64 of drain, 2,560 of march and 17 of command broadcast and result collection. ``mbist_en`` is asynchronous and enters the
 core through a two-flop synchronizer. Once it is seen high, BIST is active: every ``pulse_ready`` falls at the
 next edge, every lane is disarmed, and ``grid_tready`` is low. The controller then waits 64 cycles, by which
 every pulse in flight has passed its bank read and every write buffer is empty, hands the banks to the collars

@@ -27,19 +27,45 @@ SRAM_MODEL ?= $(firstword $(wildcard rtl/fakeram_256x64.sv sim/fakeram_256x64.sv
 RTL_FILES    = $(sort $(wildcard rtl/*.sv))
 SOURCES_FILE = $(BUILD)/flow/sources.f
 
-$(SOURCES_FILE): $(RTL_FILES)
+# The list is rewritten only when it changes.
+$(SOURCES_FILE): FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) > $@
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 LANE_DIR      = $(BUILD)/buc_lane
 LANE_MODE_SDC = constraints/buc_lane/func.sdc constraints/buc_lane/budgets.sdc
+# Layout times the functional and BIST modes together.
+LANE_FLOW_SDC = constraints/buc_lane/flow.sdc constraints/buc_lane/budgets.sdc
+LANE_SETTINGS = flow/common.tcl flow/buc_lane/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+# Each lane stage depends on a stamp that holds the checksums of its inputs. The stamp
+# is rewritten only when a checksum changes, so a stage runs again for new content and
+# never for a new date alone, and each stage restarts from the database before it.
+.PHONY: FORCE
+FORCE:
+
+STAMP_DIR = $(LANE_DIR)/stamps
+stamp     = $(STAMP_DIR)/$(1)
+
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
 
 # ----------------------------------------------------------------------------
 # Lane synthesis
 # ----------------------------------------------------------------------------
 LANE_NETLIST = $(LANE_DIR)/synth/buc_lane.v
 
-$(LANE_NETLIST): $(SOURCES_FILE) $(LANE_MODE_SDC) tools/synth.tcl
+$(call stamp,synth): $(SOURCES_FILE) $(RTL_FILES) $(LANE_MODE_SDC) tools/synth.tcl FORCE
+	$(update_stamp)
+
+$(LANE_NETLIST): $(call stamp,synth)
 	@mkdir -p $(LANE_DIR)/synth
 	$(SYNTHESIS) --run-record $(LANE_DIR)/synth/run.json tools/synth.tcl \
 	    top buc_lane out $(LANE_DIR)/synth sources $(SOURCES_FILE) \
@@ -58,38 +84,116 @@ check_constraints = ! grep -E $(UNMATCHED) $(1)
 # The same in synthesis, where an SDC line that cannot run is a warning too
 check_synthesis_constraints = ! grep -E '\[SDC-00[0-9]\]' $(1)
 
-LANE_STAGE = LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC_FILES="$(LANE_MODE_SDC)" $(LAYOUT)
+LANE_STAGE = LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) NETLIST=$(LANE_NETLIST) SDC_FILES="$(LANE_FLOW_SDC)" $(LAYOUT)
 
-$(LANE_DIR)/1_floorplan.odb: $(LANE_NETLIST) flow/common.tcl flow/buc_lane/settings.tcl flow/buc_lane/floorplan.tcl $(LANE_MODE_SDC)
+$(call stamp,1_floorplan): $(LANE_NETLIST) $(LANE_SETTINGS) flow/buc_lane/floorplan.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/1_floorplan.odb: $(call stamp,1_floorplan)
 	$(LANE_STAGE) -log $(LANE_DIR)/1_floorplan.log -exit flow/buc_lane/floorplan.tcl
 	$(call check_constraints,$(LANE_DIR)/1_floorplan.log)
 
-$(LANE_DIR)/2_power_grid.odb: $(LANE_DIR)/1_floorplan.odb flow/buc_lane/power_grid.tcl
+$(call stamp,2_power_grid): $(LANE_DIR)/1_floorplan.odb $(LANE_SETTINGS) flow/buc_lane/power_grid.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/2_power_grid.odb: $(call stamp,2_power_grid)
 	$(LANE_STAGE) -log $(LANE_DIR)/2_power_grid.log -exit flow/buc_lane/power_grid.tcl
 	$(call check_constraints,$(LANE_DIR)/2_power_grid.log)
 
-$(LANE_DIR)/3_scan.odb: $(LANE_DIR)/2_power_grid.odb flow/scan_swap.tcl
+$(call stamp,3_scan): $(LANE_DIR)/2_power_grid.odb $(LANE_SETTINGS) flow/scan_swap.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/3_scan.odb: $(call stamp,3_scan)
 	$(LANE_STAGE) -log $(LANE_DIR)/3_scan.log -exit flow/scan_swap.tcl
 	$(call check_constraints,$(LANE_DIR)/3_scan.log)
 
-$(LANE_DIR)/4_place.odb: $(LANE_DIR)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl
+$(call stamp,4_place): $(LANE_DIR)/3_scan.odb $(LANE_SETTINGS) flow/place.tcl flow/scan_stitch.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/4_place.odb: $(call stamp,4_place)
 	$(LANE_STAGE) -log $(LANE_DIR)/4_place.log -exit flow/place.tcl
 	$(call check_constraints,$(LANE_DIR)/4_place.log)
 
-$(LANE_DIR)/reports/ir_VDD.csv: $(LANE_DIR)/4_place.odb flow/buc_lane/ir_drop.tcl
+$(call stamp,ir_drop): $(LANE_DIR)/4_place.odb $(LANE_SETTINGS) flow/buc_lane/ir_drop.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/reports/ir_VDD.csv: $(call stamp,ir_drop)
 	$(LANE_STAGE) -log $(LANE_DIR)/ir_drop.log -exit flow/buc_lane/ir_drop.tcl
 	$(call check_constraints,$(LANE_DIR)/ir_drop.log)
 
-$(LANE_DIR)/4_place.png: $(LANE_DIR)/4_place.odb flow/picture.tcl
+$(call stamp,4_place_png): $(LANE_DIR)/4_place.odb flow/picture.tcl FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/4_place.png: $(call stamp,4_place_png)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_DIR)/4_place.def PICTURE_PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Lane clock tree, routing and final database
+# ----------------------------------------------------------------------------
+$(call stamp,5_cts): $(LANE_DIR)/4_place.odb $(LANE_SETTINGS) flow/cts.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/5_cts.odb: $(call stamp,5_cts)
+	$(LANE_STAGE) -log $(LANE_DIR)/5_cts.log -exit flow/cts.tcl
+	$(call check_constraints,$(LANE_DIR)/5_cts.log)
+
+$(call stamp,6_global_route): $(LANE_DIR)/5_cts.odb $(LANE_SETTINGS) flow/global_route.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/6_global_route.odb: $(call stamp,6_global_route)
+	$(LANE_STAGE) -log $(LANE_DIR)/6_global_route.log -exit flow/global_route.tcl
+	$(call check_constraints,$(LANE_DIR)/6_global_route.log)
+
+$(call stamp,7_route): $(LANE_DIR)/6_global_route.odb $(LANE_SETTINGS) flow/route.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/7_route.odb: $(call stamp,7_route)
+	$(LANE_STAGE) -log $(LANE_DIR)/7_route.log -exit flow/route.tcl
+	$(call check_constraints,$(LANE_DIR)/7_route.log)
+
+# Fill, then final.odb, final.def and final.v, and the extracted timing reports
+$(call stamp,final): $(LANE_DIR)/7_route.odb $(LANE_SETTINGS) flow/finish.tcl $(LANE_FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/final.odb: $(call stamp,final)
+	$(LANE_STAGE) -log $(LANE_DIR)/8_fill.log -exit flow/finish.tcl
+	$(call check_constraints,$(LANE_DIR)/8_fill.log)
+
+# ----------------------------------------------------------------------------
+# Lane GDS and picture
+# ----------------------------------------------------------------------------
+# KLayout streams the final DEF through the platform's layer map and puts the kit's
+# cell layouts in. The SRAMs have no layout and stay black boxes.
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEF)
+CELL_GDS     = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(call stamp,gds): $(LANE_DIR)/final.odb flow/merge_gds.py $(KLAYOUT_TECH) $(GDS_LEFS) $(CELL_GDS) FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/final.gds: $(call stamp,gds)
+	klayout -zz -rd design=$(LANE_DIR)/final.def -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
+	    -rd lefs="$(GDS_LEFS)" -rd cells="$(CELL_GDS)" -rd empty='fakeram.*' \
+	    -r flow/merge_gds.py > $(LANE_DIR)/gds.log 2>&1 || { cat $(LANE_DIR)/gds.log; exit 1; }
+
+$(call stamp,final_png): $(LANE_DIR)/final.odb flow/picture.tcl FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/final.png: $(call stamp,final_png)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_DIR)/final.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(LANE_DIR)/final_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Lane equivalence, placed netlist against the RTL
 # ----------------------------------------------------------------------------
 LANE_EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/buc_lane/equivalence
 
-$(LANE_DIR)/equivalence/report.json: $(LANE_DIR)/4_place.odb $(SOURCES_FILE) tools/equivalence.tcl
+$(call stamp,equivalence): $(LANE_DIR)/4_place.odb $(SOURCES_FILE) $(RTL_FILES) $(SRAM_MODEL) tools/equivalence.tcl FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/equivalence/report.json: $(call stamp,equivalence)
 	rm -rf $(LANE_EQUIV_DIR) && mkdir -p $(LANE_EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top buc_lane $(addprefix --lib ,$(CELL_LIBS_SS)) --blackbox fakeram_256x64 \
 	    --remove-port scan_out -o $(LANE_EQUIV_DIR)/in/ref.v $(sort $(RTL_FILES) $(SRAM_MODEL)) 2> $(LANE_EQUIV_DIR)/ref.log
@@ -117,7 +221,10 @@ $(TOP_NETLIST): $(SOURCES_FILE) $(TOP_MODE_SDC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Floorplan check of the placed lane
 # ----------------------------------------------------------------------------
-$(LANE_DIR)/reports/check_floorplan.txt: $(LANE_DIR)/4_place.odb scripts/check_floorplan.tcl
+$(call stamp,check_floorplan): $(LANE_DIR)/4_place.odb $(LANE_SETTINGS) scripts/check_floorplan.tcl FORCE
+	$(update_stamp)
+
+$(LANE_DIR)/reports/check_floorplan.txt: $(call stamp,check_floorplan)
 	LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) PLACED_DB=$(LANE_DIR)/4_place.odb \
 	    $(LAYOUT) -exit scripts/check_floorplan.tcl > $@.tmp 2>&1 || { grep -v '^read' $@.tmp; exit 1; }
 	grep -v '^read' $@.tmp > $@ && rm $@.tmp

@@ -5,18 +5,41 @@
 # ----------------------------------------------------------------------------
 # Lane views
 # ----------------------------------------------------------------------------
-# The placed lane stands in for now; the routed lane takes its place once it exists.
-LANE_VIEW_SOURCE ?= $(LANE_DIR)/4_place.odb
-LANE_VIEWS        = $(LANE_DIR)/views
-LANE_VIEW_CORNERS = ss tt ff
-LANE_LIBS         = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/buc_lane_$(corner).lib)
-LANE_LEF          = $(LANE_VIEWS)/buc_lane.lef
+# Views of the routed lane with its extracted parasitics, from the lane's layout SDC
+# (mbist_en free), so the top times its functional and BIST ports alike.
+LANE_VIEW_SOURCE     ?= $(LANE_DIR)/final.odb
+LANE_VIEW_PARASITICS ?= $(LANE_DIR)/final.spef
+LANE_VIEW_SDC         = $(LANE_FLOW_SDC)
+LANE_VIEWS            = $(TOP_DIR)/lane_views
+LANE_VIEW_CORNERS     = ss tt ff
+LANE_LIBS             = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/buc_lane_$(corner).lib)
+LANE_LEF              = $(LANE_VIEWS)/buc_lane.lef
+
+# The top's stages depend on stamps of their inputs' checksums, as the lane's do. The
+# lane's final database is taken as it stands and built only where it is missing, so
+# that a top build never reruns lane stages while the lane is being worked on.
+TOP_STAMP_DIR = $(TOP_DIR)/stamps
+top_stamp     = $(TOP_STAMP_DIR)/$(1)
+LANE_FINAL    = $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS)
+lane_final_if_missing = $(if $(wildcard $(LANE_FINAL)),,$(LANE_DIR)/final.odb)
+
+# $(1) files checksummed beside the prerequisites
+define update_top_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^) $(1)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+$(call top_stamp,lane_views): $(lane_final_if_missing) flow/common.tcl flow/buc_lane/settings.tcl \
+                              flow/buc_lane/views.tcl $(LANE_VIEW_SDC) FORCE
+	$(call update_top_stamp,$(LANE_FINAL))
 
 # One session a corner, so that no view takes another corner's delays.
-$(LANE_VIEWS)/buc_lane_%.lib: $(LANE_VIEW_SOURCE) flow/buc_lane/views.tcl $(LANE_MODE_SDC)
+$(LANE_VIEWS)/buc_lane_%.lib: $(call top_stamp,lane_views)
 	@mkdir -p $(@D)
-	LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_MODE_SDC)" VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
-	    VIEW_CORNER=$* VIEWS_DIR=$(LANE_VIEWS) $(LAYOUT) -log $(LANE_VIEWS)/views_$*.log -exit flow/buc_lane/views.tcl
+	LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_VIEW_SDC)" VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
+	    VIEW_PARASITICS=$(LANE_VIEW_PARASITICS) VIEW_CORNER=$* VIEWS_DIR=$(LANE_VIEWS) \
+	    $(LAYOUT) -log $(LANE_VIEWS)/views_$*.log -exit flow/buc_lane/views.tcl
 	$(call check_constraints,$(LANE_VIEWS)/views_$*.log)
 
 # The slow corner's session also writes the abstract.
@@ -77,3 +100,89 @@ $(TOP_DIR)/reports/check_floorplan.txt: $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_s
 	LEVEL=buc LEVEL_DIR=$(TOP_DIR) PLACED_DB=$(TOP_DIR)/4_place.odb LANE_VIEWS=$(LANE_VIEWS) \
 	    SIGNOFF_CONFIG=signoff/buc.toml $(LAYOUT) -exit scripts/check_floorplan.tcl > $@.tmp 2>&1 || { grep -v '^read' $@.tmp; exit 1; }
 	grep -v '^read' $@.tmp > $@ && rm $@.tmp
+
+# ----------------------------------------------------------------------------
+# Top clock trees, routing and final database
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_SETTINGS) flow/buc/cts.tcl flow/buc/clock_arrivals.tcl
+	$(TOP_STAGE) -log $(TOP_DIR)/5_cts.log -exit flow/buc/cts.tcl
+	$(call check_constraints,$(TOP_DIR)/5_cts.log)
+
+# The shared stage scripts serve the top too, with its own settings.
+$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb $(TOP_SETTINGS) flow/global_route.tcl
+	$(TOP_STAGE) -log $(TOP_DIR)/6_global_route.log -exit flow/global_route.tcl
+	$(call check_constraints,$(TOP_DIR)/6_global_route.log)
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_global_route.odb $(TOP_SETTINGS) flow/route.tcl
+	$(TOP_STAGE) -log $(TOP_DIR)/7_route.log -exit flow/route.tcl
+	$(call check_constraints,$(TOP_DIR)/7_route.log)
+
+# Fill, then final.odb, final.def, final.v and final.spef, with the extracted reports
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_route.odb $(TOP_SETTINGS) flow/finish.tcl flow/buc/finish.tcl flow/buc/clock_arrivals.tcl
+	$(TOP_STAGE) -log $(TOP_DIR)/8_fill.log -exit flow/buc/finish.tcl
+	$(call check_constraints,$(TOP_DIR)/8_fill.log)
+
+# ----------------------------------------------------------------------------
+# Top GDS, with the lane's GDS as a cell, and picture
+# ----------------------------------------------------------------------------
+LANE_GDS = $(LANE_DIR)/final.gds
+lane_gds_if_missing = $(if $(wildcard $(LANE_GDS)),,$(LANE_GDS))
+
+$(call top_stamp,gds): $(TOP_DIR)/final.odb $(lane_gds_if_missing) flow/buc/merge_gds.py $(LANE_LEF) FORCE
+	$(call update_top_stamp,$(LANE_GDS))
+
+$(TOP_DIR)/final.gds: $(call top_stamp,gds)
+	klayout -zz -rd design=$(TOP_DIR)/final.def -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
+	    -rd lefs="$(GDS_LEFS) $(LANE_LEF)" -rd cells="$(CELL_GDS)" -rd block=buc_lane -rd block_gds=$(LANE_GDS) \
+	    -rd empty='fakeram.*' -r flow/buc/merge_gds.py > $(TOP_DIR)/gds.log 2>&1 || { cat $(TOP_DIR)/gds.log; exit 1; }
+	cat $(TOP_DIR)/gds.log
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ BLOCK_LEF=$(LANE_LEF) \
+	    openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+# The top's and the lane's final netlists, each lane copy with the lane's parasitics,
+# one session for each mode and corner. The target fails on negative slack or on a net
+# without parasitics.
+FLAT_DIR      = $(TOP_DIR)/flat_timing
+FLAT_MODES    = func shift bist
+FLAT_CORNERS  = ss ff
+FLAT_INPUTS   = TOP_NETLIST=$(TOP_DIR)/final.v TOP_PARASITICS=$(TOP_DIR)/final.spef \
+                LANE_NETLIST=$(LANE_DIR)/final.v LANE_PARASITICS=$(LANE_DIR)/final.spef
+
+# $(1) folder, $(2) inputs; one shell command, which fails if any run fails
+flat_timing = mkdir -p $(1); status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+    $(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(1)/$${mode}_$$corner.txt \
+        $(LAYOUT) -exit scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
+    cat $(1)/$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no summary, see $(1)/$${mode}_$$corner.log"; status=1; }; \
+    done; done; test $$status = 0
+
+flat-timing: $(TOP_DIR)/final.odb
+	@$(call flat_timing,$(FLAT_DIR),$(FLAT_INPUTS))
+
+# Each bad input must fail the check, for the reason named beside it: the top's wire
+# capacitance twenty times over (negative setup), and the lane's parasitics without
+# their first 200 nets (nets left unannotated).
+FLAT_FAULT_DIR = $(TOP_DIR)/flat_timing_fault
+flat-timing-fault: FLAT_MODES = func
+flat-timing-fault: FLAT_CORNERS = ss
+flat-timing-fault: $(TOP_DIR)/final.odb
+	@mkdir -p $(FLAT_FAULT_DIR)
+	awk '/^\*CAP/ { cap = 1; print; next } /^\*(RES|END)/ { cap = 0 } cap && NF == 3 { $$3 = $$3 * 20 } { print }' \
+	    $(TOP_DIR)/final.spef > $(FLAT_FAULT_DIR)/top_heavy.spef
+	awk '/^\*D_NET/ { net++ } net > 0 && net <= 200 { next } { print }' $(LANE_DIR)/final.spef > $(FLAT_FAULT_DIR)/lane_short.spef
+	@! { $(call flat_timing,$(FLAT_FAULT_DIR)/heavy,$(FLAT_INPUTS) TOP_PARASITICS=$(FLAT_FAULT_DIR)/top_heavy.spef); }
+	grep -E '^FAIL .*setup +-' $(FLAT_FAULT_DIR)/heavy/func_ss.txt
+	@! { $(call flat_timing,$(FLAT_FAULT_DIR)/short,$(FLAT_INPUTS) LANE_PARASITICS=$(FLAT_FAULT_DIR)/lane_short.spef); }
+	grep -E '^FAIL .*unannotated [1-9]' $(FLAT_FAULT_DIR)/short/func_ss.txt
+	@echo "flat timing fails on both bad inputs"
+
+# ----------------------------------------------------------------------------
+# Static drop of the routed top at the bumps
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/reports/final_ir_VDD.csv: $(TOP_DIR)/final.odb $(TOP_DIR)/bump_sources.toml flow/buc/ir_drop.tcl
+	IR_STAGE=final $(TOP_STAGE) -log $(TOP_DIR)/final_ir_drop.log -exit flow/buc/ir_drop.tcl
+	$(call check_constraints,$(TOP_DIR)/final_ir_drop.log)

@@ -5,9 +5,10 @@
 include tools/flow.mk
 include tools/checks.mk
 include tools/top.mk
+include tools/sim.mk
 
 .PHONY: all synth lane top-synth check-floorplan equivalence early early-lane early-top ci clean
-.PHONY: lane-gds signoff-lane-timing signoff-lane
+.PHONY: lane-gds signoff-lane-timing signoff-lane lane-power-sources
 
 all: lane top-synth
 
@@ -47,10 +48,15 @@ signoff-lane-timing: lane-gds
 signoff-lane: lane-gds
 	signoff run signoff/buc_lane.toml
 
+# The lane's drop is fed at the top's M7 crossings, which the drop stage writes out.
+lane-power-sources: $(LANE_DIR)/reports/ir_VDD.csv
+	cp $(LANE_DIR)/feed_points.toml signoff/buc_lane_feed.toml
+
 # ----------------------------------------------------------------------------
 # Continuous integration: the lane through global placement and its checks
 # ----------------------------------------------------------------------------
-ci: lane check-floorplan equivalence early
+ci:
+	sh scripts/ci.sh
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR) $(BUILD)/flow/sources.f
@@ -58,11 +64,14 @@ clean:
 # ----------------------------------------------------------------------------
 # Top through placement, with the lane's views, its drop at the bumps and its checks
 # ----------------------------------------------------------------------------
-.PHONY: lane-views top check-floorplan-top top-power-sources
+.PHONY: lane-views top top-gds flat-timing flat-timing-fault check-floorplan-top top-power-sources
 
 lane-views: $(LANE_LEF) $(LANE_LIBS)
 
 top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/ir_VDD.csv $(TOP_DIR)/4_place.png
+
+# Top through the clock trees, routing and fill to its GDS, with the lane as a cell
+top-gds: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/reports/final_ir_VDD.csv
 
 check-floorplan-top: $(TOP_DIR)/reports/check_floorplan.txt
 	cat $<

@@ -62,8 +62,14 @@ proc read_physical {} {
 # Stage databases
 # ----------------------------------------------------------------------------
 proc read_constraints {} {
-    foreach file $::env(SDC_FILES) { read_sdc $file }
+    read_sdc_files
     source $::platform/setRC.tcl
+}
+
+# Port budgets count from the mean clock arrival that the session sees when the SDC is
+# read, so behind the tree it is read again once wires are estimated or extracted.
+proc read_sdc_files {} {
+    foreach file $::env(SDC_FILES) { read_sdc $file }
 }
 
 proc open_stage {name corners} {

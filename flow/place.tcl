@@ -77,4 +77,14 @@ report_tns
 # Congestion
 global_route -verbose -allow_congestion -congestion_report_file [report_file place_congestion.rpt]
 
+# Scan output nets
+# The equivalence job takes the scan outputs off the netlist by their declaration and
+# assignment, so each output net gets a name of its own in place of the port's.
+set index 0
+foreach {scan_in scan_out} $scan_chains {
+    set net [[$block findBTerm $scan_out] getNet]
+    if {[$net getName] eq $scan_out} { $net rename scan_end_$index }
+    incr index
+}
+
 save_stage 4_place

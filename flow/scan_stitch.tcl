@@ -45,20 +45,32 @@ proc stitch_chains {chains} {
     }
 }
 
-# The output port leaves its tie cell and joins the last flop's net.
+# The output port leaves its tie and joins the last flop's net.
 proc reconnect_output {port_name net} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
     set old [$port getNet]
     $port disconnect
     $port connect $net
-    if {$old ne "NULL"} {
-        foreach term [$old getITerms] {
-            set inst [$term getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$term getNet] getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    if {$old ne "NULL"} { remove_dead_driver $old }
+}
+
+# The old net keeps the port's name, so it goes with the tie and any buffers that drove
+# only it. Left in place, a netlist written by name would give the port two drivers.
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] } else { return }
     }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} return
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} return
+    set inputs {}
+    foreach term [$driver getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend inputs [$term getNet] }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_dead_driver $input }
 }

@@ -14,7 +14,11 @@ lane_grid_drop       placement    +41.5      0         +19.1     0        n/a   
 lane_pins_settled    placement    -7.5       -9.0      +8.0      0        n/a   5077 (52%)
 top_first_place      placement    -52.4      -52.4     +41.6     0        n/a   83085 (80%)
 top_place_repaired   placement    +61.3      0         +48.9     0        n/a   83087 (80%)
+top_clock_tree_route final        +21.9      0         +6.8      0        0     83527 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
+
+From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
+with propagated clocks on extracted parasitics, and DRC is the router's marker count.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.
@@ -34,4 +38,20 @@ trial power and 44 mW for each lane (368 mW), against the top's limit of 1.9%.
 Run                  Grid               VDD drop    VSS drop
 ==================== ================== =========== ===========
 top_place_repaired   M8, M9 0.44/1.0 um 0.59%       0.83%
+top_clock_tree_route M8, M9 0.44/1.0 um 0.68%       0.83%
 ==================== ================== =========== ===========
+
+The routed runs of the lane are listed below. Slacks are sign-off's on the extracted
+layout, worst over the modes, setup at SS and hold at any corner. Overflow is the
+global route's, DRC counts the router's markers, and area is cells, taps and macros
+over the core before fill. Sign-off's own DRC ran in the whole runs alone.
+
+==================== ============ ========== ========= ========= ======== ===== ==================
+Run                  Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Area (um2, util)
+==================== ============ ========== ========= ========= ======== ===== ==================
+lane_first_route     final        +26.8      0         -13.6     0        0     5216 (53%)
+lane_port_hold       final        +27.6      0         -19.5     0        0     5173 (53%)
+lane_port_hold       final        +32.1      0         +8.8      0        0     5192 (53%)
+lane_macro_clock     final        +30.0      0         +9.8      0        0     5185 (53%)
+lane_signoff         final        +32.6      0         +9.2      0        0     5195 (53%)
+==================== ============ ========== ========= ========= ======== ===== ==================

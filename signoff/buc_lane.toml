@@ -39,6 +39,11 @@ load_ff = 4
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode bypasses only reset synchronizers, and the lane has none because its reset arrives synchronous from the top"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

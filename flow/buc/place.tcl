@@ -25,6 +25,25 @@ stitch_top_chains $scan_chains $ring_chain $lane_order
 
 # Port buffers and timing-driven placement
 buffer_ports
+
+# buffer_ports passes over inputs under case analysis (mbist_en in the functional
+# mode), so each input that still meets logic gets its buffer here. Clock ports get
+# the root buffers of their trees.
+set clock_ports {}
+foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] } }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach term [$net getITerms] { if {![string match BUF* [[[$term getInst] getMaster] getName]]} { set bare 1 } }
+    if {!$bare} continue
+    set pin_x [[$bterm getBBox] xCenter]
+    set pin_y [[$bterm getBBox] yCenter]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name input_$name -net_name input_$name \
+        -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]]
+    puts "Input buffer: [$bterm getName]"
+}
 global_placement -density $place_density -timing_driven -incremental
 
 # Repair and legal placement

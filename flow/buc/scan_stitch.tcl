@@ -98,8 +98,27 @@ proc stitch_top_chains {chains ring_chain lanes} {
 # The output port leaves its tie cell and joins the chain's last net.
 proc reconnect_output {port_name net} {
     set port [[ord::get_db_block] findBTerm $port_name]
+    set old_net [$port getNet]
     $port disconnect
     $port connect $net
+    remove_idle_buffers $old_net
+}
+
+# Synthesis drives each tied scan output through a buffer, which drives nothing once
+# the port has left it.
+proc remove_idle_buffers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        set loads 0
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } else { incr loads } }
+        if {$loads || $driver eq ""} return
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} return
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
 }
 
 # Tie cells that drive nothing after the stitch go.

@@ -72,6 +72,7 @@ set m9_resistance      8.9e-3
 # ----------------------------------------------------------------------------
 set place_corners      {ss}
 set place_density      0.60
+set port_buffer        BUFx3_ASAP7_75t_SL
 set scan_chains {
     scan_in[0] scan_out[0]
     scan_in[1] scan_out[1]
@@ -89,3 +90,33 @@ set supply_volts       0.70
 set trial_input_activity 0.2
 # Trial power of one lane at an input activity of 0.2, from its placed run
 set lane_power_mw      44.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS, hold at SS and FF.
+set route_corners      {ss ff}
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_wire_layer   M5
+# Slew at register pins at SS, under the 60 ps that sign-off allows at TT
+set clock_max_slew     45
+# Port registers stay within 30 ps of the mean arrival.
+set clock_max_skew     20
+# The trunks run 280 um from the centre to each end column; a buffer every 60 um keeps
+# the slew at every tree pin under the limit, not only at the registers.
+set clock_buffer_distance 60
+# Flat timing reads block hold a few ps worse than the block alone.
+set hold_margin        10
+set setup_margin       5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_end_iterations 64
+set extraction_rules     $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set filler_cells       [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -68,3 +68,37 @@ set scan_chains {
 set trial_input_activity 0.2
 # M7 straps of the top over the lane, x of the first crossing by rail
 set m7_feed_offset     {VDD 2.5 VSS 5.0}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS, hold at SS and FF.
+set route_corners        {ss ff}
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+# Clock wires are estimated as M5, where the tree is routed, not at the platform's mean.
+set clock_wire_layer     M5
+# Slew at register pins at SS, under the 60 ps that sign-off allows at TT
+set clock_max_slew       50
+# Port registers stay within 30 ps of the mean arrival.
+set clock_max_skew       30
+set macro_clock_pin      clk
+# Leaf buffer of each SRAM, in the channel west of its clock pin
+set macro_clock_buffer   BUFx12f_ASAP7_75t_L
+set macro_buffer_offset  2.0
+# Block timing reads 4 to 6 ps worse in flat timing of the top, so hold keeps more.
+set hold_margin          10
+set setup_margin         5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_end_iterations 64
+set extraction_rules     $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers of each flavour, whose implant matches its neighbours. Decaps placed
+# after routing can break spacing to the wires.
+set filler_cells         [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

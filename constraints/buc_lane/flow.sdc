@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# flow.sdc : lane clock and merged modes for layout
+# ----------------------------------------------------------------------------
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+
+# Mode
+# Test mode is off, as in the functional and BIST modes.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off; the hold of every shift path is still timed through SI.
+set_case_analysis 0 [get_ports scan_en]
+# mbist_en is left free, so that layout buffers its port and repairs the functional
+# and the BIST paths in one session.

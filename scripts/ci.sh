@@ -1,0 +1,61 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# ci.sh : continuous integration steps and their count
+# ----------------------------------------------------------------------------
+# The testbench, mutants and coverage of both levels run beside the lane flow,
+# which goes through global placement and stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply. The
+# placed netlist is then proved equal to the RTL, the placed lane is held to the
+# floorplan and scan targets, and each level's constraints go through the early
+# sign-off.
+
+cd "$(dirname "$0")/.." || exit 2
+mkdir -p build/ci
+
+passed=0
+failed=0
+step() {
+    name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        echo "=== $name: FAIL"
+    fi
+}
+
+# Function checks of each level, in the background
+function_checks() {
+    level=$1
+    signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 4 \
+        --out build/ci/function_$level > build/ci/function_$level.log 2>&1
+    status=$?
+    tail -n 20 build/ci/function_$level.log
+    grep -q '^SIGNOFF PARTIAL' build/ci/function_$level.log && [ "$status" -eq 0 ]
+}
+function_checks buc_lane > build/ci/function_buc_lane.out 2>&1 &
+lane_pid=$!
+function_checks buc > build/ci/function_buc.out 2>&1 &
+top_pid=$!
+
+step "lane through placement" make lane
+step "floorplan check" make check-floorplan
+step "equivalence" make equivalence
+step "top synthesis" make top-synth
+step "early sign-off, lane" make early-lane
+step "early sign-off, top" make early-top
+
+wait_step() {
+    wait "$1"
+    status=$?
+    cat "$2"
+    return $status
+}
+step "function checks, lane" wait_step $lane_pid build/ci/function_buc_lane.out
+step "function checks, top" wait_step $top_pid build/ci/function_buc.out
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

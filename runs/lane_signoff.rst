@@ -29,17 +29,43 @@ under ``[[allow]]`` with that reason.
 ------------
 
 With both fixes the lane was built again from placement and signed off whole. Every
-check that does not need a bench passed. The checks below could not run, because the
-lane's design description names no bench yet; they stand in ``signoff/pending``.
+check that needs no bench passed. The lane's design description named no bench yet,
+so the design, bench, gate simulation, coverage, mutant, power and drop checks could
+not run.
 
 .. code-block:: text
 
    ERROR design       9 of 10 items passed
            error bench: the design's bench needs "top" and "files"; for a hardened block see 'signoff help levels'
-   ERROR bench, gatesim, coverage, mutants, power, ir: the same cause
    SIGNOFF FAIL buc_lane (not signed off): 20 passed; failed: design, bench, coverage, mutants, gatesim, power, ir
 
-The figures of the second run are given below.
+3 Third Run
+-----------
+
+The lane is tested where it stands, by the top's bench, which was then named in the
+lane's design description. The same layout was signed off again. Bench, gate
+simulation, coverage, mutants and power passed, with 13.9 mW for lane 0 in the
+sustained workload. The drop failed to run on VSS.
+
+.. code-block:: text
+
+   error drop/VSS: power.sources: ['M6', 130.0, 10.058] lies on no wire of VSS
+
+The committed feed points came from an earlier outline, 0.45 um wider, and the last
+column of VSS crossings lay beyond the die. They were replaced by those that the drop
+stage writes for the present outline (``make lane-power-sources``). With them the drop
+at the workload's power is 0.082% on VDD and 0.077% on VSS, against 0.5%.
+
+With the new feed points and no open items the same layout was signed off whole once
+more, with its figures recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1071 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS buc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures of the signed-off layout are given below.
 
 ============================== ================
 Figure                         Value
@@ -58,13 +84,13 @@ Wire length                    97,313 um
 Router markers                 0
 DRC markers judged             0 (77,074 in rules that stock blocks break)
 LVS                            pass, SRAMs as black boxes
+Power, workload                13.9 mW (SRAMs 11.3 mW)
+Static drop, VDD / VSS         0.082% / 0.077%
 ============================== ================
 
-3 Not Checked
+4 Not Checked
 -------------
 
-The bench, gate simulation, coverage, mutants, power and static drop were not run.
-The drop at the trial power of 43.1 mW, on the placed lane and fed at the top's M7
-crossings, is 0.26% on VDD and 0.28% on VSS against 0.5%. DRC ran on 36 of the die's
-104 windows, as the kit's check does for a die of this size. Paths that touch the
-SRAMs rest on their typical view and are estimates.
+DRC ran on 36 of the die's 104 windows, as the kit's check does for a die of this
+size. Paths that touch the SRAMs, and the SRAMs' power, rest on their typical view
+and are estimates. One mutant in the BIST collar's enable survived, within the bar.

@@ -1,4 +1,8 @@
 name,figure,value
+buc_lane,bench_latency_cycles,20
+buc_lane,bench_pulses_per_lane_cycle,1
+buc_lane,bench_steady_end_ns,22131
+buc_lane,bench_steady_start_ns,18131
 buc_lane,cell_area_um2,2333.03
 buc_lane,core_area_um2,9781.4
 buc_lane,die_area_um2,10003.5
@@ -6,6 +10,7 @@ buc_lane,excepted_endpoints,0
 buc_lane,exceptions,8
 buc_lane,hold_slack_ns,0.009241
 buc_lane,period_ns,1
+buc_lane,power_mw,13.8811
 buc_lane,setup_slack_ns,0.032582
 buc_lane,synth_cells,13199
 buc_lane,timed_endpoints,15271

@@ -14,7 +14,7 @@ lane_grid_drop       placement    +41.5      0         +19.1     0        n/a   
 lane_pins_settled    placement    -7.5       -9.0      +8.0      0        n/a   5077 (52%)
 top_first_place      placement    -52.4      -52.4     +41.6     0        n/a   83085 (80%)
 top_place_repaired   placement    +61.3      0         +48.9     0        n/a   83087 (80%)
-top_clock_tree_route final        +21.9      0         +6.8      0        0     83527 (81%)
+top_clock_tree_route final        +29.5      0         +5.6      0        0     83527 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -38,7 +38,7 @@ trial power and 44 mW for each lane (368 mW), against the top's limit of 1.9%.
 Run                  Grid               VDD drop    VSS drop
 ==================== ================== =========== ===========
 top_place_repaired   M8, M9 0.44/1.0 um 0.59%       0.83%
-top_clock_tree_route M8, M9 0.44/1.0 um 0.68%       0.83%
+top_clock_tree_route M8, M9 0.44/1.0 um 0.67%       0.83%
 ==================== ================== =========== ===========
 
 The routed runs of the lane are listed below. Slacks are sign-off's on the extracted

@@ -73,17 +73,17 @@ timing of the top and all eight lanes, with each lane copy's parasitics.
 ======================= ================ ================
 Figure                  First route      Final
 ======================= ================ ================
-Flow setup, SS          +30.8 ps         +21.9 ps
-Flow hold, FF           +3.2 ps          +6.8 ps
-Flat setup, SS          +19.8 ps         +11.0 ps
-Flat hold, FF           +4.7 ps          +5.5 ps
-Flat setup, shift SS    +123.7 ps        +727.8 ps
-Clock slew, TT          60.0 ps          40.1 ps
+Flow setup, SS          +30.8 ps         +29.5 ps
+Flow hold, FF           +3.2 ps          +5.6 ps
+Flat setup, SS          +19.8 ps         +18.0 ps
+Flat hold, FF           +4.7 ps          +6.8 ps
+Flat setup, shift SS    +123.7 ps        +728.7 ps
+Clock slew, TT          60.0 ps          40.6 ps
 Global route overflow   0                0
 Router markers          0                0
 Top cells, taps         not counted      23,569 and 3,720
 Utilization             81%              81%
-Drop VDD, VSS at 1.0    0.63%, 0.83%     0.68%, 0.83%
+Drop VDD, VSS at 1.0    0.63%, 0.83%     0.67%, 0.83%
 ======================= ================ ================
 
 The clock arrivals of the final run at each corner are given below, in ps from the
@@ -93,23 +93,23 @@ arrival at a lane's clk pin plus the lane's mean register latency from its view.
 ====== ======== ================ ================ ================
 Corner Mean     All registers    Port registers   Lane targets
 ====== ======== ================ ================ ================
-SS     378.1    -5.7 to +8.0     -5.7 to +8.0     +3.8 to +15.7
-TT     280.8    -5.3 to +5.0     -5.3 to +4.1     +1.9 to +13.1
-FF     225.1    -7.0 to +6.1     -7.0 to +4.8     +1.5 to +13.4
+SS     375.0    -5.8 to +8.2     -5.8 to +8.2     +3.6 to +15.5
+TT     278.2    -4.8 to +4.5     -4.8 to +4.5     +2.7 to +12.3
+FF     222.8    -6.3 to +5.2     -6.3 to +4.0     +2.7 to +12.8
 ====== ======== ================ ================ ================
 
-In flat timing the 960 port registers arrive between -14.1 and -0.4 ps of the mean of
-all 21,768 clk registers at SS, and between -12.1 and -0.3 ps at FF, against a window
-of 30 ps.
+In flat timing the 960 port registers arrive between -14.3 and -0.3 ps of the mean of
+all 21,768 clk registers at SS (383.5 ps), and between -11.6 and -1.3 ps at FF
+(228.1 ps), against a window of 30 ps.
 
 .. code-block:: text
 
-   PASS func  ss  setup     11.0 ps  hold     15.6 ps  unannotated 0
-   PASS func  ff  setup    203.7 ps  hold      5.5 ps  unannotated 0
-   PASS shift ss  setup    727.8 ps  hold     15.6 ps  unannotated 0
-   PASS shift ff  setup    868.3 ps  hold      5.5 ps  unannotated 0
-   PASS bist  ss  setup     11.0 ps  hold     15.6 ps  unannotated 0
-   PASS bist  ff  setup    203.7 ps  hold      5.5 ps  unannotated 0
+   PASS func  ss  setup     18.0 ps  hold     19.1 ps  unannotated 0
+   PASS func  ff  setup    199.1 ps  hold      6.8 ps  unannotated 0
+   PASS shift ss  setup    728.7 ps  hold     19.1 ps  unannotated 0
+   PASS shift ff  setup    868.7 ps  hold      6.8 ps  unannotated 0
+   PASS bist  ss  setup     18.0 ps  hold     19.1 ps  unannotated 0
+   PASS bist  ff  setup    199.1 ps  hold      6.8 ps  unannotated 0
 
 The flat check was run on two bad inputs and failed on both: the top's parasitics with
 every capacitance twenty times over (setup -2794 ps), and the lane's parasitics
@@ -121,7 +121,7 @@ parasitics (29.7 mW) and 44 mW for each lane, fed at the bump points.
 .. code-block:: text
 
    Rail    drop (mV)   at 1.0 (%)  at 1.25 (%)
-   VDD          4.74         0.68         0.85
+   VDD          4.71         0.67         0.84
    VSS          5.84         0.83         1.04
 
 4 Not Checked

@@ -23,36 +23,42 @@ then ``BENCH FAIL`` and an error. The commands that build and run the bench are 
 2 Runs
 ------
 
-The runs are listed below with their simulated length and their time on RTL at a 1 ns period.
+The runs are listed below with their simulated length and their time on RTL at a 1 ns period. Together they take
+about 14 s, and the Verilator build about 28 s.
 
 =============== ========== ======== ==========================================================================
 Run             Simulated  Time     Coverage
 =============== ========== ======== ==========================================================================
-workload        23 us      0.5 s    all lanes take a pulse every cycle for 4000 cycles, random positions and
+workload        23 us      0.6 s    all lanes take a pulse every cycle for 4000 cycles, random positions and
                                     intensities; prints the figures of section 4
-ring            44 us      1.1 s    identity, scratch, unmapped and command reads, lane registers, forwarded
+ring            60 us      1.2 s    identity, scratch, unmapped and command reads, lane registers, forwarded
                                     and done frames with every hop count, cut frames and stray words, loader
-                                    traffic with the ring busy
-ring_frames     65 us      1.6 s    ring reset asserted and released in each word of a frame, with and
+                                    traffic with the ring busy, ORIGIN_X of a running lane rewritten twelve
+                                    times, an ARM behind forty pending copies followed by a DISARM (twice),
+                                    ARM then DISARM with 0 to 3 idle ring cycles between them
+ring_frames     65 us      0.9 s    ring reset asserted and released in each word of a frame, with and
                                     without gaps between frames, then every later frame and the registers
-core_reset      108 us     2.1 s    core reset at 40 ns in mid-traffic (three times), a header in the first
+core_reset      108 us     1.4 s    core reset at 40 ns in mid-traffic (three times), a header in the first
                                     cycle after it, lanes disarmed through the register copy, STATUS reads
                                     swept across the start and end of a reset, STATUS, MBIST and DROPS during
                                     a 2 us reset, BIST then a core reset alone
-ring_reset      101 us     1.9 s    ring reset at 40 ns while lanes run (three times): every pulse on the old
+ring_reset      101 us     1.3 s    ring reset at 40 ns while lanes run (three times): every pulse on the old
                                     geometry, a frame in the first ring cycle after it, defaults afterwards
-reset_sweep     165 us     3.8 s    core, ring and both resets at 40 ns placed in each of ten ring cycles of
+reset_sweep     165 us     2.1 s    core, ring and both resets at 40 ns placed in each of ten ring cycles of
                                     a register copy followed by an ARM; lane 0 checked on the copied geometry
-mbist           78 us      1.6 s    BIST raised in mid-traffic and mid-load, ARM ignored during BIST, done
+mbist           125 us     1.6 s    BIST raised in mid-traffic and mid-load, ARM ignored during BIST, done
                                     and fail, STATUS and MBIST, lanes disarmed after, all-zero and all-one
-                                    knots, BIST dropped in mid-march and in its wait
-overrun         99 us      4.0 s    random drive_ready stalls, flags and counters over the ring, CLEAR, reads
+                                    knots, BIST dropped in mid-march and in its wait; then in the drain, the
+                                    march and the result collection in turn: ``mbist_en`` low for less than
+                                    the retire, a core reset with ``mbist_en`` high, a core reset during the
+                                    retire, and ``mbist_en`` raised during a core reset
+overrun         99 us      2.6 s    random drive_ready stalls, flags and counters over the ring, CLEAR, reads
                                     of a counter stepping every cycle, counters held at 65535, bad parity
-clamp           26 us      0.5 s    every edge position of both axes with scale 0, 0x0001, 0x1000, 0x8000 and
+clamp           26 us      0.6 s    every edge position of both axes with scale 0, 0x0001, 0x1000, 0x8000 and
                                     0xFFFF, random positions, all-zero and all-one knots at the lattice edges
-load_stream     28 us      0.6 s    each lane loaded while it takes a pulse every cycle, then with short gaps,
+load_stream     28 us      0.7 s    each lane loaded while it takes a pulse every cycle, then with short gaps,
                                     then the effect of every knot
-loader_errors   38 us      0.7 s    bad lane, zero and overlong counts, reserved bits, header with tlast, knot
+loader_errors   38 us      0.6 s    bad lane, zero and overlong counts, reserved bits, header with tlast, knot
                                     beats without a header, header in mid-packet, missing and early tlast,
                                     core reset in mid-packet, then every touched knot
 =============== ========== ======== ==========================================================================
@@ -74,17 +80,30 @@ throughput              the workload takes a pulse on every lane in every cycle 
 pulse_ready             low from the 6th edge of a core reset, the 4th edge after ``mbist_en`` rises,
                         a bounded time after DISARM, ENABLE 0 or the end of a ring reset, and until the
                         next ARM; an ARM during BIST is ignored
-grid_tready             low from the 6th edge of a core reset, from the 4th edge of BIST until 16 edges
-                        after ``mbist_en`` falls
+cancelled ARM           a lane whose ARM is followed by a DISARM ends disarmed: ``pulse_ready`` stays
+                        low and ``STATUS.armed`` reads 0; where the ARM waits behind pending copies when
+                        the DISARM arrives, ``pulse_ready`` never rises at all
+copy latency            with no copy in flight, a pulse taken more than 3 ``ring_clk`` cycles after the
+                        edge that takes the last word of a lane register write runs on the new value;
+                        behind pending copies the bound grows by 8 ring cycles for each copy
+grid_tready             low from the 6th edge of a core reset, and from the 4th edge of BIST until 18
+                        edges (2 of synchronizer and 16 of retire) after the edge that first sees
+                        ``mbist_en`` low
 credits                 a lane that reads in every cycle holds at most four knots: the count of knots
                         taken for it, less the edges at which its banks may have been free, never
                         exceeds four; ``grid_tready`` held low 48 cycles for an idle lane fails
 knot effect             a pulse reads the knot its bank held in its read cycle, checked through the drive
                         code; loader errors leave knots as the state table says
 parity flag             set by a pulse whose corners include a knot with bad parity
-BIST                    ``mbist_done`` not before 2624 edges after ``mbist_en`` rises, within 64 edges
-                        after that, held while ``mbist_en`` is high, low 5 edges after it falls;
-                        ``mbist_fail`` and the MBIST register stay zero; a completed march leaves an
+BIST done               ``mbist_done`` rises 2,643 edges after the edge that first sees ``mbist_en`` high,
+                        within one edge
+BIST restart            a run restarted before the retire has ended completes 2,659 edges (16 + 2,643)
+                        after the edge that first saw ``mbist_en`` low, within one edge. A run that a
+                        core reset restarts completes 2,624 to 2,651 edges after the first edge that
+                        sees ``rst_n`` high, because its start after the reset is not given exactly
+BIST exit               ``mbist_done`` stays high while ``mbist_en`` is high, and is low from the 4th
+                        edge after the edge that first sees ``mbist_en`` low
+BIST result             ``mbist_fail`` and the MBIST register stay zero, and a completed march leaves an
                         all-zero lattice
 ring frame              each word of a complete frame leaves 4 ring edges after it was taken, served or
                         forwarded as the station rule says; cut frames and stray words leave nothing;
@@ -102,7 +121,7 @@ ring reset geometry     pulses taken after a ring reset use the old geometry in 
 4 Figures
 ---------
 
-The workload run prints the figures below.
+The workload run prints the figures below, as ``FIGURE NAME VALUE`` lines.
 
 =========================== ===================================================================
 Figure                      Meaning
@@ -113,7 +132,32 @@ Figure                      Meaning
 ``steady_end_ns``           end of the steady window
 =========================== ===================================================================
 
-5 Model Tolerances
+5 Measured Timing
+-----------------
+
+The ``ring`` and ``mbist`` runs also print the timing that they measure at the ports, as notes. The figures of
+seed 1 on RTL are given below, with the bound that the bench applies. Every edge count starts at the edge
+that first sees the pin change, and ends at the edge that first sees the output change.
+
+=============================================== ===================== ============= ==================
+Quantity                                        Bound                 Measured      Run
+=============================================== ===================== ============= ==================
+``mbist_done`` rise after ``mbist_en`` rises    2,642 to 2,644        2,643         ``mbist``
+``mbist_done`` rise, restart within the retire  2,658 to 2,660        2,660         ``mbist``
+``mbist_done`` rise after a core reset          2,624 to 2,651        2,644         ``mbist``
+``mbist_done`` fall after ``mbist_en`` falls    at most 4 edges       3             ``mbist``
+``grid_tready`` rise after ``mbist_en`` falls   low through edge 18   20            ``mbist``
+last pulse on the old ``ORIGIN_X``              none                  23.2 ns       ``ring``
+first pulse on the new ``ORIGIN_X``             at most 30 ns         24.2 ns       ``ring``
+=============================================== ===================== ============= ==================
+
+The ``ORIGIN_X`` figures are pulse times at the west port, counted from the ``ring_clk`` edge that takes the
+write's last word. A pulse of lane 0 reaches the origin subtraction 2 edges after the port takes it
+(*Amherstia-BUC Specification*, section 2.6), so the copy reached the lane between 25.2 and 26.2 ns after that
+edge, inside the third ring cycle. The restart figure follows from section 5 of the same document: 2 cycles of
+synchronizer and 16 of retire, then a new run of 2,641 cycles from its drain.
+
+6 Model Tolerances
 ------------------
 
 Where the documents leave timing free, the bench accepts every outcome they allow and no other.
@@ -128,3 +172,65 @@ Where the documents leave timing free, the bench accepts every outcome they allo
 * DROPS and MBIST read as zero while the core is in reset, as the other status fields do (*Amherstia-BUC
   Specification*, section 4.3).
 * An ARM written during a core reset may or may not take effect after it.
+* A pulse taken between the edge that takes the last word of a write to a running lane's register and the copy
+  latency bound of section 3 may use the old or the new value of each register.
+
+7 Mutants
+---------
+
+Sign-off draws mutants from the RTL of each level and runs every bench run against each of them. A mutant is
+caught when a run fails or hangs, and mutants proved to change no output are drawn again. The results of the
+default draw are listed below. The lane's mutants are placed in lane 0 of the top, where the bench tests it.
+
+============ ==================== ==================== ==========================
+Level        All modules (caught) Control (caught)     Survivors
+============ ==================== ==================== ==========================
+``buc``      30 of 30, bar 26     15 of 20, bar 14     95, 104, 107, 108, 112
+``buc_lane`` 30 of 30, bar 26     19 of 20, bar 14     110
+============ ==================== ==================== ==========================
+
+Each survivor was studied at the ports. None of them changes a port under the rules of the specification,
+for the reasons given below.
+
+======== ======================================== ======================================================
+Mutant   Change                                   Why no port shows it
+======== ======================================== ======================================================
+95       lane configuration: the registered       The lane repeats one configuration write in the first
+         configuration write resets to 1          cycle after its reset, while it is disarmed. Every
+                                                  core reset is followed by a copy of every ring
+                                                  register, and an ARM is sent only after all pending
+                                                  copies (*Amherstia-BUC Specification*, section 4.2),
+                                                  so each register is rewritten before any pulse can use
+                                                  it.
+104      lane gain: the valid bit of the density  The bit is loaded in every cycle from the stage before
+         stage loses its reset                    it, which the reset clears, so it is zero after the
+                                                  first cycle of a core reset. A pulse caught in that
+                                                  cycle is cleared by the next stage, which a reset of
+                                                  the minimum length (40 cycles) still holds, and a core
+                                                  reset loses the pulses in flight anyway
+                                                  (*Amherstia-BUC Specification*, section 6.2).
+107      BIST controller: one load of the 6-bit   Every BIST interval seen at the ports keeps its
+         step count gives 2 instead of 0          measured length (section 5 above) with this change,
+                                                  for every stop, restart and core reset that the
+                                                  ``mbist`` run places in the drain, the march and the
+                                                  result collection, and the ``mbist``, ``ring`` and
+                                                  ``core_reset`` logs are identical to those without it.
+                                                  The loaded value is replaced before the count is used.
+108      core control: a held DISARM clears the   The DISARM stays held until the next transfer replaces
+         arm state in every cycle, not only when  it, and a lane can only be armed by a new transfer (an
+         applied                                  ARM), which first replaces it. The held DISARM
+                                                  therefore only clears arm state that it has already
+                                                  cleared. The ``ring`` run, which arms and disarms with
+                                                  pulses flowing, gives an identical log.
+112      lane 4 knot store: the write bit of the  Every BIST read becomes a write of the word that the
+         BIST command stuck at 1                  read expects. On a fault-free bank that word is
+                                                  already stored, so the lattice ends as after a correct
+                                                  march and the fail bits stay zero, as they must. Only
+                                                  a defective bank would show the change, and the ports
+                                                  cannot insert a memory fault.
+110      lane BIST collar: the functional enable  The bank is also read in idle cycles. Those reads are
+         of bank 2 stuck at 1                     taken by no register, because the steer registers load
+                                                  only with a valid pulse (*Amherstia-BUC
+                                                  Specification*, section 2.6), and every write is
+                                                  unchanged. Only the power changes.
+======== ======================================== ======================================================

@@ -19,6 +19,9 @@ module buc_tb;
   localparam int     BIST_WAIT    = 64;
   localparam int     BIST_LENGTH  = 2560;
   localparam int     BIST_EXIT    = 16;
+  localparam int     BIST_SYNC    = 2;
+  localparam int     BIST_DONE    = 2643;
+  localparam int     COPY_REACH   = 3;
   localparam real    RESET_MIN    = 40.0;
 
   string test_name;
@@ -155,10 +158,14 @@ module buc_tb;
   longint      core_release_edge    = -NEVER;
   int          bist_high_edges = 0;
   longint      bist_start_edge      = -NEVER;
+  longint      bist_previous_start  = -NEVER;
   longint      bist_exit_edge       = -NEVER;
   longint      bist_wipe_edge       = NEVER;
   bit          bist_completed = 0;
   bit          bist_done_seen = 0;
+  bit          done_before = 0;
+  bit          exit_done_pending = 0;
+  bit          exit_ready_pending = 0;
 
   // lattice
   typedef struct {
@@ -183,6 +190,13 @@ module buc_tb;
 
   // lanes
   geometry_t    lane_geometry [LANES];
+  geometry_t    geometry_previous [LANES];
+  real          geometry_written [LANES];
+  real          geometry_settled [LANES];
+  real          copy_settle_time = 0.0;
+  real          copy_old_latest [LANES];
+  real          copy_new_earliest [LANES];
+  logic [LANES-1:0] ready_never = '0;
   bit           armed_model   [LANES];
   longint       ready_low_from [LANES];
   longint       last_gap      [LANES];
@@ -231,6 +245,9 @@ module buc_tb;
     logic [11:0] green;
     logic [11:0] blue;
     geometry_t   geometry;
+    geometry_t   previous;
+    bit          either;
+    real         since_write;
     longint      gap;
     bit          optional;
   } expect_t;
@@ -363,6 +380,11 @@ module buc_tb;
       end
       queue_bound[lane]      = 0;
       lane_geometry[lane]    = default_geometry();
+      geometry_previous[lane] = default_geometry();
+      geometry_written[lane]  = 0.0;
+      geometry_settled[lane]  = 0.0;
+      copy_old_latest[lane]   = -1.0;
+      copy_new_earliest[lane] = -1.0;
       armed_model[lane]      = 0;
       ready_low_from[lane]   = 0;
       last_gap[lane]         = 0;
@@ -530,14 +552,38 @@ module buc_tb;
     return matched;
   endfunction
 
+  // Geometry tried for a pulse: 0 its own, 1 to 15 its own with the registers
+  // of the mask taken from the previous geometry, 16 the defaults
+  function automatic geometry_t trial_geometry(expect_t pulse, int choice);
+    geometry_t geometry;
+    geometry = pulse.geometry;
+    if (choice == 16)
+      return default_geometry();
+    if (choice[0])
+      geometry.origin_x = pulse.previous.origin_x;
+    if (choice[1])
+      geometry.origin_y = pulse.previous.origin_y;
+    if (choice[2])
+      geometry.scale_x = pulse.previous.scale_x;
+    if (choice[3])
+      geometry.scale_y = pulse.previous.scale_y;
+    return geometry;
+  endfunction
+
+  // The matching runs from one call site, so the simulator builds it once
   function automatic void check_drive(int lane, expect_t pulse, drive_t observed, longint now);
-    bit     parity_bad;
-    bit     parity_mixed;
-    bit     unknown;
-    bit     other_bad;
-    bit     other_mixed;
-    bit     other_unknown;
-    int     latency;
+    bit        parity_bad;
+    bit        parity_mixed;
+    bit        unknown;
+    bit        own_bad;
+    bit        own_mixed;
+    bit        own_unknown;
+    bit        matched_own;
+    bit        matched_previous;
+    bit        matched_default;
+    bit        wanted;
+    geometry_t geometry;
+    int        latency;
     latency = int'(now - pulse.taken);
     drives_checked++;
     if (latency_seen < 0)
@@ -546,20 +592,63 @@ module buc_tb;
       latency_mixed = 1;
     if (latency != LATENCY)
       fail($sformatf("lane %0d: drive code %0d cycles after its pulse, not %0d", lane, latency, LATENCY));
-    if (match_geometry(lane, pulse, pulse.geometry, observed, parity_bad, parity_mixed, unknown)) begin
-      if (parity_mixed)
+
+    // own geometry, then the registers of a write still on its way
+    own_bad          = 0;
+    own_mixed        = 0;
+    own_unknown      = 0;
+    matched_own      = 0;
+    matched_previous = 0;
+    matched_default  = 0;
+    /*verilator unroll_disable*/
+    for (int choice = 0; choice <= 16; choice++) begin
+      geometry = trial_geometry(pulse, choice);
+      if (choice == 0)
+        wanted = 1;
+      else if (choice < 16)
+        wanted = geometry != pulse.geometry && !matched_previous && (pulse.either || !matched_own);
+      else
+        wanted = !matched_own && !matched_previous && !own_unknown;
+      if (!wanted)
+        continue;
+      if (match_geometry(lane, pulse, geometry, observed, parity_bad, parity_mixed, unknown)) begin
+        if (choice == 0) begin
+          matched_own = 1;
+          own_bad     = parity_bad;
+          own_mixed   = parity_mixed;
+        end else if (choice < 16) begin
+          matched_previous = 1;
+        end else begin
+          matched_default = 1;
+        end
+      end
+      if (choice == 0)
+        own_unknown = unknown;
+    end
+
+    if (matched_own) begin
+      if (own_mixed)
         parity_maybe[lane] = 1;
-      else if (parity_bad)
+      else if (own_bad)
         parity_flag[lane] = 1;
+      if (pulse.either && !matched_previous &&
+          (copy_new_earliest[lane] < 0.0 || pulse.since_write < copy_new_earliest[lane]))
+        copy_new_earliest[lane] = pulse.since_write;
       return;
     end
-    if (unknown && pulse.optional)
+    if (pulse.either && matched_previous) begin
+      if (pulse.since_write > copy_old_latest[lane])
+        copy_old_latest[lane] = pulse.since_write;
       return;
-    if (unknown) begin
+    end
+    if (own_unknown && pulse.optional)
+      return;
+    if (own_unknown)
       fail($sformatf("lane %0d: pulse at x %04h y %04h read a knot the bench never loaded", lane, pulse.x, pulse.y));
-      return;
-    end
-    if (match_geometry(lane, pulse, default_geometry(), observed, other_bad, other_mixed, other_unknown))
+    else if (matched_previous)
+      fail($sformatf("lane %0d: pulse taken %0.1f ns after the last word of a register write used the old value; a copy must reach the lane within %0d ring cycles",
+                     lane, pulse.since_write, COPY_REACH));
+    else if (matched_default)
       fail($sformatf("lane %0d: pulse taken at %0d (x %04h y %04h) used the default geometry, not its own",
                      lane, pulse.taken, pulse.x, pulse.y));
     else
@@ -731,13 +820,24 @@ module buc_tb;
 
   function automatic void lane_update(int lane);
     bit allowed;
+    geometry_t next;
     allowed = armed_model[lane] && ring_register[lane][FIELD_ENABLE][0];
     if (allowed) begin
+      next.origin_x = ring_register[lane][FIELD_ORIGIN_X];
+      next.origin_y = ring_register[lane][FIELD_ORIGIN_Y];
+      next.scale_x  = ring_register[lane][FIELD_SCALE_X];
+      next.scale_y  = ring_register[lane][FIELD_SCALE_Y];
+
+      // a running lane takes a new value once its copy has arrived
+      if (ready_low_from[lane] == NEVER && next != lane_geometry[lane]) begin
+        if ($realtime >= geometry_settled[lane])
+          geometry_previous[lane] = lane_geometry[lane];
+        geometry_written[lane] = $realtime;
+        if (copy_settle_time > geometry_settled[lane])
+          geometry_settled[lane] = copy_settle_time;
+      end
       ready_low_from[lane] = NEVER;
-      lane_geometry[lane].origin_x = ring_register[lane][FIELD_ORIGIN_X];
-      lane_geometry[lane].origin_y = ring_register[lane][FIELD_ORIGIN_Y];
-      lane_geometry[lane].scale_x  = ring_register[lane][FIELD_SCALE_X];
-      lane_geometry[lane].scale_y  = ring_register[lane][FIELD_SCALE_Y];
+      lane_geometry[lane]  = next;
     end else if (ready_low_from[lane] == NEVER) begin
       ready_low_from[lane] = ready_bound();
     end
@@ -750,6 +850,11 @@ module buc_tb;
       REG_SCRATCH: scratch = frame.data;
       REG_LANE: begin
         ring_register[decoded.lane][decoded.field] = frame.data[15:0] & lane_register_mask(decoded.field);
+        // behind pending copies the write may wait for all of them
+        if (transfer_free > ring_cycle)
+          copy_settle_time = $realtime + real'(transfer_free + 8 - ring_cycle) * RING_PERIOD;
+        else
+          copy_settle_time = $realtime + COPY_REACH * RING_PERIOD;
         mark_transfer(1);
         if (armed_model[decoded.lane] && ring_register[decoded.lane][FIELD_ENABLE][0] &&
             decoded.field != FIELD_ENABLE)
@@ -1112,17 +1217,22 @@ module buc_tb;
         fail($sformatf("pulse_ready[%0d] unknown", lane));
       if (cycle >= ready_low_from[lane] && pulse_ready[lane] !== 1'b0)
         fail($sformatf("pulse_ready[%0d] high while the lane must be idle", lane));
+      if (ready_never[lane] && pulse_ready[lane] !== 1'b0)
+        fail($sformatf("pulse_ready[%0d] rose, although its ARM was cancelled or followed by a DISARM", lane));
       accepted[lane] = pulse_valid[lane] && pulse_ready[lane] === 1'b1;
       if (accepted[lane]) begin
-        pulse.taken    = cycle;
-        pulse.x        = pulse_x[16 * lane +: 16];
-        pulse.y        = pulse_y[16 * lane +: 16];
-        pulse.red      = pulse_red[12 * lane +: 12];
-        pulse.green    = pulse_green[12 * lane +: 12];
-        pulse.blue     = pulse_blue[12 * lane +: 12];
-        pulse.geometry = lane_geometry[lane];
-        pulse.gap      = last_gap[lane];
-        pulse.optional = reset_low_edges > 0;
+        pulse.taken       = cycle;
+        pulse.x           = pulse_x[16 * lane +: 16];
+        pulse.y           = pulse_y[16 * lane +: 16];
+        pulse.red         = pulse_red[12 * lane +: 12];
+        pulse.green       = pulse_green[12 * lane +: 12];
+        pulse.blue        = pulse_blue[12 * lane +: 12];
+        pulse.geometry    = lane_geometry[lane];
+        pulse.previous    = geometry_previous[lane];
+        pulse.either      = $realtime < geometry_settled[lane];
+        pulse.since_write = $realtime - geometry_written[lane];
+        pulse.gap         = last_gap[lane];
+        pulse.optional    = reset_low_edges > 0;
         expected[lane].push_back(pulse);
         quiet_edges[lane] = 0;
       end else begin
@@ -1178,13 +1288,35 @@ module buc_tb;
     // grid loader
     beat_taken       = 0;
     tready_forbidden = (reset_low_edges >= 6) || (bist_high_edges >= 4) ||
-                       (bist_exit_edge > bist_start_edge && cycle <= bist_exit_edge + BIST_EXIT);
+                       (bist_exit_edge > bist_start_edge && cycle <= bist_exit_edge + BIST_SYNC + BIST_EXIT);
     if (judge_core) begin
       if ($isunknown(grid_tready))
         fail("grid_tready unknown");
       if (tready_forbidden && grid_tready !== 1'b0)
         fail("grid_tready high during core reset or memory BIST");
       beat_taken = grid_tvalid && grid_tready === 1'b1;
+    end
+
+    // BIST timing, for the record
+    if (judge_core && reset_low_edges == 0 && mbist_done === 1'b1 && !done_before) begin
+      if (core_release_edge > bist_start_edge)
+        note($sformatf("mbist_done rose %0d cycles after the core reset ended", cycle - core_release_edge));
+      else if (bist_exit_edge > bist_previous_start && bist_start_edge - bist_exit_edge < BIST_EXIT)
+        note($sformatf("mbist_done rose %0d cycles after mbist_en rose and %0d after its last fall", cycle - bist_start_edge,
+                       cycle - bist_exit_edge));
+      else
+        note($sformatf("mbist_done rose %0d cycles after mbist_en rose", cycle - bist_start_edge));
+    end
+    done_before = (mbist_done === 1'b1);
+    if (judge_core && bist_high_edges == 0 && bist_exit_edge > bist_start_edge && reset_low_edges == 0) begin
+      if (exit_done_pending && mbist_done === 1'b0) begin
+        note($sformatf("mbist_done low %0d cycles after the edge that first saw mbist_en low", cycle - bist_exit_edge));
+        exit_done_pending = 0;
+      end
+      if (exit_ready_pending && grid_tready === 1'b1) begin
+        note($sformatf("grid_tready high %0d cycles after the edge that first saw mbist_en low", cycle - bist_exit_edge));
+        exit_ready_pending = 0;
+      end
     end
 
     // credit bound: a lane writes at most one knot in a cycle its banks are free
@@ -1302,6 +1434,8 @@ module buc_tb;
       if (ready_low_from[lane] > cycle + 6)
         ready_low_from[lane] = cycle + 6;
     end
+    exit_done_pending   = 0;
+    exit_ready_pending  = 0;
     loader_before_reset = loader;
     loader.state        = LOADER_SYNC;
     loader_error        = 0;
@@ -1313,6 +1447,7 @@ module buc_tb;
   endfunction
 
   function automatic void bist_started();
+    bist_previous_start = bist_start_edge;
     bist_start_edge = cycle;
     bist_completed  = 0;
     bist_done_seen  = 0;
@@ -1325,35 +1460,62 @@ module buc_tb;
   endfunction
 
   function automatic void bist_ended();
-    bist_exit_edge = cycle;
+    bist_exit_edge     = cycle;
+    exit_done_pending  = bist_done_seen;
+    exit_ready_pending = 1;
     if (bist_completed)
       lattice_zero();
   endfunction
 
+  // Edge, counted from the one that first saw mbist_en high, at which
+  // mbist_done must rise within one, or 0 where the documents fix none
+  function automatic longint bist_done_due();
+    if (bist_start_edge <= core_release_edge + 8)
+      return 0;
+    if (bist_start_edge > bist_exit_edge + BIST_SYNC + BIST_EXIT + 2)
+      return BIST_DONE;
+
+    // raised again before the retire ended: a new drain follows the retire
+    if (bist_start_edge < bist_exit_edge + BIST_EXIT - 1 && bist_exit_edge > bist_previous_start + 4 &&
+        bist_previous_start > core_release_edge + 8)
+      return bist_exit_edge + BIST_EXIT + BIST_DONE - bist_start_edge;
+    return 0;
+  endfunction
+
   function automatic void bist_checks();
+    bit     restarted;
     longint since;
     if ($isunknown(mbist_done) || $isunknown(mbist_fail))
       fail("mbist_done or mbist_fail unknown");
     if (mbist_fail === 1'b1)
       fail("mbist_fail set on good memories");
-    if (bist_high_edges > 0 && reset_low_edges == 0 && core_release_edge < bist_start_edge) begin
-      since = cycle - bist_start_edge;
+
+    // a core reset with mbist_en high starts a new run once the reset ends
+    if (bist_high_edges > 0 && reset_low_edges == 0) begin
+      restarted = core_release_edge >= bist_start_edge;
+      since     = cycle - (restarted ? core_release_edge : bist_start_edge);
       if (mbist_done === 1'b1) begin
         if (since < BIST_WAIT + BIST_LENGTH)
-          fail($sformatf("mbist_done %0d cycles after mbist_en rose, before the march could finish", since));
-        if (!bist_done_seen && !bist_completed) begin
+          fail($sformatf("mbist_done %0d cycles after the run began, before the march could finish", since));
+        else if (!restarted && bist_done_due() > 0 && !bist_done_seen && since < bist_done_due() - 1)
+          fail($sformatf("mbist_done rose %0d cycles after the edge that first saw mbist_en high, not %0d within one",
+                         since, bist_done_due()));
+        if (!restarted && !bist_done_seen && !bist_completed)
           bist_completed = 1;
-          note($sformatf("memory BIST done %0d cycles after mbist_en rose", since));
-        end
         bist_done_seen = 1;
       end else begin
         if (bist_done_seen)
           fail("mbist_done fell while mbist_en is high");
+        if (!restarted && bist_done_due() > 0 && since == bist_done_due() + 1)
+          fail($sformatf("mbist_done still low %0d cycles after the edge that first saw mbist_en high, due at %0d within one",
+                         since, bist_done_due()));
+        if (restarted && since == BIST_DONE + 8)
+          fail($sformatf("mbist_done still low %0d cycles after the core reset ended", since));
         if (since == BIST_WAIT + BIST_LENGTH + 64)
           fail("mbist_done not set 64 cycles after the march should have ended");
       end
     end
-    if (bist_high_edges == 0 && cycle - bist_exit_edge > 5 && mbist_done !== 1'b0)
+    if (bist_high_edges == 0 && cycle - bist_exit_edge > BIST_SYNC + 1 && mbist_done !== 1'b0)
       fail("mbist_done high with mbist_en low");
   endfunction
 
@@ -1473,7 +1635,10 @@ module buc_tb;
     STEP_LOAD,
     STEP_WAIT_LOADER,
     STEP_WAIT_PULSES,
-    STEP_TRAFFIC
+    STEP_TRAFFIC,
+    STEP_BIST_START,
+    STEP_BIST_STOP,
+    STEP_BIST_DONE
   } step_e;
 
   step_e       step_kind = STEP_RING_WRITE;
@@ -1708,20 +1873,20 @@ module buc_tb;
   endtask
 
   // BIST
-  task automatic bist_start();
+  task automatic do_bist_start();
     @(negedge clk);
     #(0.2 * period);
     mbist_en = 1'b1;
   endtask
 
-  task automatic bist_stop();
+  task automatic do_bist_stop();
     @(negedge clk);
     #(0.3 * period);
     mbist_en = 1'b0;
     wait_cycles(BIST_EXIT + 20);
   endtask
 
-  task automatic bist_wait_done();
+  task automatic do_bist_wait_done();
     longint limit;
     limit = cycle + BIST_WAIT + BIST_LENGTH + 200;
     while (mbist_done !== 1'b1 && cycle < limit)
@@ -1774,6 +1939,9 @@ module buc_tb;
       STEP_WAIT_LOADER: do_wait_loader();
       STEP_WAIT_PULSES: do_wait_pulses();
       STEP_TRAFFIC:     do_traffic(int'(step_argument[0]));
+      STEP_BIST_START:  do_bist_start();
+      STEP_BIST_STOP:   do_bist_stop();
+      STEP_BIST_DONE:   do_bist_wait_done();
       default:          fail("unknown step");
     endcase
     step_busy = 0;
@@ -1840,9 +2008,165 @@ module buc_tb;
     run_step(STEP_TRAFFIC, 32'(cycles));
   endtask
 
+  task automatic bist_start();
+    run_step(STEP_BIST_START);
+  endtask
+
+  task automatic bist_stop();
+    run_step(STEP_BIST_STOP);
+  endtask
+
+  task automatic bist_wait_done();
+    run_step(STEP_BIST_DONE);
+  endtask
+
   task automatic pulse_cells(int lane, int row_first, int row_last, int column_first, int column_last);
     queue_cells(lane, row_first, row_last, column_first, column_last);
   endtask
+
+  // ==========================================================================
+  // Sequence server
+  // ==========================================================================
+
+  // The sequences below run in a process of their own rather than in the
+  // tests, which keeps the main process small enough to compile quickly.
+  typedef enum int {
+    SEQUENCE_COPY_LATENCY,
+    SEQUENCE_ARM_CANCEL,
+    SEQUENCE_ARM_DISARM,
+    SEQUENCE_BIST_PHASES
+  } sequence_e;
+
+  sequence_e sequence_kind = SEQUENCE_COPY_LATENCY;
+  bit        sequence_busy = 0;
+
+  task automatic run_sequence(sequence_e kind);
+    sequence_kind = kind;
+    sequence_busy = 1;
+    wait (!sequence_busy);
+  endtask
+
+  // ORIGIN_X of a running lane rewritten with no copy in flight
+  task automatic copy_latency_trials();
+    x_low[0]  = 16'h2000;
+    x_high[0] = 16'h5FFF;
+    y_high[0] = 16'h7BFF;
+    pulse_traffic(8'h01, 100);
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_ring(9 + trial);
+      copy_old_latest[0]   = -1.0;
+      copy_new_earliest[0] = -1.0;
+      ring_write(lane_address(0, FIELD_ORIGIN_X), (trial % 2 == 0) ? 32'h0000_2000 : 32'h0000_0000);
+      wait_ring(4);
+      note($sformatf("ORIGIN_X copy: last pulse on the old value taken %0.1f ns, first on the new %0.1f ns after the last word",
+                     copy_old_latest[0], copy_new_earliest[0]));
+    end
+    stop_pulses();
+    x_low[0]  = 16'h0000;
+    x_high[0] = 16'hFFFF;
+    y_high[0] = 16'hFFFF;
+  endtask
+
+  // An ARM held behind forty pending copies, then a DISARM of the same lane,
+  // which cancels the ARM, so pulse_ready never rises
+  task automatic arm_cancel_trials();
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 2; trial++) begin
+      disarm('1);
+      ring_drain();
+      pulse_traffic(8'h01, 100);
+      ready_never[0] = 1'b1;
+      @(negedge ring_clk);
+      for (int lane = 0; lane < lane_count; lane++)
+        for (int field = 0; field < 5; field++)
+          void'(queue_frame(make_frame(1'b1, lane_address(lane, field), field == FIELD_ENABLE ? 32'h1 :
+                                       {16'($urandom), 16'($urandom_range(16'h0700, 16'h0900))}), 0));
+      void'(queue_frame(make_frame(1'b1, ADDRESS_ARM, 32'h0000_0001), trial));
+      void'(queue_frame(make_frame(1'b1, ADDRESS_DISARM, 32'h0000_0001), 0));
+      ring_drain();
+      wait_cycles(int'(ready_bound() - cycle) + 400);
+      check_armed(0, 1'b0);
+      ready_never[0] = 1'b0;
+      arm(8'h01);
+      wait_ring(20);
+      check_armed(0, 1'b1);
+      stop_pulses();
+    end
+  endtask
+
+  // ARM then DISARM with nothing pending
+  task automatic arm_disarm_trials();
+    disarm(8'h01);
+    /*verilator unroll_disable*/
+    for (int gap = 0; gap < 4; gap++) begin
+      pulse_traffic(8'h01, 100);
+      wait_ring(10);
+      @(negedge ring_clk);
+      void'(queue_frame(make_frame(1'b1, ADDRESS_ARM, 32'h0000_0001), gap));
+      void'(queue_frame(make_frame(1'b1, ADDRESS_DISARM, 32'h0000_0001), 0));
+      ring_drain();
+      wait_cycles(int'(ready_bound() - cycle) + 100);
+      ready_never[0] = 1'b1;
+      wait_cycles(200);
+      check_armed(0, 1'b0);
+      ready_never[0] = 1'b0;
+      stop_pulses();
+    end
+  endtask
+
+  // Stops, restarts and core resets in the drain, the march and the result
+  // collection. Each restart begins with a new drain.
+  task automatic bist_phase_trials();
+    int phase_offsets [3] = '{30, 1000, 2632};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      bist_start();
+      wait_cycles(phase_offsets[i]);
+      @(negedge clk);
+      #(0.3 * period);
+      mbist_en = 1'b0;
+      wait_cycles(2 + i);
+      bist_start();
+      wait_cycles(40);
+      bist_wait_done();
+      bist_stop();
+
+      bist_start();
+      wait_cycles(phase_offsets[i]);
+      core_reset(RESET_MIN);
+      wait_cycles(20);
+      bist_wait_done();
+      @(negedge clk);
+      #(0.3 * period);
+      mbist_en = 1'b0;
+      wait_cycles(4 + i);
+      core_reset(RESET_MIN);
+      wait_cycles(40);
+
+      fork
+        core_reset(RESET_MIN);
+        begin
+          wait_cycles(10 + i);
+          bist_start();
+        end
+      join
+      wait_cycles(40);
+      bist_wait_done();
+      bist_stop();
+    end
+  endtask
+
+  always begin : sequence_server
+    wait (sequence_busy);
+    case (sequence_kind)
+      SEQUENCE_COPY_LATENCY: copy_latency_trials();
+      SEQUENCE_ARM_CANCEL:   arm_cancel_trials();
+      SEQUENCE_ARM_DISARM:   arm_disarm_trials();
+      default:               bist_phase_trials();
+    endcase
+    sequence_busy = 0;
+  end
 
   // ==========================================================================
   // Tests
@@ -1964,6 +2288,18 @@ module buc_tb;
     ring_background = 0;
     ring_drain();
     read_status_registers();
+
+    run_sequence(SEQUENCE_COPY_LATENCY);
+    run_sequence(SEQUENCE_ARM_CANCEL);
+    run_sequence(SEQUENCE_ARM_DISARM);
+  endtask
+
+  // STATUS.armed of one lane, read once every copy has settled
+  task automatic check_armed(int lane, logic armed);
+    logic [31:0] value;
+    ring_read(ADDRESS_STATUS, value);
+    if (value[1] !== 1'b1 || value[8 + lane] !== armed)
+      fail($sformatf("STATUS %08h: lane %0d armed bit should read %b", value, lane, armed));
   endtask
 
   // Returns just after the ring edge at which the driver puts word `word` of
@@ -2326,6 +2662,14 @@ module buc_tb;
     wait_cycles(200);
     stop_pulses();
     read_status_registers();
+
+    run_sequence(SEQUENCE_BIST_PHASES);
+    load_lattice('1, 0);
+    arm('1);
+    pulse_traffic('1, 100);
+    wait_cycles(200);
+    stop_pulses();
+    read_status_registers();
   endtask
 
   task automatic test_overrun();
@@ -2630,8 +2974,8 @@ module buc_tb;
     endcase
     ring_drain();
     wait_cycles(50);
-    $display("checked %0d drive codes (%0d dropped by the serializer), %0d ring frames", drives_checked,
-             drives_dropped, next_frame);
+    $display("checked %0d drive codes (%0d dropped by the serializer), %0d ring frames in %0.1f us", drives_checked,
+             drives_dropped, next_frame, $realtime / 1000.0);
     $display("at most %0d knots waited in a lane that read in every cycle", queue_bound_peak);
     if (drives_checked == 0 && test_name != "ring_frames")
       fail("no drive code was checked");
@@ -2653,12 +2997,12 @@ module buc_tb;
     #(0.02);
     case (test_name)
       "workload":      limit = 50.0e3;
-      "ring":          limit = 100.0e3;
+      "ring":          limit = 120.0e3;
       "ring_frames":   limit = 150.0e3;
       "core_reset":    limit = 250.0e3;
       "ring_reset":    limit = 200.0e3;
       "reset_sweep":   limit = 330.0e3;
-      "mbist":         limit = 160.0e3;
+      "mbist":         limit = 250.0e3;
       "overrun":       limit = 200.0e3;
       "clamp":         limit = 60.0e3;
       "load_stream":   limit = 80.0e3;

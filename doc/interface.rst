@@ -40,7 +40,7 @@ Port                Dir   Width   Clock      Budget   Function
 ``ring_out_valid``  out   1       ring_clk   4 ns     ring word present
 ``ring_out_start``  out   1       ring_clk   4 ns     first word of a frame
 ``ring_out_data``   out   16      ring_clk   4 ns     ring word
-``test_mode``       in    1       none       static   scan test; bypasses the reset synchronizers
+``test_mode``       in    1       none       static   scan test; high in shift, read by no logic
 ``scan_en``         in    1       both       static   scan shift enable, also the clock gates' test enable
 ``scan_in``         in    5       both       scan     chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``
 ``scan_out``        out   5       both       scan     chain outputs

@@ -411,8 +411,8 @@ domain through a two-flop synchronizer for both assertion and release, and every
 reset. Reset assertion is therefore timed as an ordinary path, and no register that drives an SRAM pin changes
 inside the SRAM's setup and hold window when a reset arrives. The synchronized core reset reaches the lanes
 through one register stage in the top, and each lane registers it at its pin. The core reset takes effect in
-every register within 5 ``clk`` edges of the first edge that sees ``rst_n`` low. In ``test_mode`` the
-synchronizers are bypassed and the reset pins drive the resets directly, so scan can control them.
+every register within 5 ``clk`` edges of the first edge that sees ``rst_n`` low. The synchronizer flops are on
+the scan chains like every other register, so scan controls the resets through them and no bypass is needed.
 
 Both clocks must run during either reset. A reset shorter than its minimum length may leave a domain partly
 reset, and is not supported.
@@ -474,8 +474,9 @@ bist    0             0           1            March C- on every SRAM at 1 GHz
 ======= ============= =========== ============ ===============================================
 
 Every register is on a scan chain. The lane has four chains on ``clk``. The top has five scan ports: chains 0
-to 3 on ``clk`` pass through the top's ``clk`` registers and chain 0 to 3 of every lane, and chain 4 on
-``ring_clk`` holds the ring domain. No chain mixes clocks or ends on a synchronizer's first stage. Clock gates
+to 3 on ``clk`` pass chain 0 to 3 of every lane (lanes 0 to 3 west to east, then 7 to 4 back, as the RTL wires
+them) and then a strip of the top's ``clk`` registers, and chain 4 on ``ring_clk`` holds the ring domain.
+``test_mode`` marks the shift mode for timing and is read by no logic, since every reset is synchronous. No chain mixes clocks or ends on a synchronizer's first stage. Clock gates
 have their test enable on ``scan_en``.
 
 8 Clocks and Crossings

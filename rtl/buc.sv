@@ -57,14 +57,12 @@ module buc #(
   buc_reset_synchronizer u_core_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
-    .test_mode   (test_mode),
     .reset_n     (core_reset_n)
   );
 
   buc_reset_synchronizer u_ring_reset (
     .clk         (ring_clk),
     .reset_pin_n (ring_rst_n),
-    .test_mode   (test_mode),
     .reset_n     (ring_reset_n)
   );
 
@@ -241,7 +239,23 @@ module buc #(
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
+  logic [4*LANES-1:0]   lane_scan_in;
   logic [4*LANES-1:0]   lane_scan_out;
+
+  // Scan chains 0 to 3 pass the north row west to east and the south row back,
+  // and the top's own clk flops are stitched after the last lane
+  for (genvar position = 0; position < LANES; position++) begin : g_scan_order
+    localparam int ROW_LANES = LANES / 2;
+    localparam int LANE = (position < ROW_LANES) ? position : (3 * ROW_LANES - 1 - position);
+    localparam int PREVIOUS = (position == 0) ? 0 :
+                              (position - 1 < ROW_LANES) ? (position - 1) : (3 * ROW_LANES - position);
+
+    if (position == 0) begin : g_first
+      assign lane_scan_in[4*LANE +: 4] = scan_in[3:0];
+    end else begin : g_next
+      assign lane_scan_in[4*LANE +: 4] = lane_scan_out[4*PREVIOUS +: 4];
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     buc_lane u_lane (
@@ -270,7 +284,7 @@ module buc #(
       .status_parity_error (lane_parity_error[lane]),
       .test_mode           (test_mode),
       .scan_en             (scan_en),
-      .scan_in             (4'b0000),
+      .scan_in             (lane_scan_in[4*lane +: 4]),
       .scan_out            (lane_scan_out[4*lane +: 4])
     );
   end

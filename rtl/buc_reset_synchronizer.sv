@@ -1,10 +1,9 @@
 // ----------------------------------------------------------------------------
-// buc_reset_synchronizer.sv : reset pin synchronizer with scan bypass
+// buc_reset_synchronizer.sv : reset pin synchronizer
 // ----------------------------------------------------------------------------
 module buc_reset_synchronizer (
   input  logic clk,
   input  logic reset_pin_n,
-  input  logic test_mode,
   output logic reset_n
 );
 
@@ -16,7 +15,6 @@ module buc_reset_synchronizer (
     .data_out (synchronized_n)
   );
 
-  // Scan must control the resets directly
-  assign reset_n = test_mode ? reset_pin_n : synchronized_n;
+  assign reset_n = synchronized_n;
 
 endmodule

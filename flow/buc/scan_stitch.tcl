@@ -2,9 +2,9 @@
 # scan_stitch.tcl : top chains by clock, through the lanes' chains
 # ----------------------------------------------------------------------------
 # Sourced after a first global placement. Chain 4 takes the ring_clk flops. Chains 0 to
-# 3 split the clk flops into vertical strips, west to east, and each then passes chain
-# of the same number in every lane, north row west to east and south row back. SDFH
-# drives QN alone, so every stage of a chain inverts.
+# 3 first pass the chain of the same number in every lane, north row west to east and
+# south row back, as the RTL wires them, and then a vertical strip of the clk flops,
+# west to east. SDFH drives QN alone, so every stage of a chain inverts.
 
 # Clock port that drives a flop, through buffers and inverters
 proc clock_port {net} {
@@ -66,20 +66,17 @@ proc stitch_top_chains {chains ring_chain lanes} {
         }
 
         set previous [[$block findBTerm $scan_in] getNet]
-        foreach inst $stages {
-            [$inst findITerm SI] connect $previous
-            set previous [[$inst findITerm QN] getNet]
-        }
-        set flop_count [llength $stages]
 
-        # Lane chains of the same number
+        # Lane chains of the same number first, as the RTL wires them
         set lane_count 0
         if {$index != $ring_chain} {
             foreach lane $lanes {
                 set lane_in [$lane findITerm "scan_in\[$index\]"]
                 set lane_out [$lane findITerm "scan_out\[$index\]"]
-                $lane_in disconnect
-                $lane_in connect $previous
+                if {![wired_by_rtl $lane_in]} {
+                    $lane_in disconnect
+                    $lane_in connect $previous
+                }
                 set previous [$lane_out getNet]
                 if {$previous eq "NULL"} {
                     set previous [odb::dbNet_create $block "scan_lane_[$lane getId]_$index"]
@@ -88,11 +85,28 @@ proc stitch_top_chains {chains ring_chain lanes} {
                 incr lane_count
             }
         }
+        foreach inst $stages {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set flop_count [llength $stages]
+
         reconnect_output $scan_out $previous
         puts "Scan chain $scan_in to $scan_out: $flop_count flops, $lane_count lane chains"
         incr index
     }
     remove_idle_ties
+}
+
+# The RTL wires each lane's scan input to the chain before it. A pin left on a tie cell
+# is joined here instead.
+proc wired_by_rtl {pin} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
 }
 
 # The output port leaves its tie cell and joins the chain's last net.

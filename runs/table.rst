@@ -15,6 +15,7 @@ lane_pins_settled    placement    -7.5       -9.0      +8.0      0        n/a   
 top_first_place      placement    -52.4      -52.4     +41.6     0        n/a   83085 (80%)
 top_place_repaired   placement    +61.3      0         +48.9     0        n/a   83087 (80%)
 top_clock_tree_route final        +29.5      0         +5.6      0        0     83527 (81%)
+top_signoff          final        +21.1      0         +7.1      0        0     83527 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF

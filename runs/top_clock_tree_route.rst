@@ -66,24 +66,28 @@ those buffers and their tie cell.
 3 Figures
 ---------
 
-The figures of the final run are given below. Flow slacks are from the final stage's
-extracted report with the functional constraints. Flat slacks are from the flat
+The figures of the final run, with the grid fix of run ``top_signoff``, are given
+below. Flow slacks are from the final stage's extracted report with the functional
+constraints, and sign-off's from its timing checks on the lane's views. Flat slacks are from the flat
 timing of the top and all eight lanes, with each lane copy's parasitics.
 
 ======================= ================ ================
 Figure                  First route      Final
 ======================= ================ ================
-Flow setup, SS          +30.8 ps         +29.5 ps
-Flow hold, FF           +3.2 ps          +5.6 ps
-Flat setup, SS          +19.8 ps         +18.0 ps
-Flat hold, FF           +4.7 ps          +6.8 ps
-Flat setup, shift SS    +123.7 ps        +728.7 ps
-Clock slew, TT          60.0 ps          40.6 ps
+Flow setup, SS          +30.8 ps         +13.6 ps
+Flow hold, FF           +3.2 ps          +5.4 ps
+Sign-off setup, SS      not run          +21.1 ps
+Sign-off hold           not run          +7.1 ps
+Flat setup, SS          +19.8 ps         +3.3 ps
+Flat hold, FF           +4.7 ps          +4.4 ps
+Flat setup, shift SS    +123.7 ps        +729.0 ps
+Clock slew, TT          60.0 ps          41.1 ps
 Global route overflow   0                0
 Router markers          0                0
-Top cells, taps         not counted      23,569 and 3,720
+Top cells, taps         not counted      27,344 and 3,720
 Utilization             81%              81%
 Drop VDD, VSS at 1.0    0.63%, 0.83%     0.67%, 0.83%
+Sign-off port skew      not run          10.1 ps
 ======================= ================ ================
 
 The clock arrivals of the final run at each corner are given below, in ps from the
@@ -93,23 +97,26 @@ arrival at a lane's clk pin plus the lane's mean register latency from its view.
 ====== ======== ================ ================ ================
 Corner Mean     All registers    Port registers   Lane targets
 ====== ======== ================ ================ ================
-SS     375.0    -5.8 to +8.2     -5.8 to +8.2     +3.6 to +15.5
-TT     278.2    -4.8 to +4.5     -4.8 to +4.5     +2.7 to +12.3
-FF     222.8    -6.3 to +5.2     -6.3 to +4.0     +2.7 to +12.8
+SS     394.4    -11.5 to +6.7    -11.5 to +6.0    +2.0 to +12.7
+TT     292.3    -9.2 to +5.4     -9.2 to +4.7     +1.4 to +9.1
+FF     233.8    -8.0 to +4.8     -8.0 to +4.1     +2.9 to +9.3
 ====== ======== ================ ================ ================
 
-In flat timing the 960 port registers arrive between -14.3 and -0.3 ps of the mean of
-all 21,768 clk registers at SS (383.5 ps), and between -11.6 and -1.3 ps at FF
-(228.1 ps), against a window of 30 ps.
+In flat timing the 960 port registers arrive between -18.5 and -1.1 ps of the mean of
+all 21,768 clk registers at SS (401.4 ps), and between -13.7 and -1.6 ps at FF
+(239.5 ps), against a window of 30 ps. The flat mean counts the lanes' registers, so
+the input paths lose those 18 ps there against the top's own mean, which sets the
+budgets at sign-off: the worst flat path at SS is the west port input
+``pulse_valid[4]`` into ``u_distribution.g_lane[4].port_data[52]``.
 
 .. code-block:: text
 
-   PASS func  ss  setup     18.0 ps  hold     19.1 ps  unannotated 0
-   PASS func  ff  setup    199.1 ps  hold      6.8 ps  unannotated 0
-   PASS shift ss  setup    728.7 ps  hold     19.1 ps  unannotated 0
-   PASS shift ff  setup    868.7 ps  hold      6.8 ps  unannotated 0
-   PASS bist  ss  setup     18.0 ps  hold     19.1 ps  unannotated 0
-   PASS bist  ff  setup    199.1 ps  hold      6.8 ps  unannotated 0
+   PASS func  ss  setup      3.3 ps  hold     19.6 ps  unannotated 0
+   PASS func  ff  setup    202.4 ps  hold      4.4 ps  unannotated 0
+   PASS shift ss  setup    729.0 ps  hold     19.6 ps  unannotated 0
+   PASS shift ff  setup    869.2 ps  hold      4.4 ps  unannotated 0
+   PASS bist  ss  setup      3.3 ps  hold     19.6 ps  unannotated 0
+   PASS bist  ff  setup    202.4 ps  hold      4.4 ps  unannotated 0
 
 The flat check was run on two bad inputs and failed on both: the top's parasitics with
 every capacitance twenty times over (setup -2794 ps), and the lane's parasitics
@@ -121,14 +128,15 @@ parasitics (29.7 mW) and 44 mW for each lane, fed at the bump points.
 .. code-block:: text
 
    Rail    drop (mV)   at 1.0 (%)  at 1.25 (%)
-   VDD          4.71         0.67         0.84
+   VDD          4.70         0.67         0.84
    VSS          5.84         0.83         1.04
 
 4 Not Checked
 -------------
 
 The drop rests on trial power, not on the testbench's workload, and each lane's power
-is spread by the tool over its pins. The lanes' targets lie up to 16 ps after the
+is spread by the tool over its pins. Setup at SS has little to spare (3.3 ps flat,
+13.6 ps in the flow), and it moved by 15 ps between rebuilds of the same netlist. The lanes' targets lie up to 16 ps after the
 top's registers at SS, which the tree builder left after repair and routing. Global
 routing repair inserted 8,028 buffers on long wires to the far lanes, which were not
 examined one by one.

@@ -1,0 +1,79 @@
+===================
+Top, Whole Sign-off
+===================
+
+1 Run
+-----
+
+The whole sign-off of the top ran once on the routed top of run
+``top_clock_tree_route`` (before the grid fix below), after the lane's own whole run
+had ended. It took 52 minutes, most of it in the DRC deck on 213 of the die's 1,064
+windows. The verdict was FAIL, with 17 checks passed, among them every timing check,
+placement, grid, routing, LVS, corners and parasitics.
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.033654 hold_slack_ns=0.006266 timed_endpoints=28129
+   SIGNOFF FAIL buc (not signed off): 17 passed; failed: bench, coverage, mutants,
+   gatesim, equiv, rtl, crossings, power, ir, drc, levels, goals, record
+
+2 Failures
+----------
+
+The top's bench does not build yet, so bench, coverage, mutants, gate simulation,
+power, drop and goals were not run. The levels check needs a passing whole run of the
+lane, whose verdict was FAIL. No row of the top stands in ``runs/signoff.csv`` yet.
+
+**DRC.** Two rules failed that stock blocks do not break.
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 10722 of 'M4 vertical width may not be an even integer multiple
+        of its minimum width' at (275.56, 171.29) in buc ...
+   fail rule/V6.S.1-2-3: 62025 of 'Min. spacing between V6 : 45nm' at (304.93, 92.88)
+
+The V6 markers lie in the top's rail stacks from M2 to M7, whose arrays of V6 cuts
+under each M7 strap took the tool's own pitch. The stack now has the cut pitch of
+0.078 um that the M6 to M7 connection of the lanes already had. On the rebuilt GDS
+the V6 cuts outside the lanes (378,320) have no pair closer than 45 nm, by a KLayout
+space check of the top cell; the deck was not run again. The M4 markers all lie
+inside the lanes, on M4 to M5 via arrays of the lane's own grid whose M4 enclosure is
+0.096 um, four times the minimum width. The lane's own deck run checks a sample of
+its windows, which missed them.
+
+**Crossings.** Four crossings of the ring's handshakes were unlisted and are now
+listed as spelled out in the specification: requests and acknowledges through
+synchronizers, the core reset state through its own synchronizer, and the held
+transfer and snapshot data. Sign-off then found them all. The entry for the reset
+pins in the shift mode was removed, since sign-off searches that mode for nothing but
+scan chains and the entry matched no crossing. The reset entry still fails: synthesis
+folded each reset bypass mux into an OA222 gate with the redundant term
+(rst_n | synchronized), so the pin reaches the unit reset registers beside its
+synchronizer. That needs the mux kept as a cell, in the RTL or synthesis.
+
+**Equivalence.** 32 lane inputs differ from the synthesized netlist and the RTL: the
+stitch threads the top's chains through the lanes' ``scan_in`` pins, which the RTL
+ties low, and ``[[inserted]]`` accepts top ports only.
+
+3 Figures
+---------
+
+The timing figures of the whole run and of the partial run on the rebuilt top are
+given below.
+
+===================== ============ ============
+Figure                Whole run    Rebuilt top
+===================== ============ ============
+Setup slack           +33.7 ps     +21.1 ps
+Hold slack            +6.3 ps      +7.1 ps
+Port skew             not kept     10.1 ps
+Clock slew, TT        not kept     35.7 ps
+V6 spacing markers    62,025       0 (own check)
+===================== ============ ============
+
+4 Not Checked
+-------------
+
+The DRC deck was not run again on the rebuilt top. Slack, electrical, clocks,
+crossings, equivalence, placement, grid, routing and LVS were, and all passed but the
+reset crossing and the lanes' scan inputs under equivalence, both listed as pending.

@@ -209,7 +209,10 @@ TOP_MODE_SDC = constraints/buc/func.sdc constraints/buc/budgets.sdc
 TOP_NETLIST  = $(TOP_DIR)/synth/buc.v
 LANE_VIEW_SS = $(wildcard $(LANE_DIR)/views/buc_lane_ss.lib)
 
-$(TOP_NETLIST): $(SOURCES_FILE) $(TOP_MODE_SDC) tools/synth.tcl
+$(call stamp,top_synth): $(SOURCES_FILE) $(RTL_FILES) $(TOP_MODE_SDC) tools/synth.tcl FORCE
+	$(update_stamp)
+
+$(TOP_NETLIST): $(call stamp,top_synth)
 	@mkdir -p $(TOP_DIR)/synth
 	$(SYNTHESIS) --run-record $(TOP_DIR)/synth/run.json tools/synth.tcl \
 	    top buc out $(TOP_DIR)/synth sources $(SOURCES_FILE) \

@@ -5,6 +5,7 @@
 # The testbench, mutants and coverage of both levels run beside the lane flow,
 # which goes through global placement and stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply. The
+# lane is then routed for the timing views that the top's early sign-off reads. The
 # placed netlist is then proved equal to the RTL, the placed lane is held to the
 # floorplan and scan targets, and each level's constraints go through the early
 # sign-off.
@@ -46,6 +47,9 @@ step "floorplan check" make check-floorplan
 step "equivalence" make equivalence
 step "top synthesis" make top-synth
 step "early sign-off, lane" make early-lane
+# The top's constraints are read against the lane's timing views, taken from the
+# lane's routed database
+step "lane views" make lane-views
 step "early sign-off, top" make early-top
 
 wait_step() {

@@ -110,10 +110,6 @@ module buc_lane_knot_store (
     end
   end
 
-  // Held off until the reset register is known, so a four-state start does
-  // not fire it
-  no_push_when_full : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(input_valid && buffer_full));
-
   // --------------------------------------------------------------------------
   // BIST command register
   // --------------------------------------------------------------------------

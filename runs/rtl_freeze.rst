@@ -2,7 +2,7 @@
 RTL Freeze
 ==========
 
-The RTL is frozen at commit ``064e92c``. Every file under ``rtl/`` is as that commit left it, and from then on
+The RTL is frozen at the commit that removed the knot buffer assertion, the last entry below. Every file under ``rtl/`` is as that commit left it, and from then on
 an RTL change needs a reason from a report, a review or a failing test.
 
 The last changes before the freeze came from sign-off reports and the testbench, as listed below.
@@ -16,8 +16,11 @@ lane scan chains wired in the RTL       top equivalence and RTL checks: 32 lane 
                                         from the RTL's tie, after stitching
 reset synchronizer bypass removed       top crossings check: synthesis folded the bypass mux into an OA222,
                                         so ``rst_n`` reached 11 unit reset registers directly
-knot buffer assertion held off          four-state reset check: the assertion fired before the lane's reset
-                                        register was known
+knot buffer assertion removed           top gate-level simulation, which runs the lanes as RTL from random
+                                        starts: the assertion fired before the lane's reset had acted, and
+                                        no form of it without an extra register tells a random start from
+                                        a reset one; the testbench's credit check covers the same rule at
+                                        the ports
 ======================================= ====================================================================
 
 At the freeze the testbench passes every run on the RTL, and the mutant and coverage checks pass at both

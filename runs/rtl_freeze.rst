@@ -2,7 +2,7 @@
 RTL Freeze
 ==========
 
-The RTL is frozen at the commit that removed the knot buffer assertion, the last entry below. Every file under ``rtl/`` is as that commit left it, and from then on
+The RTL is frozen at commit ``9984dff``, which made the last change below. Every file under ``rtl/`` is as that commit left it, and from then on
 an RTL change needs a reason from a report, a review or a failing test.
 
 The last changes before the freeze came from sign-off reports and the testbench, as listed below.

@@ -186,3 +186,28 @@ flat-timing-fault: $(TOP_DIR)/final.odb
 $(TOP_DIR)/reports/final_ir_VDD.csv: $(TOP_DIR)/final.odb $(TOP_DIR)/bump_sources.toml flow/buc/ir_drop.tcl
 	IR_STAGE=final $(TOP_STAGE) -log $(TOP_DIR)/final_ir_drop.log -exit flow/buc/ir_drop.tcl
 	$(call check_constraints,$(TOP_DIR)/final_ir_drop.log)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top: GDS, LEF, Liberty a corner, netlists, SPEF, SDC
+# ----------------------------------------------------------------------------
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_LIBS = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/buc_$(corner).lib)
+
+# One session a corner, as for the lane's views
+$(HANDOFF_DIR)/buc_%.lib: $(TOP_DIR)/final.odb $(TOP_SETTINGS) flow/buc/views.tcl
+	@mkdir -p $(@D)
+	LEVEL=buc LEVEL_DIR=$(TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
+	    VIEWS_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/views_$*.log -exit flow/buc/views.tcl
+	$(call check_constraints,$(HANDOFF_DIR)/views_$*.log)
+
+$(HANDOFF_DIR)/buc.lef: $(HANDOFF_DIR)/buc_ss.lib
+	test -s $@
+
+handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/buc.lef $(TOP_DIR)/final.gds
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/buc.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/buc.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/buc.spef
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/buc_lane.v
+	cp $(LANE_DIR)/final.spef $(HANDOFF_DIR)/buc_lane.spef
+	mkdir -p $(HANDOFF_DIR)/sdc && cp constraints/buc/*.sdc $(HANDOFF_DIR)/sdc/
+	ls -l $(HANDOFF_DIR)

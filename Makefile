@@ -64,7 +64,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Top through placement, with the lane's views, its drop at the bumps and its checks
 # ----------------------------------------------------------------------------
-.PHONY: lane-views top top-gds flat-timing flat-timing-fault check-floorplan-top top-power-sources
+.PHONY: lane-views top top-gds flat-timing flat-timing-fault check-floorplan-top top-power-sources handoff signoff
 
 lane-views: $(LANE_LEF) $(LANE_LIBS)
 
@@ -88,3 +88,11 @@ checks: checks-lane check-scan-top check-cell-mix-top
 checks-lane: check-scan-lane check-reset-rtl check-reset-gates check-bist check-cell-mix-lane
 
 check-faults: check-scan-faults check-reset-fault check-bist-fault check-cell-mix-fault
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level, from a clean checkout to GDS, and the project's checks
+# ----------------------------------------------------------------------------
+signoff: lane-gds top-gds handoff
+	signoff run signoff/buc_lane.toml
+	signoff run signoff/buc.toml
+	$(MAKE) checks flat-timing check-floorplan check-floorplan-top

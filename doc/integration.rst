@@ -11,14 +11,17 @@ partition (``buc_lane``). The views below are built by ``make`` from the reposit
 =================== ===================================== ===============================================
 View                Built at                              Use
 =================== ===================================== ===============================================
-GDS                 ``build/buc/final.gds``               chip assembly, lanes and SRAMs included
-LEF                 ``build/buc/views/buc.lef``           abstract for the chip floorplan
-Liberty             ``build/buc/views/buc_*.lib``         one timing view per corner
-netlist             ``build/buc/final.v``                 top netlist, lanes as instances
-lane netlist        ``build/buc_lane/final.v``            lane netlist, for flat timing and simulation
-SPEF                ``build/buc/final.spef``              top parasitics, lanes by their own SPEF
-SDC                 ``constraints/buc/``                  constraints by mode
+GDS                 ``build/handoff/buc.gds``             chip assembly, lanes and SRAMs included
+LEF                 ``build/handoff/buc.lef``             abstract for the chip floorplan
+Liberty             ``build/handoff/buc_ss.lib``          timing view, one file a corner (ss, tt, ff)
+netlist             ``build/handoff/buc.v``               top netlist, lanes as instances
+lane netlist        ``build/handoff/buc_lane.v``          lane netlist, for flat timing and simulation
+SPEF                ``build/handoff/buc.spef``            top parasitics; ``buc_lane.spef`` for each lane
+SDC                 ``build/handoff/sdc/``                constraints by mode
 =================== ===================================== ===============================================
+
+The views are collected by ``make handoff``. The Liberty views are written one corner a session from the
+constraints without the inputs' driving cell, so that the chip's own drivers are timed once.
 
 2 Clocks and Resets
 -------------------

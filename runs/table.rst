@@ -40,7 +40,10 @@ Run                  Grid               VDD drop    VSS drop
 ==================== ================== =========== ===========
 top_place_repaired   M8, M9 0.44/1.0 um 0.59%       0.83%
 top_clock_tree_route M8, M9 0.44/1.0 um 0.67%       0.83%
+top_signoff          M8, M9 0.44/1.0 um 0.263%      0.260%
 ==================== ================== =========== ===========
+
+The last row is sign-off's, at the workload's power of 119.3 mW, with each lane at its own run's 13.9 mW.
 
 The routed runs of the lane are listed below. Slacks are sign-off's on the extracted
 layout, worst over the modes, setup at SS and hold at any corner. Overflow is the

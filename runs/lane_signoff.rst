@@ -94,3 +94,16 @@ Static drop, VDD / VSS         0.082% / 0.077%
 DRC ran on 36 of the die's 104 windows, as the kit's check does for a die of this
 size. Paths that touch the SRAMs, and the SRAMs' power, rest on their typical view
 and are estimates. One mutant in the BIST collar's enable survived, within the bar.
+
+5 Run on the Frozen RTL
+-----------------------
+
+After the RTL freeze and the testbench's additions the same layout was signed off whole once more, with the
+same figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS buc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's full-die DRC later found the M4.W.3 markers on the lane's SRAM grid vias that this run's sampled
+windows missed (``runs/top_signoff.rst``), so the lane's grid is open in fact, although its own run passes.

@@ -111,4 +111,5 @@ Static drop, VDD / VSS     0.263% / 0.260%, against 1.9%
 Placed cells, utilization  27,660, 80.6%
 ========================== ============================================
 
-DRC was not run on the rebuilt top. Its two open rules stand in ``signoff/pending``.
+The levels check, run alone after the lane's whole run on the frozen RTL had passed, passed too. DRC was not
+run on the rebuilt top. Its two open rules stand in ``signoff/pending``.

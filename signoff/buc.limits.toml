@@ -63,3 +63,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 25
+
+# Outline at RTL freeze: eight lane outlines, channels of at most 10 um and the spine (103,942 um2 drawn)
+[[goal]]
+figure = "die_area_um2"
+max = 107000

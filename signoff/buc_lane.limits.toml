@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: about 1:1.7 at 52% utilization (10,004 um2 drawn)
+[[goal]]
+figure = "die_area_um2"
+min = 9700
+max = 10300

@@ -48,9 +48,11 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_spacing -
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_spacing -pitch $m9_strap_pitch \
     -offset $m9_offset -starts_with POWER
 # Cut pitches that the deck's via spacing asks for, which the tool's own arrays miss.
-# The rail stacks from M2 to M7 hold a row of V6 cuts under each M7 strap too.
+# The rail stacks from M2 to M7 hold a row of V6 cuts under each M7 strap too. Seven
+# cuts at that pitch would make each stack's M5 landing 0.492 um wide, over the deck's
+# 0.48 um limit on M5 (M5.W.2), so a row holds six.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7 -max_columns $stack_cuts
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

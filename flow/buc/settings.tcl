@@ -64,6 +64,7 @@ set bump_pad           20.0
 set bump_point_step    4.0
 set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
+set stack_cuts         6
 set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 

@@ -47,6 +47,29 @@ add_pdn_connect -grid bank -layers {M5 M6}
 pdngen -failed_via_report [report_file power_grid_failed_vias.rpt]
 
 # ----------------------------------------------------------------------------
+# SRAM pin vias
+# ----------------------------------------------------------------------------
+# pdngen fills each crossing of an M5 strap and an SRAM pin with two cuts in an M4
+# enclosure as tall as the pin, 0.096 um. The SRAM has no layout, so that enclosure
+# stands alone in the GDS, and an even multiple of the M4 width is barred on a short
+# piece (M4.W.3). Each such via is redrawn as one cut in a 0.072 um enclosure, inside
+# the pin.
+set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
+foreach via [$block getVias] {
+    if {[[$via getBottomLayer] getName] ne "M4" || ![$via hasParams]} continue
+    set params [$via getViaParams]
+    set rows   [$params getNumCutRows]
+    set cut    [$params getYCutSize]
+    set height [expr {$rows * $cut + ($rows - 1) * [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
+    if {$height % (2 * $m4_width) != 0} continue
+    $params setNumCutRows 1
+    $params setYBottomEnclosure [expr {$m4_width + ($m4_width - $cut) / 2}]
+    $via setViaParams $params
+    puts [format "SRAM pin via %s: M4 enclosure %d nm, now %d nm with one cut" \
+        [$via getName] [expr {$height * 1000 / $dbu}] [expr {[[$via getBBox] dy] * 1000 / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 foreach net {VDD VSS} {

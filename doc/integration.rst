@@ -2,47 +2,172 @@
 Amherstia-BUC Integration Notes
 =================================
 
-1 Hand-off Views
-----------------
+1 Block
+-------
 
-Amherstia-BUC is delivered as one top-level block (``buc``) that contains eight copies of the hardened lane
-partition (``buc_lane``). The views below are built by ``make`` from the repository and are not kept in it.
+Amherstia-BUC is delivered as one hard block (``buc``) in ASAP7 that contains eight copies of the hardened lane
+partition (``buc_lane``). It runs on two asynchronous clocks, ``clk`` at 1 GHz and ``ring_clk`` at 100 MHz, from
+one supply (``VDD`` and ``VSS``) with no power domains. Its ports and registers are specified in the document
+*Amherstia-BUC Interface*, and its function in *Specification*.
 
-=================== ===================================== ===============================================
-View                Built at                              Use
-=================== ===================================== ===============================================
-GDS                 ``build/handoff/buc.gds``             chip assembly, lanes and SRAMs included
-LEF                 ``build/handoff/buc.lef``             abstract for the chip floorplan
-Liberty             ``build/handoff/buc_ss.lib``          timing view, one file a corner (ss, tt, ff)
-netlist             ``build/handoff/buc.v``               top netlist, lanes as instances
-lane netlist        ``build/handoff/buc_lane.v``          lane netlist, for flat timing and simulation
-SPEF                ``build/handoff/buc.spef``            top parasitics; ``buc_lane.spef`` for each lane
-SDC                 ``build/handoff/sdc/``                constraints by mode
-=================== ===================================== ===============================================
+Figures below that come from a layout or sign-off run name that run, as recorded in *Amherstia-BUC Runs*.
 
-The views are collected by ``make handoff``. The Liberty views are written one corner a session from the
-constraints without the inputs' driving cell, so that the chip's own drivers are timed once.
+2 Outline and Pins
+------------------
 
-2 Clocks and Resets
--------------------
+2.1 Outline
+~~~~~~~~~~~
 
-``clk`` runs at 1 GHz in functional and BIST use and at 100 MHz during scan shift. ``ring_clk`` runs at 100 MHz
-and is asynchronous to ``clk``. The block's clock tree balances every top-level ``clk`` register to the lanes'
-registers, so the chip sees one insertion delay per clock at the block's clock pins.
+The block is a rectangle of 559.548 x 185.760 um (103,942 um2), with its origin at the south-west corner. The
+outline is derived from the lane's outline of 129.546 x 77.220 um as listed below.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each must be held low for at least 40 ns with both clocks
-running (specification, section 6). Either may be pulsed alone. A core reset leaves the ring registers as they
-were and the lanes disarmed.
+.. code-block:: text
 
-3 Bring-up Sequence
--------------------
+   lane pitch   5 um x ceil((129.546 + 4) / 5)            =  135.000 um, channel 5.454 um
+   width        12.5 + 3 x 135 + 129.546 + 12.5           =  559.546 um, up to a whole site 559.548 um
+   height       (2 x 286 + 114) rows x 0.27 + 2 x 0.27    =  185.760 um, spine 30.78 um
+
+The lanes stand in two rows of four. The north row holds lanes 0 to 3 in R0 and the south row holds lanes 4 to 7
+in MX, lane ``l`` in column ``l mod 4`` from the west, so every lane's ports face the spine between the rows. The
+lane origins that the floorplan derives from the outline are listed below.
+
+====== ========== ============ ====================
+Row    Lanes      Orientation  Origin (um)
+====== ========== ============ ====================
+north  0, 1, 2, 3 R0           x 12.528, 147.504, 282.528, 417.504 at y 108.270
+south  4, 5, 6, 7 MX           same x at y 0.270
+====== ========== ============ ====================
+
+2.2 Pins
+~~~~~~~~
+
+Every signal pin lies on the west, east or north edge. Each side is listed below, with the pin positions that
+the floorplan derives from the outline.
+
+====== ====== ===== ======================================================================================
+Side   Layer  Pins  Ports and order
+====== ====== ===== ======================================================================================
+west   M4     560   ``pulse_valid``, ``pulse_ready``, ``pulse_x``, ``pulse_y``, ``pulse_red``, ``pulse_green``,
+                    ``pulse_blue``, one lane's slice after another from lane 0 at the north end to lane 7
+                    at the south end, spread over the whole edge at 0.332 um
+east   M4     304   ``drive_valid``, ``drive_ready``, ``drive_red``, ``drive_green``, ``drive_blue``, in the
+                    same lane order, at 0.611 um
+north  M7     123   all remaining ports, from x 268.624 to 290.896 um at the mouth of the centre channel, with
+                    ``clk`` at x 279.504 um and the rest in name order at a pitch of 0.128 um, clear of the M7
+                    power straps
+south  none   0
+====== ====== ===== ======================================================================================
+
+2.3 Layers
+~~~~~~~~~~
+
+The block uses every metal layer over its whole area, so the chip routes no signal across it. The use of each
+layer is given below.
+
+========= ======================================================================================
+Layers    Use
+========= ======================================================================================
+M1 to M6  signals of the lanes and the top, the M1 and M2 cell rails, and the lanes' M5 and M6 power straps
+M7        signals of the top, and vertical power straps 0.544 um wide every 5 um per rail
+M8        power only, horizontal straps 0.44 um wide every 1.0 um per rail
+M9        power only, vertical straps 0.44 um wide every 1.0 um per rail, where the bumps land
+========= ======================================================================================
+
+A third of each lane's M6 is kept free in horizontal bands (1.92 um every 5.76 um), where the top's buses to the
+far lanes cross the lanes.
+
+3 Power
+-------
+
+3.1 Bumps
+~~~~~~~~~
+
+The block is fed by package bumps at a 50 um pitch over its whole area, centred at (25 + 50 i, 25 + 50 j) um from
+its origin, for i from 0 to 10 and j from 0 to 3. The bumps form a checkerboard, with ``VDD`` where i + j is even,
+so there are 22 bumps of each rail. Each bump connects, under a pad of at most 20 um square, to the M9 straps of
+its own rail. The sign-off drop analysis feeds each bump at five points 4 um apart on each of the 20 M9 straps of
+its rail under the pad, 2,200 points per rail.
+
+The LEF abstract lists the M9 straps as obstruction and gives ``VDD`` and ``VSS`` as the M8 strap ends on the west
+and east edges and the M1 and M2 rail ends. The bump connection is therefore taken from the GDS, where the M9
+straps are drawn in full.
+
+3.2 Power by Supply
+~~~~~~~~~~~~~~~~~~~
+
+The block draws all of its power from ``VDD`` and returns it on ``VSS``. The power of the peak workload is listed
+below. The workload is the testbench's sustained run, with all eight lanes taking one pulse per cycle, in the
+functional mode at the TT corner.
+
+======================== ========== ======================================================================
+Part                     Power      Run
+======================== ========== ======================================================================
+block                    119.3 mW   ``top_signoff``
+eight lanes              111.0 mW   ``top_signoff``, each lane at the 13.9 mW of its own run ``lane_signoff``
+top's own cells          8.3 mW     ``top_signoff``
+======================== ========== ======================================================================
+
+The four SRAMs draw 11.3 mW of each lane's power (run ``lane_signoff``). Their only timing view is typical, so
+every SRAM figure is an estimate. The static drop inside the block is given, by level and rail, in *Amherstia-BUC
+Grid Note*. The specification allows 3% per rail at 1.25 times the workload's power, from the bumps to the cells.
+
+4 Clocks
+--------
+
+The clocks are listed below. They are asynchronous to each other, and every crossing passes a two-flop
+synchronizer or is held until a synchronized acknowledge.
+
+============ ============ ===================== ============== ==================================
+Clock        Pin          func and bist period  shift period   Uncertainty, setup and hold
+============ ============ ===================== ============== ==================================
+``clk``      ``clk``      1.000 ns              10 ns          30 ps and 8 ps
+``ring_clk`` ``ring_clk`` 10 ns                 10 ns          30 ps and 8 ps
+============ ============ ===================== ============== ==================================
+
+The ``clk`` tree balances every top-level ``clk`` register, the port registers included, to one target arrival.
+The target is the top tree's delay to a lane's clock pin plus the lane's own insertion delay, taken from the
+lane's timing view at each corner. The port budgets of *Amherstia-BUC Interface*, section 1, are measured from the
+mean arrival at the port registers. The Liberty views carry the block's insertion delay of each clock as its
+minimum and maximum clock tree paths, so the chip balances its clocks against them.
+
+The arrivals that the layout flow reports on the extracted top built at commit ``1b8e471`` are listed below,
+from the ``clk`` pin at each corner. Offsets are from the mean over all top-level ``clk`` registers.
+
+====== ============ ================= ================= ===================
+Corner Mean arrival Every register    Port registers    Lane targets
+====== ============ ================= ================= ===================
+SS     391.8 ps     -13.1 to +7.6 ps  -13.1 to +7.5 ps  +5.8 to +15.3 ps
+TT     289.2 ps     -10.6 to +6.9 ps  -10.6 to +6.9 ps  +5.2 to +12.7 ps
+FF     230.6 ps     -9.1 to +6.5 ps   -9.1 to +6.5 ps   +6.4 to +12.6 ps
+====== ============ ================= ================= ===================
+
+5 Resets
+--------
+
+Each clock domain has one active-low reset pin, listed below. A pin may be asserted and released at any time,
+because it enters its domain through a two-flop synchronizer and every register uses a synchronous reset. Both
+clocks must run during either reset, and a reset shorter than its minimum is not supported.
+
+============== ============ ================ ================================================================
+Reset          Domain       Minimum low time Effect
+============== ============ ================ ================================================================
+``rst_n``      ``clk``      40 ns            clears the core domain (pipelines, loader, BIST, drop counts,
+                                             flags, lane copies and arm state) and keeps the ring registers
+``ring_rst_n`` ``ring_clk`` 40 ns            returns the ring registers to their defaults, clears the station
+                                             and the shadow, and disarms the lanes once it ends
+============== ============ ================ ================================================================
+
+Either reset may be pulsed alone, and the two may end in either order. The timing of each reset at the ports is
+given in *Specification*, section 6.
+
+6 Bring-up
+----------
 
 The block is brought up over the register ring and the grid stream in the order below.
 
 1. Release ``ring_rst_n`` and ``rst_n``, and wait until ``STATUS.core_in_reset`` reads 0 and
    ``STATUS.shadow_valid`` reads 1.
-2. Optionally run memory BIST: raise ``mbist_en`` and wait for ``mbist_done`` (2,643 ``clk`` cycles),
-   then read ``mbist_fail`` or the ``MBIST`` register, and lower ``mbist_en``.
+2. Optionally run memory BIST (section 9).
 3. Write each lane's ``ORIGIN_X``, ``ORIGIN_Y``, ``SCALE_X``, ``SCALE_Y`` and ``ENABLE`` registers.
 4. Load every lane's lattice over ``grid_*``, one packet per lane or per part of a lattice.
 5. Write ``ARM`` with the mask of the lanes to start. ``pulse_ready`` rises once the copies of step 3 have reached
@@ -51,17 +176,87 @@ The block is brought up over the register ring and the grid stream in the order 
 After a BIST run or a core reset the lattice must be loaded again and the lanes armed again. Before a lane's
 configuration is changed, the lane is disarmed with ``DISARM``.
 
-4 Power
+7 Modes
 -------
 
-The block is fed by package bumps at a 50 um pitch over its whole area, VDD and VSS in a checkerboard, centred
-at (25 + 50 i, 25 + 50 j) um from the block's origin. M8 and M9 carry power only. The chip grid must not route
-signals over the block on M8 or M9.
+The block is timed in three modes, set by the case values of the top's constraints below. The lane's
+constraints set its own ``test_mode``, ``scan_en`` and ``mbist_en`` alike and leave its ``rst_n`` free.
 
-5 Test
+====== ============= =========== ============ ==================== ========================================
+Mode   ``test_mode`` ``scan_en`` ``mbist_en`` ``rst_n``,           Use
+                                              ``ring_rst_n``
+====== ============= =========== ============ ==================== ========================================
+func   0             0           0            free                 pulses, loader and ring
+shift  1             1           0            1                    scan shift at 100 MHz on both clocks
+bist   0             0           free         free                 March C- on every SRAM at 1 GHz
+====== ============= =========== ============ ==================== ========================================
+
+``test_mode`` is reserved and has no function at either level. Its case value only names the mode, and the chip
+may tie it to either level. ``scan_en`` switches every flop to its scan input and opens every clock gate. In
+``bist`` the asynchronous ``mbist_en`` is timed only to its synchronizer.
+
+8 Scan
 ------
 
-Scan uses ``test_mode`` and ``scan_en`` held high, with both clocks at 100 MHz. Chains 0 to 3 run on ``clk`` and
-pass through every lane, and chain 4 runs on ``ring_clk``. The chain lengths are printed by ``make
-check-scan-top``. The scan flops have only an inverted output, so the lane chains invert the shifted data, and
-every chain's expected polarity is read from the netlist by that check.
+Every register is a mux-scan flop without asynchronous set or reset, and every flop is on a chain. No chain mixes
+clocks or ends on a synchronizer's first stage. The chains of the routed netlists of the top built at commit
+``1b8e471``, as the project's scan check traces them, are listed below. ``make check-scan-top`` shifts random
+data through each of them.
+
+======= ============ ======= ============ ================================================================
+Chain   Clock        Flops   Polarity     Content
+======= ============ ======= ============ ================================================================
+0 to 3  ``clk``      5,442   not inverted lane chain of the same number in lanes 0, 1, 2, 3, 7, 6, 5, 4
+                                          (591 flops each), then 714 top-level ``clk`` flops
+4       ``ring_clk`` 941     inverted     every ``ring_clk`` flop
+======= ============ ======= ============ ================================================================
+
+The scan flops drive only an inverted output, so each flop inverts the shifted data. The polarity of a chain is
+the parity of its inverting stages, as read from the netlist. Chains shift at 100 MHz with the case values of
+the ``shift`` mode. Each reset pin reaches only the D input of its synchronizer's first stage, which is on a
+chain, so scan sets every unit reset through the synchronizer flops and needs no bypass.
+
+9 Memory BIST
+-------------
+
+Memory BIST runs March C- on all 32 SRAMs in parallel at 1 GHz. It is run in the order below.
+
+1. Raise ``mbist_en``. Pulse and grid traffic may continue, since BIST disarms every lane and closes
+   ``pulse_ready`` and ``grid_tready`` at the edge after it sees ``mbist_en`` high.
+2. Wait for ``mbist_done``, which rises 2,643 ``clk`` cycles after the first edge that sees ``mbist_en`` high,
+   within one cycle.
+3. Read ``mbist_fail``, or the ``MBIST`` register for the failing banks.
+4. Lower ``mbist_en``. The collars release the banks 16 cycles after it is seen low, and the fail bits stay
+   until the next run or core reset.
+5. Load every lattice again, since the march leaves every word zero, and arm the lanes.
+
+A run stopped early, a run restarted and a core reset during a run are described in *Amherstia-BUC Interface*,
+section 6.4.
+
+10 Hand-off Views
+-----------------
+
+The views below are built by ``make handoff`` from the repository and are not kept in it. The lane's GDS is
+merged into the block's GDS, and the lane's views that the block's own timing used stand in
+``build/buc/lane_views``. The kit has no layout for the SRAM (``fakeram_256x64``), so its cells are empty in the
+GDS and the chip's assembly places the memory's own layout there.
+
+=================== ===================================== =====================================================
+View                Built at                              Content
+=================== ===================================== =====================================================
+GDS                 ``build/handoff/buc.gds``             block with the lanes, SRAM cells empty
+LEF                 ``build/handoff/buc.lef``             abstract of the block
+Liberty             ``build/handoff/buc_ss.lib``,         timing of the block at SS, TT and FF, functional
+                    ``buc_tt.lib``, ``buc_ff.lib``        mode, propagated clocks, extracted wires
+netlist             ``build/handoff/buc.v``               block netlist, lanes as instances
+lane netlist        ``build/handoff/buc_lane.v``          lane netlist, for flat timing and simulation
+SPEF                ``build/handoff/buc.spef``,           parasitics of the block's own wires and of one lane
+                    ``buc_lane.spef``
+SDC                 ``build/handoff/sdc/``                ``func.sdc``, ``shift.sdc`` and ``bist.sdc``, each
+                                                          read with ``budgets.sdc``
+=================== ===================================== =====================================================
+
+The Liberty views are written one corner a session from the constraints without the inputs' driving cell, so
+that the chip's own drivers are timed once. The kit has one set of extraction rules, so one SPEF per level serves
+all three corners. ``budgets.sdc`` takes ``at_mean_arrival`` from the sign-off tool's SDC helpers, which sets each
+port's delay against the mean clock arrival at the port registers.

@@ -395,10 +395,10 @@ of the drain, and by core reset, and are readable over the ring (``MBIST``).
 
 When ``mbist_en`` is seen low, the controller stops issuing commands at once and ``mbist_done`` falls. The
 collars keep the banks until the last command has retired (16 cycles), and BIST is then inactive. A run stopped
-during the drain also waits the 16 cycles, and the fail bits of the previous run stay. If ``mbist_en`` is still or
-again high after the retire, or after a core reset, a new run starts with a new drain. Every lane stays disarmed,
-with ``pulse_ready`` low, until it is armed over the ring. BIST overwrites the lattice, which must be loaded
-again before the lanes are armed.
+during the drain also waits the 16 cycles, and the collars hold the banks for them, which clears the fail bits
+of the previous run. If ``mbist_en`` is still or again high after the retire, or after a core reset, a new run
+starts with a new drain. Every lane stays disarmed, with ``pulse_ready`` low, until it is armed over the ring.
+BIST overwrites the lattice, which must be loaded again before the lanes are armed.
 
 6 Resets
 --------

@@ -42,7 +42,7 @@ model = ["sim/fakeram_256x64.sv"]
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "test mode bypasses only reset synchronizers, and the lane has none because its reset arrives synchronous from the top"
+reason = "reserved port with no function at either level, since every reset is synchronous and scan needs no reset bypass"
 
 [[inserted]]
 hold = { scan_en = 0 }

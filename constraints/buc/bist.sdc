@@ -10,7 +10,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Mode
 # mbist_en is left free: it is asynchronous and bounded into its synchronizer below.
-# Test mode is off while BIST runs.
+# test_mode has no function, and its case value only names the mode.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off while BIST runs.
 set_case_analysis 0 [get_ports scan_en]

@@ -9,7 +9,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Mode
-# Test mode is off, so the reset synchronizers are in use.
+# test_mode has no function, and its case value only names the mode.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off, so the flops take D.
 set_case_analysis 0 [get_ports scan_en]

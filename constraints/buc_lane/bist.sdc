@@ -8,7 +8,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 # Mode
 # mbist_en stays free here: at the lane it comes from a register of the top and
 # rises and falls on clk, so its own port path is timed in this mode.
-# Test mode is off while BIST runs.
+# test_mode has no function, and its case value only names the mode.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off while BIST runs.
 set_case_analysis 0 [get_ports scan_en]

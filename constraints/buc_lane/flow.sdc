@@ -6,7 +6,7 @@
 create_clock -name clk -period 1000 [get_ports clk]
 
 # Mode
-# Test mode is off, as in the functional and BIST modes.
+# test_mode has no function, and its case value only names the mode.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off; the hold of every shift path is still timed through SI.
 set_case_analysis 0 [get_ports scan_en]

@@ -6,7 +6,7 @@
 create_clock -name clk -period 1000 [get_ports clk]
 
 # Mode
-# Test mode is off in normal operation.
+# test_mode has no function, and its case value only names the mode.
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off, so the flops take D.
 set_case_analysis 0 [get_ports scan_en]

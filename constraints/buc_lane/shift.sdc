@@ -6,7 +6,7 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
 # Mode
-# Test mode holds the scan configuration.
+# test_mode has no function, and its case value only names the mode.
 set_case_analysis 1 [get_ports test_mode]
 # Scan shift is on, so the flops take SI.
 set_case_analysis 1 [get_ports scan_en]

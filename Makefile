@@ -80,19 +80,36 @@ check-floorplan-top: $(TOP_DIR)/reports/check_floorplan.txt
 # Project checks: scan shift, reset, BIST and cell mix, and their fault runs
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-lane check-faults check-scan-lane check-scan-top check-scan-faults \
-        check-reset-rtl check-reset-gates check-reset-fault check-bist check-bist-fault \
+        check-reset-rtl check-reset-gates check-reset-fault check-bist check-bist-fault check-credit-fault \
         check-cell-mix-lane check-cell-mix-top check-cell-mix-fault
 
 checks: checks-lane check-scan-top check-cell-mix-top
 
 checks-lane: check-scan-lane check-reset-rtl check-reset-gates check-bist check-cell-mix-lane
 
-check-faults: check-scan-faults check-reset-fault check-bist-fault check-cell-mix-fault
+check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-fault check-cell-mix-fault
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout to GDS, and the project's checks
 # ----------------------------------------------------------------------------
-signoff: lane-gds top-gds handoff
+# Every step runs whatever an earlier one gave, and the summary lists each verdict.
+SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff checks-lane check-bist-fault check-scan-top check-cell-mix-top \
+                flat-timing check-floorplan check-floorplan-top
+SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt
+
+signoff: lane-gds top-gds
+	@rm -f $(SIGNOFF_LOG)
+	@for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict  $$step" >> $(SIGNOFF_LOG); \
+	done
+	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')" >> $(SIGNOFF_LOG)
+	@cat $(SIGNOFF_LOG)
+	@! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+.PHONY: signoff-lane-whole signoff-top-whole
+signoff-lane-whole:
 	signoff run signoff/buc_lane.toml
+
+signoff-top-whole:
 	signoff run signoff/buc.toml
-	$(MAKE) checks flat-timing check-floorplan check-floorplan-top

@@ -38,7 +38,8 @@ set m9_spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}]
 set m8_offset  [expr {fmod($bump_offset - $m8_strap_pitch / 4, $m8_strap_pitch)}]
 set m9_offset  [expr {fmod($bump_offset - $m9_strap_pitch / 4, $m9_strap_pitch)}]
 
-define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+# The M9 straps are the block's supply pins, where the package bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_spacing -pitch $m7_strap_pitch \

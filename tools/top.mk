@@ -128,13 +128,13 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/7_route.odb $(TOP_SETTINGS) flow/finish.tcl flo
 LANE_GDS = $(LANE_DIR)/final.gds
 lane_gds_if_missing = $(if $(wildcard $(LANE_GDS)),,$(LANE_GDS))
 
-$(call top_stamp,gds): $(TOP_DIR)/final.odb $(lane_gds_if_missing) flow/buc/merge_gds.py $(LANE_LEF) FORCE
+$(call top_stamp,gds): $(TOP_DIR)/final.odb $(lane_gds_if_missing) flow/merge_gds.py $(LANE_LEF) FORCE
 	$(call update_top_stamp,$(LANE_GDS))
 
 $(TOP_DIR)/final.gds: $(call top_stamp,gds)
 	klayout -zz -rd design=$(TOP_DIR)/final.def -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
 	    -rd lefs="$(GDS_LEFS) $(LANE_LEF)" -rd cells="$(CELL_GDS)" -rd block=buc_lane -rd block_gds=$(LANE_GDS) \
-	    -rd empty='fakeram.*' -r flow/buc/merge_gds.py > $(TOP_DIR)/gds.log 2>&1 || { cat $(TOP_DIR)/gds.log; exit 1; }
+	    -rd empty='fakeram.*' -r flow/merge_gds.py > $(TOP_DIR)/gds.log 2>&1 || { cat $(TOP_DIR)/gds.log; exit 1; }
 	cat $(TOP_DIR)/gds.log
 
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/picture.tcl
@@ -188,13 +188,22 @@ $(TOP_DIR)/reports/final_ir_VDD.csv: $(TOP_DIR)/final.odb $(TOP_DIR)/bump_source
 	$(call check_constraints,$(TOP_DIR)/final_ir_drop.log)
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the top: GDS, LEF, Liberty a corner, netlists, SPEF, SDC
+# Hand-off views of both levels: GDS, LEF, Liberty a corner, netlists, SPEF, SDC
 # ----------------------------------------------------------------------------
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_LIBS = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/buc_$(corner).lib)
+HANDOFF_DIR       = $(BUILD)/handoff
+HANDOFF_CHECKS    = $(HANDOFF_DIR)/checks
+HANDOFF_CORNERS   = ss tt ff
+HANDOFF_LIBS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/buc_$(corner).lib)
+HANDOFF_LANE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/buc_lane_$(corner).lib)
+HANDOFF_SDC       = $(foreach level,buc buc_lane,$(foreach mode,func shift bist budgets,$(HANDOFF_DIR)/sdc/$(level)/$(mode).sdc))
+HANDOFF_VIEWS     = $(addprefix $(HANDOFF_DIR)/,buc.gds buc.lef buc.v buc.spef buc_lane.gds buc_lane.lef buc_lane.v buc_lane.spef) \
+                    $(HANDOFF_LIBS) $(HANDOFF_LANE_LIBS) $(HANDOFF_SDC)
+HANDOFF_REPORTS   = $(addprefix $(HANDOFF_CHECKS)/,abstract_buc.txt abstract_buc_lane.txt netlist_buc.txt netlist_buc_lane.txt) \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(corner).txt)
+HANDOFF_PYTHON    = $(or $(PYTHON_EXE),python3)
 
-# One session a corner, as for the lane's views
-$(HANDOFF_DIR)/buc_%.lib: $(TOP_DIR)/final.odb $(TOP_SETTINGS) flow/buc/views.tcl
+# One session a corner, as for the lane's views, with the lane's view of that corner
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/buc_%.lib: $(TOP_DIR)/final.odb $(LANE_VIEWS)/buc_lane_%.lib $(TOP_SETTINGS) flow/buc/views.tcl
 	@mkdir -p $(@D)
 	LEVEL=buc LEVEL_DIR=$(TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
 	    VIEWS_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/views_$*.log -exit flow/buc/views.tcl
@@ -203,11 +212,93 @@ $(HANDOFF_DIR)/buc_%.lib: $(TOP_DIR)/final.odb $(TOP_SETTINGS) flow/buc/views.tc
 $(HANDOFF_DIR)/buc.lef: $(HANDOFF_DIR)/buc_ss.lib
 	test -s $@
 
-handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/buc.lef $(TOP_DIR)/final.gds
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/buc.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/buc.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/buc.spef
-	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/buc_lane.v
-	cp $(LANE_DIR)/final.spef $(HANDOFF_DIR)/buc_lane.spef
-	mkdir -p $(HANDOFF_DIR)/sdc && cp constraints/buc/*.sdc $(HANDOFF_DIR)/sdc/
-	ls -l $(HANDOFF_DIR)
+# The top's files come with its final database and GDS.
+$(addprefix $(HANDOFF_DIR)/buc.,v spef): $(HANDOFF_DIR)/buc.%: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/final.$* $@
+
+$(HANDOFF_DIR)/buc.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The lane's files are taken as they stand, as for its views, and copied again when
+# their checksums change.
+$(call top_stamp,handoff_lane): $(lane_final_if_missing) $(lane_gds_if_missing) FORCE
+	$(call update_top_stamp,$(LANE_FINAL) $(LANE_DIR)/final.v $(LANE_GDS))
+
+$(addprefix $(HANDOFF_DIR)/buc_lane.,gds v spef): $(HANDOFF_DIR)/buc_lane.%: $(call top_stamp,handoff_lane)
+	@mkdir -p $(@D)
+	cp $(LANE_DIR)/final.$* $@
+
+$(HANDOFF_DIR)/buc_lane.lef $(HANDOFF_LANE_LIBS): $(HANDOFF_DIR)/%: $(LANE_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each mode's SDC is read with its level's budgets.sdc.
+$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+# $(1) LEF, $(2) GDS, $(3) report
+check_abstract = $(HANDOFF_PYTHON) scripts/check_abstract.py --lef $(1) --gds $(2) --lyt $(KLAYOUT_TECH) --report $(3)
+
+# $(1) sign-off configuration, $(2) netlist, $(3) GDS, $(4) report
+check_netlist = $(HANDOFF_PYTHON) scripts/check_signoff_netlist.py --config $(1) --netlist $(2) --gds $(3) \
+                --build $(BUILD) --report $(4)
+
+# $(1) flat or view, $(2) corner, $(3) Liberty, $(4) port figures; the log goes beside them
+port_timing = PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_VIEW=$(3) PORT_FIGURES=$(4) SDC_FILES="$(TOP_MODE_SDC)" \
+    TOP_NETLIST=$(HANDOFF_DIR)/buc.v TOP_PARASITICS=$(HANDOFF_DIR)/buc.spef \
+    LANE_NETLIST=$(HANDOFF_DIR)/buc_lane.v LANE_PARASITICS=$(HANDOFF_DIR)/buc_lane.spef \
+    $(LAYOUT) -exit scripts/port_timing.tcl > $(basename $(4)).log 2>&1 || { tail -3 $(basename $(4)).log; exit 1; }
+
+# $(1) view figures, $(2) flat figures, $(3) report
+check_liberty = $(HANDOFF_PYTHON) scripts/check_liberty_flat.py --view $(1) --flat $(2) --report $(3)
+
+# The LEF against the GDS of each level
+$(HANDOFF_CHECKS)/abstract_%.txt: $(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.gds scripts/check_abstract.py
+	@mkdir -p $(@D)
+	$(call check_abstract,$<,$(word 2,$^),$@)
+
+# The netlist and GDS against the files that each level's sign-off names
+$(HANDOFF_CHECKS)/netlist_%.txt: $(HANDOFF_DIR)/%.v $(HANDOFF_DIR)/%.gds signoff/%.toml scripts/check_signoff_netlist.py
+	@mkdir -p $(@D)
+	$(call check_netlist,signoff/$*.toml,$<,$(word 2,$^),$@)
+
+# The top's view placed as a cell against the flat top and lanes, port by port
+$(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF_DIR)/buc_%.lib $(addprefix $(HANDOFF_DIR)/,buc.v buc.spef buc_lane.v buc_lane.spef) \
+                                 scripts/port_timing.tcl scripts/check_liberty_flat.py $(TOP_MODE_SDC)
+	@mkdir -p $(@D)
+	$(call port_timing,view,$*,$<,$(@D)/ports_view_$*.txt)
+	$(call port_timing,flat,$*,$<,$(@D)/ports_flat_$*.txt)
+	$(call check_liberty,$(@D)/ports_view_$*.txt,$(@D)/ports_flat_$*.txt,$@)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc/*
+	@grep -h '^PASS' $(HANDOFF_REPORTS)
+
+# Each bad input must fail its check, for the reason named beside it: the lane's first
+# LEF pin moved 0.144 um (no pin shape under it), the top netlist with one buffer resized
+# (not the signed-off netlist), and the slow view with every table 10 ps later (port
+# figures off).
+HANDOFF_FAULTS = $(CHECKS_DIR)/handoff_faults
+.PHONY: check-handoff-faults
+check-handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	awk '!moved && /^ +RECT/ { $$2 += 0.144; $$4 += 0.144; moved = 1 } { print }' $(HANDOFF_DIR)/buc_lane.lef > $(HANDOFF_FAULTS)/buc_lane.lef
+	@! $(call check_abstract,$(HANDOFF_FAULTS)/buc_lane.lef,$(HANDOFF_DIR)/buc_lane.gds,$(HANDOFF_FAULTS)/abstract.txt) \
+	    > $(HANDOFF_FAULTS)/abstract.log 2>&1
+	grep -E '^FAIL  pin .*: no pin shape' $(HANDOFF_FAULTS)/abstract.txt
+	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx3_ASAP7_75t_R /' $(HANDOFF_DIR)/buc.v > $(HANDOFF_FAULTS)/buc.v
+	@! $(call check_netlist,signoff/buc.toml,$(HANDOFF_FAULTS)/buc.v,$(HANDOFF_DIR)/buc.gds,$(HANDOFF_FAULTS)/netlist.txt) \
+	    > $(HANDOFF_FAULTS)/netlist.log 2>&1
+	grep -E '^FAIL  (netlist|cells)' $(HANDOFF_FAULTS)/netlist.txt
+	perl -pe 's/(-?[0-9]+(\.[0-9]+)?)/$$1 + 10/ge if /^ *(values\(|")/' $(HANDOFF_DIR)/buc_ss.lib > $(HANDOFF_FAULTS)/buc_ss.lib
+	$(call port_timing,view,ss,$(HANDOFF_FAULTS)/buc_ss.lib,$(HANDOFF_FAULTS)/ports_view_ss.txt)
+	@! $(call check_liberty,$(HANDOFF_FAULTS)/ports_view_ss.txt,$(HANDOFF_CHECKS)/ports_flat_ss.txt,$(HANDOFF_FAULTS)/liberty.txt) \
+	    > $(HANDOFF_FAULTS)/liberty.log 2>&1
+	grep -E '^FAIL  (setup|hold|late|early)' $(HANDOFF_FAULTS)/liberty.txt
+	@echo "hand-off checks fail on all three bad inputs"

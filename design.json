@@ -54,6 +54,7 @@
   "top": "buc_tb",
   "files": [
    "model/buc_model_pkg.sv",
+   "tb/buc_bench_pkg.sv",
    "tb/buc_tb.sv"
   ],
   "inc": [],
@@ -70,7 +71,8 @@
    "+test=overrun +seed=1",
    "+test=clamp +seed=1",
    "+test=load_stream +seed=1",
-   "+test=loader_errors +seed=1"
+   "+test=loader_errors +seed=1",
+   "+test=mbist_defect +seed=1 +sram_defect=4.1"
   ]
  },
  "spec": "doc/specification.rst",

@@ -42,6 +42,7 @@
    "rtl/buc_ring_transfer.sv",
    "rtl/buc_synchronizer.sv",
    "model/buc_model_pkg.sv",
+   "tb/buc_bench_pkg.sv",
    "tb/buc_tb.sv"
   ],
   "inc": [],
@@ -58,7 +59,8 @@
    "+test=overrun +seed=1",
    "+test=clamp +seed=1",
    "+test=load_stream +seed=1",
-   "+test=loader_errors +seed=1"
+   "+test=loader_errors +seed=1",
+   "+test=mbist_defect +seed=1 +sram_defect=0.2"
   ],
   "instance": "dut.g_lane[0].u_lane"
  },

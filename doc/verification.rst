@@ -20,11 +20,27 @@ netlist runs fill uninitialised variables at random. A run is chosen by ``+test=
 ``+seed=N``. It ends with ``BENCH PASS``, or prints one ``BENCH FAIL`` line for each failed check (up to 60),
 then ``BENCH FAIL`` and an error. The commands that build and run the bench are in ``tools/sim.mk``.
 
+One checker looks inside the design. The module ``buc_knot_credit_check`` (``tb/buc_knot_credit_check.sv``) is
+bound into every knot store and holds the credit rule of its write buffer (section 3). It judges nothing until the
+testbench has held ``rst_n`` low for 8 core edges from time 0. The testbench keeps that flag in the package
+``buc_bench_pkg`` and sets it from its own reset sequence, not from a design signal, so a random start state
+before the lane's reset cannot fire the checker. Failures are counted there as well, so a run with one ends in
+``BENCH FAIL``. Sign-off's design check allows no bench file to look inside the design, so the checker is built
+by ``make bench`` in both simulators and by the fault run of section 8, but not by sign-off, whose runs and
+mutants use the bench without it. A bind whose target is missing binds nothing, so the checker file also builds
+with a lane netlist.
+
+The SRAM model can hold one defective bank. With ``+sram_defect=L.B`` bit 17 of word 0x5A of bank ``B`` in lane
+``L`` stays at one whatever is written. The model finds its bank by matching ``g_lane[L]`` and ``g_bank[B]`` in
+its own instance path, which holds for the escaped instance names of the netlists as well, so the same model
+serves the RTL, the gate-level runs and the netlist BIST check of section 8. Without the plusarg every bank is
+fault-free.
+
 2 Runs
 ------
 
 The runs are listed below with their simulated length and their time on RTL at a 1 ns period. Together they take
-about 14 s, and the Verilator build about 28 s.
+about 15 s, and the Verilator build about 28 s.
 
 =============== ========== ======== ==========================================================================
 Run             Simulated  Time     Coverage
@@ -61,7 +77,14 @@ load_stream     28 us      0.7 s    each lane loaded while it takes a pulse ever
 loader_errors   38 us      0.6 s    bad lane, zero and overlong counts, reserved bits, header with tlast, knot
                                     beats without a header, header in mid-packet, missing and early tlast,
                                     core reset in mid-packet, then every touched knot
+mbist_defect    29 us      0.5 s    one defective bank, lane 4 bank 1 at the top and lane 0 bank 2 for the
+                                    lane: BIST raised in mid-traffic, ``mbist_fail`` and MBIST after the
+                                    run, after ``mbist_en`` falls and after a second run, both cleared by a
+                                    core reset, then the other lanes on the lattice that BIST left
 =============== ========== ======== ==========================================================================
+
+The defective bank of ``mbist_defect`` is named by ``+sram_defect`` in each level's list of runs, and by
+``BENCH_DEFECT`` (4.1) for ``make bench``. No pulse reaches the defective lane, whose lattice holds the stuck bit.
 
 3 Checks
 --------
@@ -92,6 +115,9 @@ grid_tready             low from the 6th edge of a core reset, and from the 4th 
 credits                 a lane that reads in every cycle holds at most four knots: the count of knots
                         taken for it, less the edges at which its banks may have been free, never
                         exceeds four; ``grid_tready`` held low 48 cycles for an idle lane fails
+knot buffer             in every knot store, no knot enters the write buffer while it holds four, and
+                        it never holds more than four (bound checker of ``make bench``, from 8 core
+                        edges after time 0)
 knot effect             a pulse reads the knot its bank held in its read cycle, checked through the drive
                         code; loader errors leave knots as the state table says
 parity flag             set by a pulse whose corners include a knot with bad parity
@@ -103,8 +129,11 @@ BIST restart            a run restarted before the retire has ended completes 2,
                         sees ``rst_n`` high, because its start after the reset is not given exactly
 BIST exit               ``mbist_done`` stays high while ``mbist_en`` is high, and is low from the 4th
                         edge after the edge that first sees ``mbist_en`` low
-BIST result             ``mbist_fail`` and the MBIST register stay zero, and a completed march leaves an
-                        all-zero lattice
+BIST result             on good memories ``mbist_fail`` and the MBIST register stay zero, and a completed
+                        march leaves an all-zero lattice
+BIST defect             with a defective bank, ``mbist_fail`` is high whenever ``mbist_done`` is, and low
+                        from the 6th edge of a core reset until the next BIST run; MBIST reads bit
+                        ``4 L + B`` alone, or zero where ``mbist_fail`` was low within the status age
 ring frame              each word of a complete frame leaves 4 ring edges after it was taken, served or
                         forwarded as the station rule says; cut frames and stray words leave nothing;
                         ``ring_out_valid`` is low during a ring reset
@@ -179,29 +208,39 @@ Where the documents leave timing free, the bench accepts every outcome they allo
 ---------
 
 Sign-off draws mutants from the RTL of each level and runs every bench run against each of them. A mutant is
-caught when a run fails or hangs, and mutants proved to change no output are drawn again. The results of the
-default draw are listed below. The lane's mutants are placed in lane 0 of the top, where the bench tests it.
+caught when a run fails or hangs, and mutants proved to change no output are drawn again. A lane mutant is placed
+in every lane of the top. The results of the default draw with the twelve runs of section 2 are listed below.
 
 ============ ==================== ==================== ==========================
 Level        All modules (caught) Control (caught)     Survivors
 ============ ==================== ==================== ==========================
-``buc``      30 of 30, bar 26     15 of 20, bar 14     95, 104, 107, 108, 112
+``buc``      29 of 30, bar 26     17 of 20, bar 14     30, 95, 104, 107
 ``buc_lane`` 30 of 30, bar 26     19 of 20, bar 14     110
 ============ ==================== ==================== ==========================
 
-Each survivor was studied at the ports. None of them changes a port under the rules of the specification,
-for the reasons given below.
+The ``mbist_defect`` run catches mutant 112 (lane 4 knot store, write bit of the BIST command stuck at 1). Every
+BIST read of lane 4 becomes a write, so no compare takes place and the defective bank 1 of lane 4 reports no fail,
+while the run requires ``mbist_fail`` with ``mbist_done``. Mutant 108 (core control, a held DISARM clearing the
+arm state in every cycle) was proved to change no output in this draw and replaced. Each remaining survivor was
+studied at the ports, for the reasons given below.
 
 ======== ======================================== ======================================================
-Mutant   Change                                   Why no port shows it
+Mutant   Change                                   Why it survives
 ======== ======================================== ======================================================
-95       lane configuration: the registered       The lane repeats one configuration write in the first
-         configuration write resets to 1          cycle after its reset, while it is disarmed. Every
-                                                  core reset is followed by a copy of every ring
-                                                  register, and an ARM is sent only after all pending
-                                                  copies (*Amherstia-BUC Specification*, section 4.2),
-                                                  so each register is rewritten before any pulse can use
-                                                  it.
+30       lane 7 collar of bank 0: the mismatch    Only a defective bank 0 of lane 7 shows it. Each level
+         flag stuck at 0                          has room for one defect run within the sign-off limit
+                                                  of twelve runs, and the top's uses lane 4 for mutant
+                                                  112. The ``mbist_defect`` run with ``+sram_defect=7.0``
+                                                  fails on this mutant with "mbist_done without
+                                                  mbist_fail", run once in the sign-off's mutant build.
+95       lane configuration: the registered       The lane repeats the last configuration write of the
+         configuration write resets to 1          top in the first cycle after its reset, while it is
+                                                  disarmed. Every core reset is followed by a copy of
+                                                  every ring register, and an ARM is sent only after all
+                                                  pending copies (*Amherstia-BUC Specification*, section
+                                                  4.2), so each register is rewritten before any pulse
+                                                  can use it. A repeated CLEAR meets a parity flag that
+                                                  the reset has already cleared.
 104      lane gain: the valid bit of the density  The bit is loaded in every cycle from the stage before
          stage loses its reset                    it, which the reset clears, so it is zero after the
                                                   first cycle of a core reset. A pulse caught in that
@@ -209,28 +248,41 @@ Mutant   Change                                   Why no port shows it
                                                   the minimum length (40 cycles) still holds, and a core
                                                   reset loses the pulses in flight anyway
                                                   (*Amherstia-BUC Specification*, section 6.2).
-107      BIST controller: one load of the 6-bit   Every BIST interval seen at the ports keeps its
-         step count gives 2 instead of 0          measured length (section 5 above) with this change,
-                                                  for every stop, restart and core reset that the
-                                                  ``mbist`` run places in the drain, the march and the
-                                                  result collection, and the ``mbist``, ``ring`` and
-                                                  ``core_reset`` logs are identical to those without it.
-                                                  The loaded value is replaced before the count is used.
-108      core control: a held DISARM clears the   The DISARM stays held until the next transfer replaces
-         arm state in every cycle, not only when  it, and a lane can only be armed by a new transfer (an
-         applied                                  ARM), which first replaces it. The held DISARM
-                                                  therefore only clears arm state that it has already
-                                                  cleared. The ``ring`` run, which arms and disarms with
-                                                  pulses flowing, gives an identical log.
-112      lane 4 knot store: the write bit of the  Every BIST read becomes a write of the word that the
-         BIST command stuck at 1                  read expects. On a fault-free bank that word is
-                                                  already stored, so the lattice ends as after a correct
-                                                  march and the fail bits stay zero, as they must. Only
-                                                  a defective bank would show the change, and the ports
-                                                  cannot insert a memory fault.
+107      BIST controller: the reset value of the  The count is loaded with zero at every change of state
+         6-bit step count is 2 instead of 0       and is read only in the drain, the result collection
+                                                  and the retire. After a reset the controller waits in
+                                                  idle, where the count is not read, so the reset value
+                                                  is replaced before any use.
 110      lane BIST collar: the functional enable  The bank is also read in idle cycles. Those reads are
          of bank 2 stuck at 1                     taken by no register, because the steer registers load
                                                   only with a valid pulse (*Amherstia-BUC
                                                   Specification*, section 2.6), and every write is
                                                   unchanged. Only the power changes.
 ======== ======================================== ======================================================
+
+8 Netlist BIST and Fault Runs
+-----------------------------
+
+Memory BIST is also run on the final netlists of the whole block: the top netlist with its eight lane netlists and
+the SRAM model of section 1 (``make check-bist``). The testbench ``bist_run_tb`` holds ``mbist_en`` high until
+``mbist_done`` rises, counts the cycles from the ``mbist_en`` rise, and then reads the MBIST register over the
+ring. Each check that the testbench adds is also run once on a faulty input and must fail there for the reason
+named. The results on the routed netlists of both levels are listed below.
+
+====================== ======================================== ==============================================
+Command                Input                                    Result
+====================== ======================================== ==============================================
+``check-bist``         good SRAMs                               passes: ``mbist_done`` 2,643 cycles after
+                                                                ``mbist_en`` (limit 2,700), ``mbist_fail``
+                                                                low, MBIST 0x00000000
+``check-bist-fault``   ``+sram_defect=6.3``                     fails as required: ``mbist_done`` at 2,643
+                                                                cycles, ``mbist_fail`` high from cycle 509,
+                                                                MBIST 0x08000000 (lane 6 bank 3 alone)
+``check-credit-fault`` RTL whose loader starts each lane with   fails as required: knot buffer overflow in
+                       five credits, ``load_stream`` run        lane 0 at 15.39 us, five knots held
+====================== ======================================== ==============================================
+
+``check-bist-fault`` passes only when the run fails on ``mbist_fail`` and the register holds bit ``4 L + B``
+alone, so a fail reported in any other bank fails it. Each BIST run takes under 10 s, so ``make signoff`` runs
+both. ``check-credit-fault`` applies its patch to a copy of the RTL and passes only when the bound checker prints
+its overflow message. The same patched RTL fires the checker in Verilator as well.

@@ -12,6 +12,8 @@ module bist_run_tb;
   localparam int  DONE_LIMIT   = 2700;
   localparam int  HOLD_CYCLES  = 64;
   localparam int  EXIT_CYCLES  = 40;
+  localparam int  RING_WAIT    = 40;
+  localparam logic [9:0] ADDRESS_MBIST = 10'h009;
 
   // --------------------------------------------------------------------------
   // Design under test, functional inputs idle
@@ -54,7 +56,12 @@ module bist_run_tb;
   buc dut (.*);
 
   always #0.5 clk = ~clk;
-  always #5.0 ring_clk = ~ring_clk;
+
+  // Offset keeps the ring edges away from the core edges
+  initial begin
+    #0.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
 
   // --------------------------------------------------------------------------
   // BIST sequence
@@ -64,6 +71,71 @@ module bist_run_tb;
   task automatic fail(string message);
     errors++;
     $display("FAIL  %0.1f ns: %s", $realtime, message);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring read
+  // --------------------------------------------------------------------------
+  // A read frame is three words: {write, done, hops, address} and two data
+  // words. The station answers with done set and the register in the data.
+  task automatic ring_read(logic [9:0] address, output logic [31:0] value);
+    logic [15:0] words [3];
+    int          taken;
+    int          waited;
+
+    @(negedge ring_clk);
+    for (int word = 0; word < 3; word++) begin
+      ring_in_valid = 1'b1;
+      ring_in_start = (word == 0);
+      ring_in_data  = (word == 0) ? {6'b000000, address} : 16'h0000;
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_start = 1'b0;
+    ring_in_data  = '0;
+
+    taken  = 0;
+    waited = 0;
+    while (taken < 3 && waited < RING_WAIT) begin
+      @(posedge ring_clk);
+      #0.1;
+      waited++;
+      if (ring_out_valid === 1'b1 && (ring_out_start === 1'b1 || taken > 0)) begin
+        words[taken] = ring_out_data;
+        taken++;
+      end
+    end
+    value = {words[1], words[2]};
+    if (taken < 3) begin
+      fail($sformatf("ring read of %03h: %0d of 3 words came back", address, taken));
+      value = 'x;
+    end else if (words[0] !== {2'b01, 4'h0, address}) begin
+      fail($sformatf("ring read of %03h came back as %04h", address, words[0]));
+      value = 'x;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Result register
+  // --------------------------------------------------------------------------
+  task automatic check_register();
+    logic [31:0] value;
+    string       banks;
+
+    ring_read(ADDRESS_MBIST, value);
+    if ($isunknown(value)) begin
+      fail($sformatf("MBIST register %08h unknown", value));
+    end else if (value != '0) begin
+      banks = "";
+      for (int bit_index = 0; bit_index < 4 * LANES; bit_index++) begin
+        if (value[bit_index]) begin
+          banks = {banks, $sformatf(" lane %0d bank %0d", bit_index / 4, bit_index % 4)};
+        end
+      end
+      fail($sformatf("MBIST register %08h, failed:%s", value, banks));
+    end else begin
+      $display("PASS  MBIST register %08h", value);
+    end
   endtask
 
   initial begin
@@ -131,6 +203,10 @@ module bist_run_tb;
     end else begin
       $display("PASS  mbist_fail low through the run");
     end
+
+    // Fail bits over the ring, read while the result is held
+    repeat (RING_WAIT) @(posedge ring_clk);
+    check_register();
 
     // Exit
     @(negedge clk);

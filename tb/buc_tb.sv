@@ -31,6 +31,13 @@ module buc_tb;
   int    errors = 0;
   int    reported = 0;
 
+  // Bank with a stuck bit, from +sram_defect=LANE.BANK, as the SRAM model reads it
+  string       defect_text;
+  int          defect_lane = -1;
+  int          defect_bank = -1;
+  logic [31:0] defect_mask = '0;
+  bit          defect_may_fail = 0;
+
   function automatic void fail(string message);
     errors++;
     if (reported < 60) begin
@@ -130,6 +137,18 @@ module buc_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
+    if ($value$plusargs("sram_defect=%s", defect_text)) begin
+      for (int i = 1; i < defect_text.len(); i++) begin
+        if (defect_text[i] == ".") begin
+          defect_lane = defect_text.substr(0, i - 1).atoi();
+          defect_bank = defect_text.substr(i + 1, defect_text.len() - 1).atoi();
+        end
+      end
+      if (defect_lane < 0 || defect_lane >= LANES || defect_bank < 0 || defect_bank > 3)
+        fail($sformatf("+sram_defect=%s names no bank", defect_text));
+      else
+        defect_mask = 32'h1 << (4 * defect_lane + defect_bank);
+    end
     void'($urandom(seed));
     // A run-time lane count keeps the simulator from unrolling every lane loop
     lane_count = LANES;
@@ -212,6 +231,7 @@ module buc_tb;
 
   real          history_time   [HISTORY];
   logic [31:0]  history_status [HISTORY];
+  bit           history_fail   [HISTORY];
   logic [31:0]  history_mask   [HISTORY];
   logic [15:0]  history_drops  [HISTORY][LANES];
   int           history_head = 0;
@@ -407,6 +427,7 @@ module buc_tb;
     for (int slot = 0; slot < HISTORY; slot++) begin
       history_time[slot]   = 0.0;
       history_status[slot] = '0;
+      history_fail[slot]   = 0;
       history_mask[slot]   = '0;
       for (int lane = 0; lane < LANES; lane++)
         history_drops[slot][lane] = '0;
@@ -678,6 +699,7 @@ module buc_tb;
     history_time[history_head]   = now_time;
     history_status[history_head] = status_word(1'b0, 1'b0, mbist_done === 1'b1, mbist_fail === 1'b1, loader_error,
                                                bist_active_model, armed, overrun_bits, parity_bits_now);
+    history_fail[history_head]   = (mbist_fail === 1'b1);
     history_mask[history_head]   = {maybe_bits, 24'h0};
     history_head = (history_head + 1) % HISTORY;
     if (history_fill < HISTORY)
@@ -740,6 +762,9 @@ module buc_tb;
       end else if (kind == REG_DROPS) begin
         if (value == {16'h0, history_drops[slot][lane]})
           return 1;
+      end else if (kind == REG_MBIST) begin
+        if (value == (history_fail[slot] ? defect_mask : 32'h0))
+          return 1;
       end
     end
     return 0;
@@ -767,8 +792,11 @@ module buc_tb;
           fail($sformatf("STATUS %08h matches no core state of the last %0.0f ns", value, SHADOW_AGE));
       end
       REG_MBIST: begin
-        if (value != '0)
+        if (defect_mask == '0 && value != '0)
           fail($sformatf("MBIST %08h: fail bits set on good memories", value));
+        if (defect_mask != '0 && !status_in_window(read_time, REG_MBIST, 0, value))
+          fail($sformatf("MBIST %08h matches no fail state of the last %0.0f ns, the defective bank gives %08h", value,
+                         SHADOW_AGE, defect_mask));
       end
       REG_DROPS: begin
         if (reset_level(read_time - 200.0, read_time) == 0) begin
@@ -1178,8 +1206,12 @@ module buc_tb;
       reset_low_edges++;
       if (reset_low_edges == 1)
         core_reset_seen();
-      if (reset_low_edges == 8)
+      if (reset_low_edges == 6)
+        defect_may_fail = 0;
+      if (reset_low_edges == 8) begin
         judge_core = 1;
+        buc_bench_pkg::lane_reset_seen = 1;
+      end
     end else begin
       if (reset_low_edges > 0) begin
         core_release_edge = cycle;
@@ -1448,6 +1480,7 @@ module buc_tb;
 
   function automatic void bist_started();
     bist_previous_start = bist_start_edge;
+    defect_may_fail     = 1;
     bist_start_edge = cycle;
     bist_completed  = 0;
     bist_done_seen  = 0;
@@ -1487,8 +1520,13 @@ module buc_tb;
     longint since;
     if ($isunknown(mbist_done) || $isunknown(mbist_fail))
       fail("mbist_done or mbist_fail unknown");
-    if (mbist_fail === 1'b1)
+    if (mbist_fail === 1'b1 && defect_mask == '0)
       fail("mbist_fail set on good memories");
+    if (mbist_fail === 1'b1 && defect_mask != '0 && !defect_may_fail)
+      fail("mbist_fail set with no BIST run since the last core reset");
+    if (mbist_done === 1'b1 && mbist_fail !== 1'b1 && defect_mask != '0 && bist_high_edges > 0 && reset_low_edges == 0 &&
+        !bist_done_seen)
+      fail($sformatf("mbist_done without mbist_fail, although bank %0d of lane %0d is defective", defect_bank, defect_lane));
 
     // a core reset with mbist_en high starts a new run once the reset ends
     if (bist_high_edges > 0 && reset_low_edges == 0) begin
@@ -2951,6 +2989,60 @@ module buc_tb;
     read_status_registers();
   endtask
 
+  // MBIST must read exactly the bits given
+  task automatic expect_mbist(logic [31:0] bits);
+    logic [31:0] value;
+    ring_read(ADDRESS_MBIST, value);
+    note($sformatf("MBIST reads %08h", value));
+    if (value !== bits)
+      fail($sformatf("MBIST reads %08h, not %08h", value, bits));
+  endtask
+
+  task automatic test_mbist_defect();
+    logic [LANES-1:0] good;
+    if (defect_mask == '0) begin
+      fail("the run needs +sram_defect=LANE.BANK");
+      return;
+    end
+    good = ~(LANES'(1) << defect_lane);
+    configure('1, 1);
+    load_lattice('1, 0);
+    arm(good);
+
+    // a run raised in mid-traffic finds the bank
+    pulse_traffic(good, 100);
+    wait_cycles(100);
+    bist_start();
+    bist_wait_done();
+    stop_pulses();
+    wait_ring(30);
+    expect_mbist(defect_mask);
+    read_status_registers();
+    bist_stop();
+
+    // the bits stay after the run, and a second run sets them again
+    wait_ring(30);
+    expect_mbist(defect_mask);
+    bist_start();
+    bist_wait_done();
+    wait_ring(30);
+    expect_mbist(defect_mask);
+    bist_stop();
+
+    // a core reset clears them
+    core_reset(RESET_MIN);
+    wait_ring(30);
+    expect_mbist('0);
+    read_status_registers();
+
+    // the good lanes run on the lattice that BIST left
+    arm(good);
+    pulse_traffic(good, 100);
+    wait_cycles(300);
+    stop_pulses();
+    read_status_registers();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2970,6 +3062,7 @@ module buc_tb;
       "clamp":         test_clamp();
       "load_stream":   test_load_stream();
       "loader_errors": test_loader_errors();
+      "mbist_defect":  test_mbist_defect();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
@@ -2981,6 +3074,8 @@ module buc_tb;
       fail("no drive code was checked");
     if (latency_mixed)
       fail("pulses saw different latencies");
+    if (buc_bench_pkg::credit_errors > 0)
+      fail($sformatf("the knot buffer credit rule failed %0d times", buc_bench_pkg::credit_errors));
     if (errors > 0) begin
       $display("%0d checks failed", errors);
       $display("BENCH FAIL");

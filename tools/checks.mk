@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : scan, reset, BIST and cell mix check commands
+# checks.mk : scan, reset, BIST, credit and cell mix check commands
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR    = $(BUILD)/checks
@@ -123,25 +123,56 @@ check-reset-fault:
 	@echo "caught the removed reset:"; grep '^FAIL  mbist_fail' $(RESET_FAULT_DIR)/check.log
 
 # ----------------------------------------------------------------------------
-# Memory BIST on the lane netlists
+# Memory BIST on the netlists of the whole block
 # ----------------------------------------------------------------------------
-BIST_DIR ?= $(CHECKS_DIR)/bist
-BIST_TOP  = $(or $(TOP_GATES),$(CHECK_RTL_NO_LANE))
+BIST_DIR    ?= $(CHECKS_DIR)/bist
+BIST_TOP     = $(or $(TOP_GATES),$(CHECK_RTL_NO_LANE))
+BIST_ARGS   ?=
+BIST_DEFECT ?= 6.3
+DEFECT_LANE  = $(word 1,$(subst ., ,$(BIST_DEFECT)))
+DEFECT_BANK  = $(word 2,$(subst ., ,$(BIST_DEFECT)))
 
 check-bist: $(CELL_MODELS)
 	$(call require,$(LANE_GATES),lane)
-	@echo "BIST on $(if $(TOP_GATES),the top netlist $(TOP_GATES),the RTL top) with $(LANE_GATES) and $(CHECK_SRAM_MODEL)"
-	$(call simulate,$(BIST_DIR),$(SIMULATE_GATES) $(CHECK_SRAM_MODEL) $(LANE_GATES) $(BIST_TOP) scripts/bist_run_tb.sv --top bist_run_tb)
+	@echo "BIST on $(if $(TOP_GATES),the top netlist $(TOP_GATES),the RTL top) with $(LANE_GATES) and $(CHECK_SRAM_MODEL) $(BIST_ARGS)"
+	$(call simulate,$(BIST_DIR),$(SIMULATE_GATES) $(CHECK_SRAM_MODEL) $(LANE_GATES) $(BIST_TOP) scripts/bist_run_tb.sv --top bist_run_tb $(BIST_ARGS))
 
+# The SRAM model sticks one bit in bank B of lane L for +sram_defect=L.B. The run
+# must fail on mbist_fail, and the MBIST register must hold bit 4L+B alone.
 check-bist-fault: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/bist_fault
-	@if $(MAKE) --no-print-directory check-bist CHECK_SRAM_MODEL=tests/cases/fakeram_256x64_stuck_bit.sv BIST_DIR=$(CHECKS_DIR)/bist_fault \
+	@if $(MAKE) --no-print-directory check-bist BIST_DIR=$(CHECKS_DIR)/bist_fault BIST_ARGS=+sram_defect=$(BIST_DEFECT) \
 	        > $(CHECKS_DIR)/bist_fault/check.log 2>&1; then \
-	    echo "FAIL  BIST passed with a stuck SRAM bit"; exit 1; \
+	    echo "FAIL  BIST passed with a stuck bit in lane $(DEFECT_LANE) bank $(DEFECT_BANK)"; exit 1; \
 	fi
-	@grep -q '^FAIL .*mbist_fail high' $(CHECKS_DIR)/bist_fault/check.log \
-	    || { echo "FAIL  the stuck-bit run failed for another reason, see $(CHECKS_DIR)/bist_fault/check.log"; exit 1; }
-	@echo "caught the stuck SRAM bit:"; grep '^FAIL .*mbist_fail' $(CHECKS_DIR)/bist_fault/check.log
+	@expected=$$(printf '%08x' $$((1 << (4 * $(DEFECT_LANE) + $(DEFECT_BANK))))); \
+	grep -q '^FAIL .*mbist_fail high' $(CHECKS_DIR)/bist_fault/check.log && \
+	grep -q "^FAIL .*MBIST register $$expected," $(CHECKS_DIR)/bist_fault/check.log && \
+	grep -q '^PASS  mbist_done rose' $(CHECKS_DIR)/bist_fault/check.log \
+	    || { echo "FAIL  the stuck-bit run did not fail in lane $(DEFECT_LANE) bank $(DEFECT_BANK) alone (MBIST $$expected), see $(CHECKS_DIR)/bist_fault/check.log"; exit 1; }
+	@echo "caught the stuck bit in lane $(DEFECT_LANE) bank $(DEFECT_BANK):"
+	@grep -E '^(PASS  mbist_done|FAIL .*mbist_fail|FAIL .*MBIST)' $(CHECKS_DIR)/bist_fault/check.log
+
+# ----------------------------------------------------------------------------
+# Knot buffer credit rule on a loader with one credit too many
+# ----------------------------------------------------------------------------
+# The load_stream run fills a lane's buffer while the lane reads in every cycle,
+# so the fifth credit must trip the bound checker.
+CREDIT_FAULT_DIR = $(CHECKS_DIR)/credit_fault
+CREDIT_BENCH     = model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv
+
+check-credit-fault:
+	rm -rf $(CREDIT_FAULT_DIR) && mkdir -p $(CREDIT_FAULT_DIR)
+	cp -r rtl $(CREDIT_FAULT_DIR)/rtl
+	patch -s -p1 -d $(CREDIT_FAULT_DIR) < tests/cases/loader_five_credits.patch
+	$(SIMULATE) $(CREDIT_FAULT_DIR)/rtl/*.sv sim/*.sv $(CREDIT_BENCH) --top buc_tb \
+	    +test=load_stream +seed=$(CHECK_SEED) +period_ns=1 > $(CREDIT_FAULT_DIR)/run.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(CREDIT_FAULT_DIR)/run.log; then \
+	    echo "FAIL  the bench passed with five credits per lane"; exit 1; \
+	fi
+	@grep -q 'knot buffer overflow' $(CREDIT_FAULT_DIR)/run.log \
+	    || { echo "FAIL  the five-credit run failed for another reason, see $(CREDIT_FAULT_DIR)/run.log"; exit 1; }
+	@echo "caught the fifth credit:"; grep -m 3 'knot buffer overflow' $(CREDIT_FAULT_DIR)/run.log
 
 # ----------------------------------------------------------------------------
 # SLVT share and utilization

@@ -8,14 +8,16 @@
 
 BENCH_DIR     ?= build/bench
 BENCH_TOP     := buc_tb
-BENCH_SOURCES := model/buc_model_pkg.sv tb/buc_tb.sv
+# The bound checker is left out of the sign-off's bench, which may not look inside the design.
+BENCH_SOURCES := model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv
 BENCH_MODELS  ?= $(sort $(wildcard sim/*.sv))
 BENCH_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TESTS   := workload ring ring_frames core_reset ring_reset reset_sweep mbist overrun clamp load_stream \
-                 loader_errors
+                 loader_errors mbist_defect
 BENCH_SEED    ?= 1
 BENCH_PERIOD  := 1
-BENCH_ARGS     = +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)
+BENCH_DEFECT  ?= 4.1
+BENCH_ARGS     = +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) $(if $(filter mbist_defect,$*),+sram_defect=$(BENCH_DEFECT))
 
 .PHONY: bench bench-verilator bench-poppy bench-random
 

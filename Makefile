@@ -93,7 +93,7 @@ check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-
 # Sign-off of every level, from a clean checkout to GDS, and the project's checks
 # ----------------------------------------------------------------------------
 # Every step runs whatever an earlier one gave, and the summary lists each verdict.
-SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff checks-lane check-bist-fault check-scan-top check-cell-mix-top \
+SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff bench checks-lane check-bist-fault check-scan-top check-cell-mix-top \
                 flat-timing check-floorplan check-floorplan-top
 SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt
 

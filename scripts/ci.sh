@@ -42,6 +42,9 @@ lane_pid=$!
 function_checks buc > build/ci/function_buc.out 2>&1 &
 top_pid=$!
 
+# Sign-off's bench takes no bind, so the knot store checkers run in the project's own
+# bench build, in both simulators.
+step "testbench with its checkers" make bench
 step "lane through placement" make lane
 step "floorplan check" make check-floorplan
 step "equivalence" make equivalence

@@ -90,3 +90,55 @@ A5   low      Data registers that load only with a valid   Lane output and east 
               pulse cannot give zero drive codes between   load zero without a valid code
               codes
 ==== ======== ============================================ ============================================ ==========================
+
+2 Review of the First Full Pass
+-------------------------------
+
+The first routed build of both levels, its sign-off reports and its documents were reviewed in the same way,
+case by case. The faults found and their cover are listed below. P8, P10 and P11 stay open, for the reasons
+given.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+P1   high     The lane's M4 to M5 vias on the SRAM pins    Each such via redrawn as one cut in a        top sign-off ``drc``;
+              draw a 0.096 um M4 enclosure, four times the 0.072 um enclosure inside the pin, in the    via table in
+              M4 width. In the top's GDS the SRAM is       lane's grid script                           ``runs/grid_vias.rst``
+              empty, so each enclosure stands alone and
+              breaks M4.W.3 (10,722 markers)
+P2   high     The top's rail stacks take the tool's own    Cut pitch 0.078 um, and six cuts a row so    top sign-off ``drc``;
+              V6 pitch (V6.S, 62,025 markers). At 0.078    that each M5 landing is 0.414 um             ``runs/grid_vias.rst``
+              um, seven cuts draw 0.492 um M5 landings,
+              over the 0.48 um M5 maximum
+P3   medium   Flat timing gave +3.3 ps of setup at SS on   Flat timing run on the final build, where    ``make flat-timing``
+              ``pulse_valid[4]`` into its port register,   the margin is over 10 ps, so the tree's
+              from a build older than the RTL freeze       targets stay
+P4   medium   Mutant 112 (BIST write bit stuck at 1) was   The SRAM model takes ``+sram_defect=L.B``;   ``mbist_defect``;
+              called unobservable because the ports        BIST must flag exactly lane L, bank B        ``check-bist-fault``
+              cannot insert a memory fault, so the fail
+              path was tested only on the netlist
+P5   medium   The knot buffer overflow assertion left the  Bench checker bound into every lane's knot   ``make bench``;
+              RTL, because it fired from random start      store, armed once the bench has applied      ``check-credit-fault``
+              states, so no run held the credit rule       reset
+P6   low      ``test_mode`` drives nothing since the       Comments and the lane's allowance corrected; lane sign-off
+              reset bypass was removed, but constraints    port reserved in the interface and           ``structure``
+              and the lane's allowance still named the     integration notes
+              bypass
+P7   low      Specification figures and README figures     Each figure given once with its run          ``runs/release_1_0.rst``
+              came from different runs (138,700 against
+              165,700 placed cells)
+P8   low      The specification said a BIST run stopped in Wording corrected to what the RTL does       none: no run stops BIST in
+              the drain keeps the previous fail bits, but                                               the drain with fail bits
+              the collars take the banks for the retire                                                 set
+              cycles and clear them
+P9   low      The top's abstract gave its supplies only at The M9 straps are the top's supply pins      ``make handoff`` (LEF read;
+              strap and rail ends on the die edge, so the                                               its check compares signal
+              bumps had nowhere to land                                                                 pins only)
+P10  low      The sign-off bench takes no ``bind``, so the none                                         listed weakness
+              credit checker of P5 runs in the project's
+              bench and CI only, not in gate simulation or
+              mutant runs
+P11  low      Repair builds a tree of about 20 buffers on  none: the port and the lanes' pins stay, as  listed weakness
+              ``test_mode``, which ends at the lanes'      the interface is frozen
+              unused pins
+==== ======== ============================================ ============================================ ==========================

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# grid_note.py : lane copy power and summed drop table
+# ----------------------------------------------------------------------------
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+SUPPLY_VOLTS = 0.70
+COPIES = range(8)
+
+
+def lane_power(args):
+    report = json.loads(Path(args.lane_signoff, "report.json").read_text())
+    lane_mw = float(report["figures"]["power_mw"])
+    # Each copy takes the measured copy's power until a run gives every copy's activity.
+    writer = csv.writer(sys.stdout, lineterminator="\n")
+    writer.writerow(["copy", "lane_mw"])
+    for copy in COPIES:
+        writer.writerow([copy, f"{lane_mw:.3f}"])
+
+
+def lane_drop(folder):
+    drops = {}
+    for net in ("VDD", "VSS"):
+        text = Path(folder, "ir", f"{net}.log").read_text()
+        power = float(re.search(r"Total power\s*:\s*(\S+) W", text).group(1))
+        volts = float(re.search(r"Worstcase IR drop:\s*(\S+) V", text).group(1))
+        drops[net] = (1e3 * power, 1e3 * volts)
+    return drops
+
+
+def table(args):
+    power = {int(row["copy"]): float(row["lane_mw"]) for row in csv.DictReader(open(args.lane_power))}
+    top = {(row["copy"], row["net"]): float(row["drop_mv"]) for row in csv.DictReader(open(args.top_drop))}
+    lane = lane_drop(args.lane_signoff)
+
+    rows = []
+    for copy in COPIES:
+        for net in ("VDD", "VSS"):
+            run_mw, run_mv = lane[net]
+            # Static drop is linear in current, so the lane's run scales to the copy's power.
+            lane_mv = run_mv * power[copy] / run_mw
+            top_mv = top[(str(copy), net)]
+            total = 100 * (top_mv + lane_mv) / (1e3 * SUPPLY_VOLTS)
+            rows.append([copy, net, f"{power[copy]:.2f}", f"{top_mv:.3f}", f"{lane_mv:.3f}",
+                         f"{total:.3f}", f"{1.25 * total:.3f}"])
+
+    header = ["copy", "net", "lane_mw", "top_mv", "lane_mv", "sum_pct", "sum_pct_125"]
+    with open(args.csv, "w", newline="") as file:
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(header)
+        writer.writerows(rows)
+
+    widths = [6, 4, 9, 9, 9, 9, 12]
+    lines = ["  ".join(f"{name:>{width}}" for name, width in zip(header, widths))]
+    lines += ["  ".join(f"{value:>{width}}" for value, width in zip(row, widths)) for row in rows]
+    for net in ("VDD", "VSS"):
+        worst = max(float(row[5]) for row in rows if row[1] == net)
+        top_worst = top[("top", net)]
+        lines.append(f"{net}: worst sum {worst:.3f}% at 1.0x, {1.25 * worst:.3f}% at 1.25x; "
+                     f"top worst anywhere {top_worst:.3f} mV")
+    Path(args.text).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+parser = argparse.ArgumentParser()
+steps = parser.add_subparsers(dest="step", required=True)
+step = steps.add_parser("power")
+step.add_argument("--lane-signoff", required=True)
+step = steps.add_parser("table")
+step.add_argument("--lane-signoff", required=True)
+step.add_argument("--lane-power", required=True)
+step.add_argument("--top-drop", required=True)
+step.add_argument("--csv", required=True)
+step.add_argument("--text", required=True)
+args = parser.parse_args()
+{"power": lane_power, "table": table}[args.step](args)

@@ -302,3 +302,24 @@ check-handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
 	    > $(HANDOFF_FAULTS)/liberty.log 2>&1
 	grep -E '^FAIL  (setup|hold|late|early)' $(HANDOFF_FAULTS)/liberty.txt
 	@echo "hand-off checks fail on all three bad inputs"
+
+# ----------------------------------------------------------------------------
+# Grid note: drop per lane copy, summed over the levels
+# ----------------------------------------------------------------------------
+# The top's own cells take the power of the top's sign-off run, and the lane's drop
+# that of the lane's run, both on the workload.
+GRID_NOTE_DIR      ?= $(BUILD)/buc/grid_note
+GRID_TOP_SIGNOFF   ?= $(BUILD)/signoff/buc
+GRID_LANE_SIGNOFF  ?= $(BUILD)/signoff/buc_lane
+GRID_TOP_DIR       ?= $(TOP_DIR)
+
+.PHONY: grid-note
+grid-note: $(GRID_TOP_DIR)/final.odb
+	@mkdir -p $(GRID_NOTE_DIR)
+	python3 scripts/grid_note.py power --lane-signoff $(GRID_LANE_SIGNOFF) > $(GRID_NOTE_DIR)/lane_power.csv
+	LEVEL=buc LEVEL_DIR=$(GRID_TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(GRID_TOP_DIR)/lane_views \
+	    GRID_NOTE_DIR=$(GRID_NOTE_DIR) TOP_INSTANCE_POWER=$(GRID_TOP_SIGNOFF)/power/instances.tsv \
+	    LANE_COPY_POWER=$(GRID_NOTE_DIR)/lane_power.csv BUMP_POINTS_DIR=$(GRID_TOP_DIR)/reports \
+	    laypnr -threads 4 -no_splash -log $(GRID_NOTE_DIR)/top.log -exit flow/buc/grid_note.tcl
+	python3 scripts/grid_note.py table --lane-signoff $(GRID_LANE_SIGNOFF) --lane-power $(GRID_NOTE_DIR)/lane_power.csv \
+	    --top-drop $(GRID_NOTE_DIR)/top_drop.csv --csv $(GRID_NOTE_DIR)/grid_note.csv --text $(GRID_NOTE_DIR)/grid_note.txt

@@ -4,8 +4,8 @@
 # The commands of synthesis, layout and equivalence stand in tools/flow.mk.
 include tools/flow.mk
 include tools/checks.mk
-include tools/top.mk
 include tools/sim.mk
+include tools/top.mk
 
 .PHONY: all synth lane top-synth check-floorplan equivalence early early-lane early-top ci clean
 .PHONY: lane-gds signoff-lane-timing signoff-lane lane-power-sources

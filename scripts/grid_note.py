@@ -16,11 +16,17 @@ COPIES = range(8)
 def lane_power(args):
     report = json.loads(Path(args.lane_signoff, "report.json").read_text())
     lane_mw = float(report["figures"]["power_mw"])
-    # Each copy takes the measured copy's power until a run gives every copy's activity.
+    sram_mw = 0.0
+    for row in csv.DictReader(open(Path(args.lane_signoff, "power", "instances.tsv")), delimiter="\t"):
+        if row["cell"].startswith("fakeram"):
+            sram_mw += 1e3 * float(row["total_w"])
+    # The SRAMs draw their clock-edge energy at one read a cycle in every copy. The rest of
+    # the lane's power scales with the copy's toggles against the measured copy's (copy 0).
+    ratio = {int(row["copy"]): float(row["ratio"]) for row in csv.DictReader(open(args.activity))}
     writer = csv.writer(sys.stdout, lineterminator="\n")
-    writer.writerow(["copy", "lane_mw"])
+    writer.writerow(["copy", "lane_mw", "sram_mw", "toggle_ratio"])
     for copy in COPIES:
-        writer.writerow([copy, f"{lane_mw:.3f}"])
+        writer.writerow([copy, f"{sram_mw + (lane_mw - sram_mw) * ratio[copy]:.3f}", f"{sram_mw:.3f}", f"{ratio[copy]:.4f}"])
 
 
 def lane_drop(folder):
@@ -71,6 +77,7 @@ parser = argparse.ArgumentParser()
 steps = parser.add_subparsers(dest="step", required=True)
 step = steps.add_parser("power")
 step.add_argument("--lane-signoff", required=True)
+step.add_argument("--activity", required=True)
 step = steps.add_parser("table")
 step.add_argument("--lane-signoff", required=True)
 step.add_argument("--lane-power", required=True)

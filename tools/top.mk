@@ -314,9 +314,23 @@ GRID_LANE_SIGNOFF  ?= $(BUILD)/signoff/buc_lane
 GRID_TOP_DIR       ?= $(TOP_DIR)
 
 .PHONY: grid-note
-grid-note: $(GRID_TOP_DIR)/final.odb
+# Each copy's activity comes from the workload on the RTL, dumped from the start of its
+# steady window (the bench's FIGURE steady_start_ns).
+GRID_ACTIVITY_FROM_NS ?= 18131
+
+$(GRID_NOTE_DIR)/lane_activity.csv: $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv scripts/lane_activity.py
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv > $(@D)/activity_files.f
+	$(POPPY) sim --threads 4 -f $(@D)/activity_files.f --top $(BENCH_TOP) --seed 1 +test=workload +seed=1 +period_ns=1 \
+	    +activity=$(@D)/workload.vcd +activity_from_ns=$(GRID_ACTIVITY_FROM_NS) > $(@D)/activity.log 2>&1
+	grep -q '^BENCH PASS' $(@D)/activity.log
+	python3 scripts/lane_activity.py $(@D)/workload.vcd > $@
+	rm $(@D)/workload.vcd
+
+grid-note: $(GRID_TOP_DIR)/final.odb $(GRID_NOTE_DIR)/lane_activity.csv
 	@mkdir -p $(GRID_NOTE_DIR)
-	python3 scripts/grid_note.py power --lane-signoff $(GRID_LANE_SIGNOFF) > $(GRID_NOTE_DIR)/lane_power.csv
+	python3 scripts/grid_note.py power --lane-signoff $(GRID_LANE_SIGNOFF) --activity $(GRID_NOTE_DIR)/lane_activity.csv \
+	    > $(GRID_NOTE_DIR)/lane_power.csv
 	LEVEL=buc LEVEL_DIR=$(GRID_TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(GRID_TOP_DIR)/lane_views \
 	    GRID_NOTE_DIR=$(GRID_NOTE_DIR) TOP_INSTANCE_POWER=$(GRID_TOP_SIGNOFF)/power/instances.tsv \
 	    LANE_COPY_POWER=$(GRID_NOTE_DIR)/lane_power.csv BUMP_POINTS_DIR=$(GRID_TOP_DIR)/reports \

@@ -3,6 +3,7 @@
 # grid_note.py : lane copy power and summed drop table
 # ----------------------------------------------------------------------------
 import argparse
+import bisect
 import csv
 import json
 import re
@@ -73,6 +74,52 @@ def table(args):
     print("\n".join(lines))
 
 
+# Preferred direction of each layer: tracks at x positions run north to south.
+VERTICAL = {"M1", "M3", "M5", "M7", "M9"}
+# Minimum width and spacing of each layer (nm), as the kit's deck gives them
+WIDTH_SPACE = {"M1": (18, 18), "M2": (18, 18), "M3": (18, 18), "M4": (24, 24), "M5": (24, 24),
+               "M6": (32, 32), "M7": (32, 32), "M8": (40, 40), "M9": (40, 40)}
+
+
+def tracks(args):
+    """Share of each layer's routing tracks, by length, that the supply straps and rails take."""
+    text = Path(args.defs).read_text()
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    positions = {}
+    for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", text, re.M):
+        if layer in WIDTH_SPACE and (axis == "X") == (layer in VERTICAL):
+            positions.setdefault(layer, set()).update(int(start) + k * int(step) for k in range(int(count)))
+    positions = {layer: sorted(values) for layer, values in positions.items()}
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M).group(1)
+    blocked = {layer: {} for layer in positions}
+    for layer, width, x1, y1, x2, y2 in re.findall(
+            r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE (?:STRIPE|FOLLOWPIN|RING) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", special):
+        if layer not in positions:
+            continue
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        x1, y1, x2, y2, width = map(int, (x1, y1, x2, y2, width))
+        vertical = layer in VERTICAL
+        if (x1 == x2) != vertical:
+            continue
+        centre, length = (x1, abs(y2 - y1)) if vertical else (y1, abs(x2 - x1))
+        wire, space = WIDTH_SPACE[layer]
+        # A track is taken where a wire of minimum width on it would be closer than the spacing.
+        reach = (width / 2 + space + wire / 2) * units / 1000
+        low = bisect.bisect_right(positions[layer], centre - reach)
+        high = bisect.bisect_left(positions[layer], centre + reach)
+        for track in positions[layer][low:high]:
+            blocked[layer][track] = blocked[layer].get(track, 0) + length
+    span = {True: die[3] - die[1], False: die[2] - die[0]}
+    writer = csv.writer(sys.stdout, lineterminator="\n")
+    writer.writerow(["layer", "tracks", "share_taken"])
+    for layer in sorted(positions, key=lambda name: int(name[1:])):
+        length = span[layer in VERTICAL]
+        taken = sum(min(value, length) for value in blocked[layer].values()) / (len(positions[layer]) * length)
+        writer.writerow([layer, len(positions[layer]), f"{taken:.3f}"])
+
+
 parser = argparse.ArgumentParser()
 steps = parser.add_subparsers(dest="step", required=True)
 step = steps.add_parser("power")
@@ -84,5 +131,7 @@ step.add_argument("--lane-power", required=True)
 step.add_argument("--top-drop", required=True)
 step.add_argument("--csv", required=True)
 step.add_argument("--text", required=True)
+step = steps.add_parser("tracks")
+step.add_argument("defs")
 args = parser.parse_args()
-{"power": lane_power, "table": table}[args.step](args)
+{"power": lane_power, "table": table, "tracks": tracks}[args.step](args)

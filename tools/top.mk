@@ -335,5 +335,7 @@ grid-note: $(GRID_TOP_DIR)/final.odb $(GRID_NOTE_DIR)/lane_activity.csv
 	    GRID_NOTE_DIR=$(GRID_NOTE_DIR) TOP_INSTANCE_POWER=$(GRID_TOP_SIGNOFF)/power/instances.tsv \
 	    LANE_COPY_POWER=$(GRID_NOTE_DIR)/lane_power.csv BUMP_POINTS_DIR=$(GRID_TOP_DIR)/reports \
 	    laypnr -threads 4 -no_splash -log $(GRID_NOTE_DIR)/top.log -exit flow/buc/grid_note.tcl
+	python3 scripts/grid_note.py tracks $(LANE_DIR)/final.def > $(GRID_NOTE_DIR)/lane_tracks.csv
+	python3 scripts/grid_note.py tracks $(GRID_TOP_DIR)/final.def > $(GRID_NOTE_DIR)/top_tracks.csv
 	python3 scripts/grid_note.py table --lane-signoff $(GRID_LANE_SIGNOFF) --lane-power $(GRID_NOTE_DIR)/lane_power.csv \
 	    --top-drop $(GRID_NOTE_DIR)/top_drop.csv --csv $(GRID_NOTE_DIR)/grid_note.csv --text $(GRID_NOTE_DIR)/grid_note.txt

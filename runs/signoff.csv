@@ -3,19 +3,19 @@ buc,bench_latency_cycles,20
 buc,bench_pulses_per_lane_cycle,1
 buc,bench_steady_end_ns,22131
 buc,bench_steady_start_ns,18131
-buc,cell_area_um2,3421.09
+buc,cell_area_um2,3400.7
 buc,core_area_um2,103639
 buc,die_area_um2,103942
 buc,excepted_endpoints,1294
 buc,exceptions,19
-buc,hold_slack_ns,0.009314
+buc,hold_slack_ns,0.003531
 buc,max_delays_ns,1
 buc,period_ns,1
 buc,power_mw,119.288
-buc,setup_slack_ns,0.039778
+buc,setup_slack_ns,0.049038
 buc,synth_cells,12857
 buc,timed_endpoints,28136
-buc,wire_length_um,399408
+buc,wire_length_um,398450
 buc_lane,bench_latency_cycles,20
 buc_lane,bench_pulses_per_lane_cycle,1
 buc_lane,bench_steady_end_ns,22131

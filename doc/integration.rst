@@ -236,27 +236,31 @@ section 6.4.
 10 Hand-off Views
 -----------------
 
-The views below are built by ``make handoff`` from the repository and are not kept in it. The lane's GDS is
-merged into the block's GDS, and the lane's views that the block's own timing used stand in
-``build/buc/lane_views``. The kit has no layout for the SRAM (``fakeram_256x64``), so its cells are empty in the
-GDS and the chip's assembly places the memory's own layout there.
+The views below are built by ``make handoff`` from the repository and are not kept in it. Each is checked as it
+is built, and the reports stand in ``build/handoff/checks/``. The kit has no layout for the SRAM
+(``fakeram_256x64``), so its cells are empty in both GDS files and the chip's assembly places the memory's own
+layout there.
 
-=================== ===================================== =====================================================
-View                Built at                              Content
-=================== ===================================== =====================================================
-GDS                 ``build/handoff/buc.gds``             block with the lanes, SRAM cells empty
-LEF                 ``build/handoff/buc.lef``             abstract of the block
-Liberty             ``build/handoff/buc_ss.lib``,         timing of the block at SS, TT and FF, functional
-                    ``buc_tt.lib``, ``buc_ff.lib``        mode, propagated clocks, extracted wires
-netlist             ``build/handoff/buc.v``               block netlist, lanes as instances
-lane netlist        ``build/handoff/buc_lane.v``          lane netlist, for flat timing and simulation
-SPEF                ``build/handoff/buc.spef``,           parasitics of the block's own wires and of one lane
-                    ``buc_lane.spef``
-SDC                 ``build/handoff/sdc/``                ``func.sdc``, ``shift.sdc`` and ``bist.sdc``, each
-                                                          read with ``budgets.sdc``
-=================== ===================================== =====================================================
+=================== ============================================= =============================================
+View                Built at (``build/handoff/``)                 Content
+=================== ============================================= =============================================
+GDS                 ``buc.gds``, ``buc_lane.gds``                 block with the lanes merged in, and the lane
+LEF                 ``buc.lef``, ``buc_lane.lef``                 abstracts, supplies on M9 (block) and M6
+                                                                  (lane)
+Liberty             ``buc_ss.lib``, ``buc_tt.lib``,               timing at SS, TT and FF, functional mode,
+                    ``buc_ff.lib``, and the same for ``buc_lane`` propagated clocks, extracted wires
+netlist             ``buc.v``, ``buc_lane.v``                     routed netlists, the lanes as instances in
+                                                                  the block's
+SPEF                ``buc.spef``, ``buc_lane.spef``               parasitics of each level's own wires
+SDC                 ``sdc/buc/``, ``sdc/buc_lane/``               ``func.sdc``, ``shift.sdc`` and ``bist.sdc``,
+                                                                  each read with ``budgets.sdc``
+=================== ============================================= =============================================
 
-The Liberty views are written one corner a session from the constraints without the inputs' driving cell, so
-that the chip's own drivers are timed once. The kit has one set of extraction rules, so one SPEF per level serves
-all three corners. ``budgets.sdc`` takes ``at_mean_arrival`` from the sign-off tool's SDC helpers, which sets each
-port's delay against the mean clock arrival at the port registers.
+The checks hold each LEF to its GDS (outline, every signal pin's layer and shape, and its label), each netlist
+and GDS to the files that the level's sign-off reads, and the block's Liberty at each corner to flat timing of
+the block and its lanes, port by port within 5 ps. ``make check-handoff-faults`` shows each check failing on a
+bad input. The Liberty views are written one corner a session from the constraints without the inputs' driving
+cell, so that the chip's own drivers are timed once. The kit has one set of extraction rules, so one SPEF per
+level serves all three corners. ``budgets.sdc`` takes ``at_mean_arrival`` from the sign-off command's SDC
+procedures (``/opt/signoff/sdc.tcl``), which set each port's delay against the mean clock arrival at the port
+registers, so the SDC does not stand alone without that file.

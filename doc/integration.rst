@@ -130,8 +130,8 @@ lane's timing view at each corner. The port budgets of *Amherstia-BUC Interface*
 mean arrival at the port registers. The Liberty views carry the block's insertion delay of each clock as its
 minimum and maximum clock tree paths, so the chip balances its clocks against them.
 
-The arrivals that the layout flow reports on the extracted top built at commit ``1b8e471`` are listed below,
-from the ``clk`` pin at each corner. Offsets are from the mean over all top-level ``clk`` registers.
+The arrivals that the layout flow reports on the extracted top of the release run (``release_1_0``) are listed
+below, from the ``clk`` pin at each corner. Offsets are from the mean over all top-level ``clk`` registers.
 
 ====== ============ ================= ================= ===================
 Corner Mean arrival Every register    Port registers    Lane targets
@@ -199,8 +199,8 @@ may tie it to either level. ``scan_en`` switches every flop to its scan input an
 ------
 
 Every register is a mux-scan flop without asynchronous set or reset, and every flop is on a chain. No chain mixes
-clocks or ends on a synchronizer's first stage. The chains of the routed netlists of the top built at commit
-``1b8e471``, as the project's scan check traces them, are listed below. ``make check-scan-top`` shifts random
+clocks or ends on a synchronizer's first stage. The chains of the routed netlists of the release run
+(``release_1_0``), as the project's scan check traces them, are listed below. ``make check-scan-top`` shifts random
 data through each of them.
 
 ======= ============ ======= ============ ================================================================

@@ -595,6 +595,12 @@ With eight lanes the placed total is about 8 x 15,729 + 12,902 = 138,700 cells, 
 half of its planned 24,000 cells, because its arithmetic needs no more. No logic is added to reach the planned
 size.
 
+The final layouts of the release run (``release_1_0``) hold 16,945 placed cells a lane, 1,834 of them taps, and
+31,094 in the top, 3,720 of them taps, so 166,654 in all, from 118,449 synthesized cells (13,199 a lane and 12,857
+in the top). The top's own cells grew most from synthesis to layout: besides its taps, repair put about 12,800
+buffers on the long wires across the die, and 636 for hold. These figures are given once here, and the README
+quotes them.
+
 12.2 Lane Outline
 ~~~~~~~~~~~~~~~~~
 

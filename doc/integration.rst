@@ -102,14 +102,15 @@ functional mode at the TT corner.
 ======================== ========== ======================================================================
 Part                     Power      Run
 ======================== ========== ======================================================================
-block                    119.3 mW   ``top_signoff``
-eight lanes              111.0 mW   ``top_signoff``, each lane at the 13.9 mW of its own run ``lane_signoff``
-top's own cells          8.3 mW     ``top_signoff``
+block                    119.2 mW   ``release_1_0``, top sign-off
+eight lanes              111.0 mW   ``release_1_0``, each lane at the 13.88 mW of the lane's sign-off
+top's own cells          8.1 mW     ``release_1_0``, top sign-off
 ======================== ========== ======================================================================
 
-The four SRAMs draw 11.3 mW of each lane's power (run ``lane_signoff``). Their only timing view is typical, so
-every SRAM figure is an estimate. The static drop inside the block is given, by level and rail, in *Amherstia-BUC
-Grid Note*. The specification allows 3% per rail at 1.25 times the workload's power, from the bumps to the cells.
+The four SRAMs draw 11.3 mW of each lane's power (run ``release_1_0``). Their only timing view is typical, so
+every SRAM figure is an estimate. The static drop inside the block is given, by level, rail and lane copy, in
+*Amherstia-BUC Grid Note*. The specification allows 3% per rail at 1.25 times the workload's power, from the
+bumps to the cells.
 
 4 Clocks
 --------

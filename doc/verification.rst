@@ -267,7 +267,8 @@ Memory BIST is also run on the final netlists of the whole block: the top netlis
 the SRAM model of section 1 (``make check-bist``). The testbench ``bist_run_tb`` holds ``mbist_en`` high until
 ``mbist_done`` rises, counts the cycles from the ``mbist_en`` rise, and then reads the MBIST register over the
 ring. Each check that the testbench adds is also run once on a faulty input and must fail there for the reason
-named. The results on the routed netlists of both levels are listed below.
+named. The BIST results are those of the release run (``release_1_0``) on the routed netlists of both levels,
+and the credit check's that of ``make check-credit-fault`` on the release commit. They are listed below.
 
 ====================== ======================================== ==============================================
 Command                Input                                    Result

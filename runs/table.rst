@@ -16,10 +16,16 @@ top_first_place      placement    -52.4      -52.4     +41.6     0        n/a   
 top_place_repaired   placement    +61.3      0         +48.9     0        n/a   83087 (80%)
 top_clock_tree_route final        +29.5      0         +5.6      0        0     83527 (81%)
 top_signoff          final        +21.1      0         +7.1      0        0     83527 (81%)
+grid_vias (lane)     final        +32.6      0         +9.2      0        0     5195 (53%)
+grid_vias (top)      final        +49.0      0         +3.5      0        0     83504 (81%)
+release_1_0 (lane)   final        +32.6      0         +9.2      0        0     5195 (53%)
+release_1_0 (top)    final        +49.0      0         +3.5      0        0     83504 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
 with propagated clocks on extracted parasitics, and DRC is the router's marker count.
+The rows of ``grid_vias`` and ``release_1_0`` are sign-off's figures, and their layouts
+are equal.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

@@ -75,8 +75,9 @@ Copy    Toggle ratio   Power (mW)
 7       1.0310         13.960
 ======= ============== ==============
 
-The copies differ by 0.6% at most, since every lane takes random positions from one distribution. The power of the
-top's own cells and of the whole block is given in the README, from the release run's top sign-off.
+The copies differ by 0.6% at most, since every lane takes random positions from one distribution. The release
+run's top sign-off gives 119.2 mW for the whole block on the workload, of which 111.0 mW is the eight lanes, each
+at copy 0's power, and 8.1 mW the top's own cells.
 
 4 Feed Points
 -------------

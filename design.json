@@ -72,7 +72,7 @@
    "+test=clamp +seed=1",
    "+test=load_stream +seed=1",
    "+test=loader_errors +seed=1",
-   "+test=mbist_defect +seed=1 +sram_defect=4.1"
+   "+test=mbist_defect +seed=1 +sram_defect=4.1,7.0"
   ]
  },
  "spec": "doc/specification.rst",

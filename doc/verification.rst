@@ -30,11 +30,11 @@ by ``make bench`` in both simulators and by the fault run of section 8, but not 
 mutants use the bench without it. A bind whose target is missing binds nothing, so the checker file also builds
 with a lane netlist.
 
-The SRAM model can hold one defective bank. With ``+sram_defect=L.B`` bit 17 of word 0x5A of bank ``B`` in lane
-``L`` stays at one whatever is written. The model finds its bank by matching ``g_lane[L]`` and ``g_bank[B]`` in
-its own instance path, which holds for the escaped instance names of the netlists as well, so the same model
-serves the RTL, the gate-level runs and the netlist BIST check of section 8. Without the plusarg every bank is
-fault-free.
+The SRAM model can hold defective banks. With ``+sram_defect=L.B`` bit 17 of word 0x5A of bank ``B`` in lane
+``L`` stays at one whatever is written, and a comma-separated list (``+sram_defect=4.1,7.0``) makes every bank
+named in it defective. The model finds its bank by matching ``g_lane[L]`` and ``g_bank[B]`` in its own instance
+path, which holds for the escaped instance names of the netlists as well, so the same model serves the RTL, the
+gate-level runs and the netlist BIST check of section 8. Without the plusarg every bank is fault-free.
 
 2 Runs
 ------
@@ -77,14 +77,28 @@ load_stream     28 us      0.7 s    each lane loaded while it takes a pulse ever
 loader_errors   38 us      0.6 s    bad lane, zero and overlong counts, reserved bits, header with tlast, knot
                                     beats without a header, header in mid-packet, missing and early tlast,
                                     core reset in mid-packet, then every touched knot
-mbist_defect    29 us      0.5 s    one defective bank, lane 4 bank 1 at the top and lane 0 bank 2 for the
-                                    lane: BIST raised in mid-traffic, ``mbist_fail`` and MBIST after the
-                                    run, after ``mbist_en`` falls and after a second run, both cleared by a
-                                    core reset, then the other lanes on the lattice that BIST left
+mbist_defect    30 us      0.6 s    defective banks, lane 4 bank 1 with lane 7 bank 0 at the top and lane 0
+                                    bank 2 for the lane: BIST raised in mid-traffic, ``mbist_fail`` and MBIST
+                                    after the run and after ``mbist_en`` falls, a run stopped in its drain
+                                    clearing both, a second run setting them again and a core reset clearing
+                                    them, then the other lanes on the lattice that BIST left
 =============== ========== ======== ==========================================================================
 
-The defective bank of ``mbist_defect`` is named by ``+sram_defect`` in each level's list of runs, and by
-``BENCH_DEFECT`` (4.1) for ``make bench``. No pulse reaches the defective lane, whose lattice holds the stuck bit.
+The defective banks of ``mbist_defect`` are named by ``+sram_defect`` in each level's list of runs, and by
+``BENCH_DEFECT`` (4.1,7.0) for ``make bench``. No pulse reaches a defective lane, whose lattice holds the stuck
+bit.
+
+The stopped run lowers ``mbist_en`` 33 cycles after the edge that first sees it high. The controller enters its
+64-cycle drain at the third edge that sees ``mbist_en`` high and leaves it at the third edge that sees it low, so
+the stop falls in cycle 33 of the drain, with about 30 cycles of margin on either side. The check was seen to fail
+on a copy of the RTL whose controller leaves the collars off in a retire entered from the drain, so the fail bits
+stay set. The ``mbist_defect`` run on that copy ends in ``BENCH FAIL`` with the two lines below, while the run
+without the drain stop passes on it.
+
+.. code-block:: text
+
+   BENCH FAIL 22580.0 ns: mbist_done 0, mbist_fail 1 after a run stopped in its drain
+   BENCH FAIL 22960.3 ns: MBIST reads 10020000, not 00000000
 
 3 Checks
 --------
@@ -131,9 +145,13 @@ BIST exit               ``mbist_done`` stays high while ``mbist_en`` is high, an
                         edge after the edge that first sees ``mbist_en`` low
 BIST result             on good memories ``mbist_fail`` and the MBIST register stay zero, and a completed
                         march leaves an all-zero lattice
-BIST defect             with a defective bank, ``mbist_fail`` is high whenever ``mbist_done`` is, and low
+BIST defect             with defective banks, ``mbist_fail`` is high whenever ``mbist_done`` is, and low
                         from the 6th edge of a core reset until the next BIST run; MBIST reads bit
-                        ``4 L + B`` alone, or zero where ``mbist_fail`` was low within the status age
+                        ``4 L + B`` of every defective bank and no other, or zero where ``mbist_fail``
+                        was low within the status age
+BIST drain stop         a run stopped in its drain clears the fail bits of the run before it: 36 cycles
+                        after ``mbist_en`` falls, ``mbist_done`` and ``mbist_fail`` are low, and MBIST
+                        then reads zero over the ring
 ring frame              each word of a complete frame leaves 4 ring edges after it was taken, served or
                         forwarded as the station rule says; cut frames and stray words leave nothing;
                         ``ring_out_valid`` is low during a ring reset
@@ -214,25 +232,23 @@ in every lane of the top. The results of the default draw with the twelve runs o
 ============ ==================== ==================== ==========================
 Level        All modules (caught) Control (caught)     Survivors
 ============ ==================== ==================== ==========================
-``buc``      29 of 30, bar 26     17 of 20, bar 14     30, 95, 104, 107
+``buc``      30 of 30, bar 26     17 of 20, bar 14     95, 104, 107
 ``buc_lane`` 30 of 30, bar 26     19 of 20, bar 14     110
 ============ ==================== ==================== ==========================
 
-The ``mbist_defect`` run catches mutant 112 (lane 4 knot store, write bit of the BIST command stuck at 1). Every
-BIST read of lane 4 becomes a write, so no compare takes place and the defective bank 1 of lane 4 reports no fail,
-while the run requires ``mbist_fail`` with ``mbist_done``. Mutant 108 (core control, a held DISARM clearing the
-arm state in every cycle) was proved to change no output in this draw and replaced. Each remaining survivor was
-studied at the ports, for the reasons given below.
+At the top the ``mbist_defect`` run holds two defective banks, bank 1 of lane 4 and bank 0 of lane 7, and catches
+the two mutants that only a defect shows. Mutant 112 (lane 4 knot store, write bit of the BIST command stuck at 1)
+turns every BIST read of lane 4 into a write, so no compare takes place and MBIST bit 17 (lane 4 bank 1) stays
+clear. Mutant 30 (lane 7 collar of bank 0, the mismatch flag stuck at 0) hides the defect of lane 7, so bit 28
+stays clear. Either way MBIST no longer reads 0x10020000 after the run. Mutant 108 (core control, a held DISARM
+clearing the arm state in every cycle) was proved to change no output, and mutant 97 (grid loader, the knot data
+register loaded in every cycle) was set aside without proof by the sign-off's rule for changes to a RAM's idle
+pins, unused reads or word order. Both were replaced in the draw. Each remaining survivor was studied at the ports,
+for the reasons given below.
 
 ======== ======================================== ======================================================
 Mutant   Change                                   Why it survives
 ======== ======================================== ======================================================
-30       lane 7 collar of bank 0: the mismatch    Only a defective bank 0 of lane 7 shows it. Each level
-         flag stuck at 0                          has room for one defect run within the sign-off limit
-                                                  of twelve runs, and the top's uses lane 4 for mutant
-                                                  112. The ``mbist_defect`` run with ``+sram_defect=7.0``
-                                                  fails on this mutant with "mbist_done without
-                                                  mbist_fail", run once in the sign-off's mutant build.
 95       lane configuration: the registered       The lane repeats the last configuration write of the
          configuration write resets to 1          top in the first cycle after its reset, while it is
                                                   disarmed. Every core reset is followed by a copy of

@@ -17,13 +17,15 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
   logic [63:0] stuck = '0;
-  string       defect;
+  string       defects;
+  string       entry;
   string       path;
-  int          dot;
+  int          start;
 
-  // Defect for the BIST failure runs
-  // +sram_defect=L.B holds bit 17 of word 0x5a at one in bank B of lane L. The
-  // instance path is matched as text, because a netlist escapes these names.
+  // Defects for the BIST failure runs
+  // +sram_defect=L.B[,L.B...] holds bit 17 of word 0x5a at one in bank B of
+  // lane L. The instance path is matched as text, because a netlist escapes
+  // these names.
   function automatic bit path_has(string name, string part);
     for (int i = 0; i + part.len() <= name.len(); i++) begin
       if (name.substr(i, i + part.len() - 1) == part) begin
@@ -33,18 +35,35 @@ module fakeram_256x64 (
     return 1'b0;
   endfunction
 
+  function automatic bit names_bank(string name, string text);
+    int separator;
+    separator = -1;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ".") begin
+        separator = i;
+      end
+    end
+    if (separator <= 0 || separator == text.len() - 1) begin
+      return 1'b0;
+    end
+    return path_has(name, $sformatf("g_lane[%0s]", text.substr(0, separator - 1))) &&
+           path_has(name, $sformatf("g_bank[%0s]", text.substr(separator + 1, text.len() - 1)));
+  endfunction
+
   initial begin
-    if ($value$plusargs("sram_defect=%s", defect)) begin
-      dot = -1;
-      for (int i = 0; i < defect.len(); i++) begin
-        if (defect[i] == ".") begin
-          dot = i;
+    if ($value$plusargs("sram_defect=%s", defects)) begin
+      path  = $sformatf("%m");
+      start = 0;
+      for (int i = 0; i <= defects.len(); i++) begin
+        if (i == defects.len() || defects[i] == ",") begin
+          entry = (i > start) ? defects.substr(start, i - 1) : "";
+          if (names_bank(path, entry)) begin
+            stuck = DEFECT_BIT;
+          end
+          start = i + 1;
         end
       end
-      path = $sformatf("%m");
-      if (dot > 0 && path_has(path, $sformatf("g_lane[%0s]", defect.substr(0, dot - 1))) &&
-          path_has(path, $sformatf("g_bank[%0s]", defect.substr(dot + 1, defect.len() - 1)))) begin
-        stuck = DEFECT_BIT;
+      if (stuck != '0) begin
         $display("note: %s has bit 17 of word 0x%02h stuck at one", path, DEFECT_WORD);
       end
     end

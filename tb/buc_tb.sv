@@ -31,18 +31,49 @@ module buc_tb;
   int    errors = 0;
   int    reported = 0;
 
-  // Bank with a stuck bit, from +sram_defect=LANE.BANK, as the SRAM model reads it
-  string       defect_text;
-  int          defect_lane = -1;
-  int          defect_bank = -1;
-  logic [31:0] defect_mask = '0;
-  bit          defect_may_fail = 0;
+  // Banks with a stuck bit, from +sram_defect=LANE.BANK[,LANE.BANK...], as the SRAM model reads them
+  string            defect_text;
+  logic [LANES-1:0] defect_lanes = '0;
+  logic [31:0]      defect_mask = '0;
+  bit               defect_may_fail = 0;
 
   function automatic void fail(string message);
     errors++;
     if (reported < 60) begin
       $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
       reported++;
+    end
+  endfunction
+
+  // MBIST holds bit 4 LANE + BANK of every listed bank
+  function automatic void read_defects(string text);
+    string entry;
+    int    start;
+    int    separator;
+    int    lane;
+    int    bank;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        entry     = (i > start) ? text.substr(start, i - 1) : "";
+        separator = -1;
+        for (int j = 1; j < entry.len(); j++)
+          if (entry[j] == ".")
+            separator = j;
+        lane = -1;
+        bank = -1;
+        if (separator > 0 && separator < entry.len() - 1) begin
+          lane = entry.substr(0, separator - 1).atoi();
+          bank = entry.substr(separator + 1, entry.len() - 1).atoi();
+        end
+        if (lane < 0 || lane >= LANES || bank < 0 || bank > 3) begin
+          fail($sformatf("+sram_defect=%s: %s names no bank", text, entry));
+        end else begin
+          defect_mask[4 * lane + bank] = 1'b1;
+          defect_lanes[lane]           = 1'b1;
+        end
+        start = i + 1;
+      end
     end
   endfunction
 
@@ -137,18 +168,8 @@ module buc_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
-    if ($value$plusargs("sram_defect=%s", defect_text)) begin
-      for (int i = 1; i < defect_text.len(); i++) begin
-        if (defect_text[i] == ".") begin
-          defect_lane = defect_text.substr(0, i - 1).atoi();
-          defect_bank = defect_text.substr(i + 1, defect_text.len() - 1).atoi();
-        end
-      end
-      if (defect_lane < 0 || defect_lane >= LANES || defect_bank < 0 || defect_bank > 3)
-        fail($sformatf("+sram_defect=%s names no bank", defect_text));
-      else
-        defect_mask = 32'h1 << (4 * defect_lane + defect_bank);
-    end
+    if ($value$plusargs("sram_defect=%s", defect_text))
+      read_defects(defect_text);
     void'($urandom(seed));
     // A run-time lane count keeps the simulator from unrolling every lane loop
     lane_count = LANES;
@@ -1526,7 +1547,7 @@ module buc_tb;
       fail("mbist_fail set with no BIST run since the last core reset");
     if (mbist_done === 1'b1 && mbist_fail !== 1'b1 && defect_mask != '0 && bist_high_edges > 0 && reset_low_edges == 0 &&
         !bist_done_seen)
-      fail($sformatf("mbist_done without mbist_fail, although bank %0d of lane %0d is defective", defect_bank, defect_lane));
+      fail($sformatf("mbist_done without mbist_fail, although MBIST should read %08h", defect_mask));
 
     // a core reset with mbist_en high starts a new run once the reset ends
     if (bist_high_edges > 0 && reset_low_edges == 0) begin
@@ -3004,12 +3025,12 @@ module buc_tb;
       fail("the run needs +sram_defect=LANE.BANK");
       return;
     end
-    good = ~(LANES'(1) << defect_lane);
+    good = ~defect_lanes;
     configure('1, 1);
     load_lattice('1, 0);
     arm(good);
 
-    // a run raised in mid-traffic finds the bank
+    // a run raised in mid-traffic finds the banks
     pulse_traffic(good, 100);
     wait_cycles(100);
     bist_start();
@@ -3020,9 +3041,23 @@ module buc_tb;
     read_status_registers();
     bist_stop();
 
-    // the bits stay after the run, and a second run sets them again
+    // the bits stay after the run
     wait_ring(30);
     expect_mbist(defect_mask);
+
+    // a run stopped in its drain clears them
+    // The controller enters its 64-cycle drain at the third edge that sees
+    // mbist_en high and leaves it at the third edge that sees it low, so this
+    // fall stops the run 33 cycles into the drain.
+    bist_start();
+    wait_cycles(BIST_WAIT / 2);
+    bist_stop();
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail($sformatf("mbist_done %b, mbist_fail %b after a run stopped in its drain", mbist_done, mbist_fail));
+    wait_ring(30);
+    expect_mbist('0);
+
+    // a second run sets them again
     bist_start();
     bist_wait_done();
     wait_ring(30);

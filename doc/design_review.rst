@@ -95,8 +95,7 @@ A5   low      Data registers that load only with a valid   Lane output and east 
 -------------------------------
 
 The first routed build of both levels, its sign-off reports and its documents were reviewed in the same way,
-case by case. The faults found and their cover are listed below. P8, P10 and P11 stay open, for the reasons
-given.
+case by case. The faults found and their cover are listed below. P10 and P11 stay open, for the reasons given.
 
 ==== ======== ============================================ ============================================ ==========================
 ID   Severity Failing case                                 Fix                                          Covered by
@@ -113,10 +112,10 @@ P2   high     The top's rail stacks take the tool's own    Cut pitch 0.078 um, a
 P3   medium   Flat timing gave +3.3 ps of setup at SS on   Flat timing run on the final build, where    ``make flat-timing``
               ``pulse_valid[4]`` into its port register,   the margin is over 10 ps, so the tree's
               from a build older than the RTL freeze       targets stay
-P4   medium   Mutant 112 (BIST write bit stuck at 1) was   The SRAM model takes ``+sram_defect=L.B``;   ``mbist_defect``;
-              called unobservable because the ports        BIST must flag exactly lane L, bank B        ``check-bist-fault``
-              cannot insert a memory fault, so the fail
-              path was tested only on the netlist
+P4   medium   Mutant 112 (BIST write bit stuck at 1) was   The SRAM model takes a list of defective     ``mbist_defect``;
+              called unobservable because the ports        banks (``+sram_defect=4.1,7.0``); BIST must  ``check-bist-fault``
+              cannot insert a memory fault, so the fail    flag exactly those banks, which also
+              path was tested only on the netlist          catches mutant 30
 P5   medium   The knot buffer overflow assertion left the  Bench checker bound into every lane's knot   ``make bench``;
               RTL, because it fired from random start      store, armed once the bench has applied      ``check-credit-fault``
               states, so no run held the credit rule       reset
@@ -127,9 +126,9 @@ P6   low      ``test_mode`` drives nothing since the       Comments and the lane
 P7   low      Specification figures and README figures     Each figure given once with its run          ``runs/release_1_0.rst``
               came from different runs (138,700 against
               165,700 placed cells)
-P8   low      The specification said a BIST run stopped in Wording corrected to what the RTL does       none: no run stops BIST in
-              the drain keeps the previous fail bits, but                                               the drain with fail bits
-              the collars take the banks for the retire                                                 set
+P8   low      The specification said a BIST run stopped in Wording corrected to what the RTL does;      ``mbist_defect``
+              the drain keeps the previous fail bits, but  the run now stops BIST in its drain after a
+              the collars take the banks for the retire    failing run and needs MBIST to read zero
               cycles and clear them
 P9   low      The top's abstract gave its supplies only at The M9 straps are the top's supply pins      ``make handoff`` (LEF read;
               strap and rail ends on the die edge, so the                                               its check compares signal

@@ -5,10 +5,10 @@ Release 1.0
 1 Run
 -----
 
-The release run is ``make signoff`` on commit ``6013de1``, in a fresh clone of the repository with an empty build
+The release run is ``make signoff`` on commit ``335b92e``, in a fresh clone of the repository with an empty build
 folder, on 2026-12-26 with eight layout threads. It synthesized both levels, laid out the lane and then the top
 on the lane's views to GDS, ran the whole sign-off of each level with every check, built and checked the hand-off
-views, and ran the project's own checks. It took 61 minutes. Every step passed, as its summary lists.
+views, and ran the project's own checks. It took 63 minutes. Every step passed, as its summary lists.
 
 .. code-block:: text
 
@@ -23,7 +23,11 @@ views, and ran the project's own checks. It took 61 minutes. Every step passed, 
    PASS  flat-timing
    PASS  check-floorplan
    PASS  check-floorplan-top
-   commit 6013de1
+   commit 335b92e
+
+A first release run, on commit ``6013de1``, had passed every step too. The bench's defect run then gained a
+second defective bank, which catches mutant 30, and a BIST stop in the drain (design review cases P4 and P8), so
+the release was run again. The two runs gave equal layouts and equal figures, but for the top's mutant count.
 
 The layouts of this run are byte for byte those of the runs recorded in ``runs/grid_vias.rst`` and
 ``runs/top_signoff.rst`` (equal DEF checksums at both levels), since the flow repeats exactly at a fixed thread
@@ -38,25 +42,26 @@ below.
 .. code-block:: text
 
    signoff 1.6d: buc_lane (block, asap7)
-   PASS  drc          3 of 3 items passed, 554 s
+   PASS  drc          3 of 3 items passed, 587 s
            note: the deck ran on 36 of the die's 104 windows; --seed draws others
-   PASS  mutants      2 of 2 items passed, 571 s
-   PASS  ir           2 of 2 items passed, 658 s
+   PASS  mutants      2 of 2 items passed, 665 s
+   PASS  ir           2 of 2 items passed, 742 s
    PASS  record       18 of 18 items passed, 0 s
    figures: ... power_mw=13.881 period_ns=1 setup_slack_ns=0.032582 hold_slack_ns=0.009241 ...
    SIGNOFF PASS buc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    signoff 1.6d: buc (block, asap7)
-   PASS  drc          3 of 3 items passed, 2295 s
+   PASS  mutants      2 of 2 items passed, 653 s
+   PASS  drc          3 of 3 items passed, 2228 s
            note: the deck ran on 213 of the die's 1064 windows; --seed draws others
-   PASS  ir           2 of 2 items passed, 2400 s
+   PASS  ir           2 of 2 items passed, 2404 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    figures: ... power_mw=119.19 ... setup_slack_ns=0.049038 hold_slack_ns=0.003531 ...
    SIGNOFF PASS buc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The figures of the two runs are listed below.
+The figures of the two levels are listed below.
 
 =========================== ===================== =====================
 Figure                      ``buc_lane``          ``buc``
@@ -72,7 +77,7 @@ Drop limit, per rail        0.5%                  1.9%
 Die area                    10,004 um2            103,942 um2
 Utilization                 53.1%                 80.6%
 DRC beyond stock blocks     0                     0
-Mutants caught, all         30 of 30              29 of 30
+Mutants caught, all         30 of 30              30 of 30
 Mutants caught, control     19 of 20              17 of 20
 Coverage, lines             100%                  99.7%
 =========================== ===================== =====================
@@ -113,7 +118,6 @@ timing on every port figure.
 * SRAM timing and power rest on the macro's typical-only view and are estimates.
 * Sign-off's bench takes no ``bind``, so the knot store's credit checker ran in the project's bench
   (``make bench``) and not in gate simulation or mutant runs.
-* Four mutants survive at the top (30, 95, 104, 107) and one in the lane (110), for the reasons in
-  *Amherstia-BUC Verification*, section 7. Mutant 30 shows only with a defect in lane 7, bank 0, which the
-  sign-off bench's one defect run at the top (lane 4, bank 1) does not plant.
-* No run stops BIST during its drain with fail bits set (design review case P8).
+* Three mutants survive at the top (95, 104, 107) and one in the lane (110), for the reasons in
+  *Amherstia-BUC Verification*, section 7.
+* Repair leaves about 20 buffers on ``test_mode``, which drives nothing (design review case P11).

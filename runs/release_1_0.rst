@@ -107,8 +107,8 @@ Memory BIST on the final netlist of the whole block, the top with its eight lane
 ``mbist_en`` with no fail. With a stuck bit in lane 6, bank 3, it reported ``mbist_fail`` from cycle 509 and the
 MBIST register held that bank's bit alone. Flat timing across the hierarchy gave +25.1 ps of setup at SS, on a
 path inside the lanes, and +3.6 ps of hold at FF, on the input port path ``grid_tdata[54]`` into its register.
-The hand-off checks passed at both levels and at each corner, with the block's Liberty within 1.1 ps of flat
-timing on every port figure.
+The hand-off checks passed at both levels and at each corner. The block's Liberty came within 1.1 ps of flat
+timing on every port figure, against the check's tolerance of 5 ps.
 
 4 Not Covered
 -------------

@@ -196,9 +196,12 @@ HANDOFF_CORNERS   = ss tt ff
 HANDOFF_LIBS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/buc_$(corner).lib)
 HANDOFF_LANE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/buc_lane_$(corner).lib)
 HANDOFF_SDC       = $(foreach level,buc buc_lane,$(foreach mode,func shift bist budgets,$(HANDOFF_DIR)/sdc/$(level)/$(mode).sdc))
-HANDOFF_VIEWS     = $(addprefix $(HANDOFF_DIR)/,buc.gds buc.lef buc.v buc.spef buc_lane.gds buc_lane.lef buc_lane.v buc_lane.spef) \
+HANDOFF_DATABASES = $(foreach level,buc buc_lane,$(HANDOFF_DIR)/$(level).odb $(HANDOFF_DIR)/$(level).def)
+HANDOFF_VIEWS     = $(HANDOFF_DATABASES) \
+                    $(addprefix $(HANDOFF_DIR)/,buc.gds buc.lef buc.v buc.spef buc_lane.gds buc_lane.lef buc_lane.v buc_lane.spef) \
                     $(HANDOFF_LIBS) $(HANDOFF_LANE_LIBS) $(HANDOFF_SDC)
-HANDOFF_REPORTS   = $(addprefix $(HANDOFF_CHECKS)/,abstract_buc.txt abstract_buc_lane.txt netlist_buc.txt netlist_buc_lane.txt) \
+HANDOFF_REPORTS   = $(addprefix $(HANDOFF_CHECKS)/,database_buc.txt database_buc_lane.txt) \
+                    $(addprefix $(HANDOFF_CHECKS)/,abstract_buc.txt abstract_buc_lane.txt netlist_buc.txt netlist_buc_lane.txt) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(corner).txt)
 HANDOFF_PYTHON    = $(or $(PYTHON_EXE),python3)
 
@@ -213,7 +216,7 @@ $(HANDOFF_DIR)/buc.lef: $(HANDOFF_DIR)/buc_ss.lib
 	test -s $@
 
 # The top's files come with its final database and GDS.
-$(addprefix $(HANDOFF_DIR)/buc.,v spef): $(HANDOFF_DIR)/buc.%: $(TOP_DIR)/final.odb
+$(addprefix $(HANDOFF_DIR)/buc.,odb def v spef): $(HANDOFF_DIR)/buc.%: $(TOP_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/final.$* $@
 
@@ -224,9 +227,9 @@ $(HANDOFF_DIR)/buc.gds: $(TOP_DIR)/final.gds
 # The lane's files are taken as they stand, as for its views, and copied again when
 # their checksums change.
 $(call top_stamp,handoff_lane): $(lane_final_if_missing) $(lane_gds_if_missing) FORCE
-	$(call update_top_stamp,$(LANE_FINAL) $(LANE_DIR)/final.v $(LANE_GDS))
+	$(call update_top_stamp,$(LANE_FINAL) $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_GDS))
 
-$(addprefix $(HANDOFF_DIR)/buc_lane.,gds v spef): $(HANDOFF_DIR)/buc_lane.%: $(call top_stamp,handoff_lane)
+$(addprefix $(HANDOFF_DIR)/buc_lane.,odb def gds v spef): $(HANDOFF_DIR)/buc_lane.%: $(call top_stamp,handoff_lane)
 	@mkdir -p $(@D)
 	cp $(LANE_DIR)/final.$* $@
 
@@ -258,6 +261,24 @@ port_timing = PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_VIEW=$(3) PORT_FIGURES=$(4)
 # $(1) view figures, $(2) flat figures, $(3) report
 check_liberty = $(HANDOFF_PYTHON) scripts/check_liberty_flat.py --view $(1) --flat $(2) --report $(3)
 
+# $(1) level, $(2) database, $(3) the level's final database, $(4) abstracts of the blocks
+# that it places, $(5) report; the read-back files go beside the report.
+check_database = DATABASE=$(2) SUMMARY=$(basename $(5))_summary.txt ROUNDTRIP_DEF=$(basename $(5))_roundtrip.def \
+    $(LAYOUT) -exit scripts/read_database.tcl > $(basename $(5)).log 2>&1 || { tail -3 $(basename $(5)).log; exit 1; }; \
+    $(HANDOFF_PYTHON) scripts/check_database.py --config signoff/$(1).toml --design $(1) --database $(2) \
+    --def $(HANDOFF_DIR)/$(1).def --built $(3) --summary $(basename $(5))_summary.txt \
+    --roundtrip $(basename $(5))_roundtrip.def $(addprefix --block-lef ,$(4)) --report $(5)
+
+# Each database against the files that its level's sign-off read, read back alone
+DATABASE_CHECK_INPUTS = scripts/read_database.tcl scripts/check_database.py
+$(HANDOFF_CHECKS)/database_buc.txt: $(addprefix $(HANDOFF_DIR)/,buc.odb buc.def buc_lane.lef) signoff/buc.toml $(DATABASE_CHECK_INPUTS)
+	@mkdir -p $(@D)
+	$(call check_database,buc,$<,$(TOP_DIR)/final.odb,$(HANDOFF_DIR)/buc_lane.lef,$@)
+
+$(HANDOFF_CHECKS)/database_buc_lane.txt: $(addprefix $(HANDOFF_DIR)/,buc_lane.odb buc_lane.def) signoff/buc_lane.toml $(DATABASE_CHECK_INPUTS)
+	@mkdir -p $(@D)
+	$(call check_database,buc_lane,$<,$(LANE_DIR)/final.odb,$(SRAM_LEF),$@)
+
 # The LEF against the GDS of each level
 $(HANDOFF_CHECKS)/abstract_%.txt: $(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.gds scripts/check_abstract.py
 	@mkdir -p $(@D)
@@ -280,14 +301,20 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc/*
 	@grep -h '^PASS' $(HANDOFF_REPORTS)
 
-# Each bad input must fail its check, for the reason named beside it: the lane's first
-# LEF pin moved 0.144 um (no pin shape under it), the top netlist with one buffer resized
-# (not the signed-off netlist), and the slow view with every table 10 ps later (port
-# figures off).
+# Each bad input must fail its check, for the reason named beside it: the lane's routed
+# database from before fill (not the database that sign-off's DEF came from), the lane's
+# first LEF pin moved 0.144 um (no pin shape under it), the top netlist with one buffer
+# resized (not the signed-off netlist), and the slow view with every table 10 ps later
+# (port figures off).
 HANDOFF_FAULTS = $(CHECKS_DIR)/handoff_faults
 .PHONY: check-handoff-faults
 check-handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	cp $(LANE_DIR)/7_route.odb $(HANDOFF_FAULTS)/buc_lane.odb
+	@! { $(call check_database,buc_lane,$(HANDOFF_FAULTS)/buc_lane.odb,$(LANE_DIR)/final.odb,$(SRAM_LEF),$(HANDOFF_FAULTS)/database.txt); } \
+	    > $(HANDOFF_FAULTS)/database.out 2>&1
+	grep -E '^FAIL  database checksum' $(HANDOFF_FAULTS)/database.txt
+	grep -E '^FAIL  database as DEF' $(HANDOFF_FAULTS)/database.txt
 	awk '!moved && /^ +RECT/ { $$2 += 0.144; $$4 += 0.144; moved = 1 } { print }' $(HANDOFF_DIR)/buc_lane.lef > $(HANDOFF_FAULTS)/buc_lane.lef
 	@! $(call check_abstract,$(HANDOFF_FAULTS)/buc_lane.lef,$(HANDOFF_DIR)/buc_lane.gds,$(HANDOFF_FAULTS)/abstract.txt) \
 	    > $(HANDOFF_FAULTS)/abstract.log 2>&1
@@ -301,7 +328,7 @@ check-handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
 	@! $(call check_liberty,$(HANDOFF_FAULTS)/ports_view_ss.txt,$(HANDOFF_CHECKS)/ports_flat_ss.txt,$(HANDOFF_FAULTS)/liberty.txt) \
 	    > $(HANDOFF_FAULTS)/liberty.log 2>&1
 	grep -E '^FAIL  (setup|hold|late|early)' $(HANDOFF_FAULTS)/liberty.txt
-	@echo "hand-off checks fail on all three bad inputs"
+	@echo "hand-off checks fail on all four bad inputs"
 
 # ----------------------------------------------------------------------------
 # Grid note: drop per lane copy, summed over the levels

@@ -195,14 +195,15 @@ HANDOFF_CHECKS    = $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS   = ss tt ff
 HANDOFF_LIBS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/buc_$(corner).lib)
 HANDOFF_LANE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/buc_lane_$(corner).lib)
-HANDOFF_SDC       = $(foreach level,buc buc_lane,$(foreach mode,func shift bist budgets,$(HANDOFF_DIR)/sdc/$(level)/$(mode).sdc))
+HANDOFF_SDC       = $(HANDOFF_STANDALONE_SDC)
 HANDOFF_DATABASES = $(foreach level,buc buc_lane,$(HANDOFF_DIR)/$(level).odb $(HANDOFF_DIR)/$(level).def)
 HANDOFF_VIEWS     = $(HANDOFF_DATABASES) \
                     $(addprefix $(HANDOFF_DIR)/,buc.gds buc.lef buc.v buc.spef buc_lane.gds buc_lane.lef buc_lane.v buc_lane.spef) \
                     $(HANDOFF_LIBS) $(HANDOFF_LANE_LIBS) $(HANDOFF_SDC)
 HANDOFF_REPORTS   = $(addprefix $(HANDOFF_CHECKS)/,database_buc.txt database_buc_lane.txt) \
                     $(addprefix $(HANDOFF_CHECKS)/,abstract_buc.txt abstract_buc_lane.txt netlist_buc.txt netlist_buc_lane.txt) \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(corner).txt)
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(corner).txt) \
+                    $(HANDOFF_SDC_REPORTS)
 HANDOFF_PYTHON    = $(or $(PYTHON_EXE),python3)
 
 # One session a corner, as for the lane's views, with the lane's view of that corner
@@ -234,11 +235,6 @@ $(addprefix $(HANDOFF_DIR)/buc_lane.,odb def gds v spef): $(HANDOFF_DIR)/buc_lan
 	cp $(LANE_DIR)/final.$* $@
 
 $(HANDOFF_DIR)/buc_lane.lef $(HANDOFF_LANE_LIBS): $(HANDOFF_DIR)/%: $(LANE_VIEWS)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Each mode's SDC is read with its level's budgets.sdc.
-$(HANDOFF_SDC): $(HANDOFF_DIR)/sdc/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 

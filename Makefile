@@ -5,6 +5,7 @@
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
+include tools/handoff_sdc.mk
 include tools/top.mk
 
 .PHONY: all synth lane top-synth check-floorplan equivalence early early-lane early-top ci clean
@@ -87,15 +88,20 @@ checks: checks-lane check-scan-top check-cell-mix-top
 
 checks-lane: check-scan-lane check-reset-rtl check-reset-gates check-bist check-cell-mix-lane
 
-check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-fault check-cell-mix-fault
+check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-fault check-cell-mix-fault \
+              check-handoff-faults flat-timing-fault
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout to GDS, and the project's checks
 # ----------------------------------------------------------------------------
 # Every step runs whatever an earlier one gave, and the summary lists each verdict.
-SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff bench checks-lane check-bist-fault check-scan-top check-cell-mix-top \
-                flat-timing check-floorplan check-floorplan-top
+SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
+                check-scan-top check-cell-mix-top flat-timing check-floorplan check-floorplan-top
 SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt
+
+# RELEASE=1 runs each level's sign-off at the release bars, where nothing may be open.
+RELEASE       ?= 0
+SIGNOFF_FLAGS  = $(if $(filter 1,$(RELEASE)),--release)
 
 signoff: lane-gds top-gds
 	@rm -f $(SIGNOFF_LOG)
@@ -103,13 +109,17 @@ signoff: lane-gds top-gds
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
 	    echo "$$verdict  $$step" >> $(SIGNOFF_LOG); \
 	done
+	@echo "sign-off $(if $(SIGNOFF_FLAGS),at the release bars ($(SIGNOFF_FLAGS)),without --release)" >> $(SIGNOFF_LOG)
 	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')" >> $(SIGNOFF_LOG)
 	@cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
-.PHONY: signoff-lane-whole signoff-top-whole
+.PHONY: release signoff-lane-whole signoff-top-whole
+release:
+	$(MAKE) signoff RELEASE=1
+
 signoff-lane-whole:
-	signoff run signoff/buc_lane.toml
+	signoff run signoff/buc_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-top-whole:
-	signoff run signoff/buc.toml
+	signoff run signoff/buc.toml $(SIGNOFF_FLAGS)

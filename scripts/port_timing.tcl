@@ -71,30 +71,43 @@ if {$design eq "flat"} {
 # ----------------------------------------------------------------------------
 # Ports at zero delay from their clock
 # ----------------------------------------------------------------------------
-# Each port is timed against the clock that the view relates it to, with no external
+# Each port is timed against every clock that the view relates it to, with no external
 # delay and no uncertainty. Setup bounds on a port (the asynchronous inputs' max delay)
 # are lifted, because the view holds plain setup arcs there. Hold exceptions stay, as
-# the view leaves those arcs out.
-set clock_of {}
+# the view leaves those arcs out. A port related to both clocks (scan_en in shift) is
+# timed against each clock's own flops only, since a view has no launching clock and so
+# cannot hold the bound between the clocks.
+set clocks_of {}
 set file [open $view]
 set pin ""
 while {[gets $file line] >= 0} {
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} { set pin $name }
-    if {[regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> clock] && $pin ne $clock} { dict set clock_of $pin $clock }
+    if {[regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> clock] && $pin ne $clock} {
+        if {![dict exists $clocks_of $pin] || $clock ni [dict get $clocks_of $pin]} { dict lappend clocks_of $pin $clock }
+    }
 }
 close $file
-if {![dict size $clock_of]} { error "port_timing: no pin with a related clock in $view" }
+if {![dict size $clocks_of]} { error "port_timing: no pin with a related clock in $view" }
 
 set_clock_uncertainty 0 [all_clocks]
-dict for {name clock} $clock_of {
+dict for {name clocks} $clocks_of {
     set port [get_ports -quiet $name]
     if {![llength $port]} { error "port_timing: pin $name of the view is no port of the $design top" }
     unset_path_exceptions -setup -from $port
     unset_path_exceptions -setup -to $port
-    if {[get_property $port direction] eq "input"} {
-        set_input_delay 0 -clock $clock $port
-    } else {
-        set_output_delay 0 -clock $clock $port
+    set add {}
+    foreach clock $clocks {
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay 0 -clock $clock {*}$add $port
+        } else {
+            set_output_delay 0 -clock $clock {*}$add $port
+        }
+        set add -add_delay
+    }
+    foreach from $clocks {
+        foreach to $clocks {
+            if {$from ne $to} { set_false_path -from [get_clocks $from] -through $port -to [get_clocks $to] }
+        }
     }
 }
 
@@ -102,14 +115,14 @@ dict for {name clock} $clock_of {
 # Figures
 # ----------------------------------------------------------------------------
 set output [open $figures w]
-dict for {name clock} $clock_of {
+dict for {name clocks} $clocks_of {
     set port [get_ports $name]
     if {[get_property $port direction] eq "input"} {
         set properties {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
     } else {
         set properties {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall}
     }
-    puts $output "$name $clock [get_property $port direction] [join [lmap property $properties { get_property $port $property }] { }]"
+    puts $output "$name [join $clocks ,] [get_property $port direction] [join [lmap property $properties { get_property $port $property }] { }]"
 }
 close $output
-puts "port_timing: [dict size $clock_of] ports of the $design top at $corner"
+puts "port_timing: [dict size $clocks_of] ports of the $design top at $corner"

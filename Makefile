@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
 include tools/handoff_sdc.mk
+include tools/handoff_shift.mk
 include tools/top.mk
 
 .PHONY: all synth lane top-synth check-floorplan equivalence early early-lane early-top ci clean

@@ -199,11 +199,11 @@ HANDOFF_SDC       = $(HANDOFF_STANDALONE_SDC)
 HANDOFF_DATABASES = $(foreach level,buc buc_lane,$(HANDOFF_DIR)/$(level).odb $(HANDOFF_DIR)/$(level).def)
 HANDOFF_VIEWS     = $(HANDOFF_DATABASES) \
                     $(addprefix $(HANDOFF_DIR)/,buc.gds buc.lef buc.v buc.spef buc_lane.gds buc_lane.lef buc_lane.v buc_lane.spef) \
-                    $(HANDOFF_LIBS) $(HANDOFF_LANE_LIBS) $(HANDOFF_SDC)
+                    $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_LANE_LIBS) $(HANDOFF_SDC)
 HANDOFF_REPORTS   = $(addprefix $(HANDOFF_CHECKS)/,database_buc.txt database_buc_lane.txt) \
                     $(addprefix $(HANDOFF_CHECKS)/,abstract_buc.txt abstract_buc_lane.txt netlist_buc.txt netlist_buc_lane.txt) \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(corner).txt) \
-                    $(HANDOFF_SDC_REPORTS)
+                    $(HANDOFF_SHIFT_REPORTS) $(HANDOFF_SDC_REPORTS)
 HANDOFF_PYTHON    = $(or $(PYTHON_EXE),python3)
 
 # One session a corner, as for the lane's views, with the lane's view of that corner
@@ -304,7 +304,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 # (port figures off).
 HANDOFF_FAULTS = $(CHECKS_DIR)/handoff_faults
 .PHONY: check-handoff-faults
-check-handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
+check-handoff-faults: check-handoff-sdc-fault check-handoff-shift-fault $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	cp $(LANE_DIR)/7_route.odb $(HANDOFF_FAULTS)/buc_lane.odb
 	@! { $(call check_database,buc_lane,$(HANDOFF_FAULTS)/buc_lane.odb,$(LANE_DIR)/final.odb,$(SRAM_LEF),$(HANDOFF_FAULTS)/database.txt); } \

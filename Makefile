@@ -104,10 +104,14 @@ SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt
 RELEASE       ?= 0
 SIGNOFF_FLAGS  = $(if $(filter 1,$(RELEASE)),--release)
 
+# The hand-off's timing sessions are single-threaded, so that step runs several at once.
+HANDOFF_JOBS  ?= 4
+
 signoff: lane-gds top-gds
 	@rm -f $(SIGNOFF_LOG)
 	@for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	    jobs=1; [ $$step = handoff ] && jobs=$(HANDOFF_JOBS); \
+	    if $(MAKE) --no-print-directory -j$$jobs $$step; then verdict=PASS; else verdict=FAIL; fi; \
 	    echo "$$verdict  $$step" >> $(SIGNOFF_LOG); \
 	done
 	@echo "sign-off $(if $(SIGNOFF_FLAGS),at the release bars ($(SIGNOFF_FLAGS)),without --release)" >> $(SIGNOFF_LOG)

@@ -141,3 +141,44 @@ P11  low      Repair builds a tree of about 20 buffers on  none: the port and th
               ``test_mode``, which ends at the lanes'      the interface is frozen
               unused pins
 ==== ======== ============================================ ============================================ ==========================
+
+3 Review of the Hand-off
+------------------------
+
+The hand-off of release 1.0 was read as a chip integrator takes it, file by file, and the release run was read
+against the sign-off command's release bars. The faults found and their cover are listed below.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+H1   medium   The hand-off held no database, while the     Each level's final database and DEF are      ``database_buc.txt`` and
+              requirements list the lane and top           handed off and read back alone. Their        ``database_buc_lane.txt``
+              databases first among the hand-over          checksums equal the files that the level's   in ``make handoff``;
+                                                           sign-off read, and the database writes that  ``check-handoff-faults``
+                                                           DEF again byte for byte
+H2   high     Each level's hand-off SDC sourced the        A generated SDC per level, mode and corner,  ``sdc_*.txt`` in
+              sign-off command's procedures and called     with each port delay against a named         ``make handoff``;
+              ``at_mean_arrival``, so the chip's timing    register clock pin of the hand-off netlist.  ``check-handoff-faults``
+              could not read it with the hand-off files    Read in a fresh session with hand-off files
+              alone                                        alone, it gives the project's port and
+                                                           internal slacks within 0.5 ps. One file per
+                                                           mode missed that at the top by 1.4 ps, since
+                                                           no single clk pin suits both corners
+H3   medium   The block's Liberty covered the functional   Liberty of the block in scan shift at SS and ``liberty_shift_*.txt`` in
+              mode only, and ``scan_en`` was held at 1 by  FF, written from the shift constraints and   ``make handoff``;
+              case analysis in shift, so the chip's scan   compared with flat timing in shift port by   ``check-handoff-faults``;
+              test could not time ``scan_in``,             port. ``scan_en`` is timed in shift at both  sign-off ``slack`` and
+              ``scan_out`` or ``scan_en`` against the      levels, changing in the low half of the      ``sdc`` in shift
+              shift clock                                  shift clock, since a rising-edge change
+                                                           missed hold by 0.4 ps at a lane's gated
+                                                           flops
+H4   medium   Release 1.0 was signed off without the       ``make release`` runs each level's sign-off  ``runs/release_1_1.rst``
+              release bars, under which nothing may be     with ``--release``
+              open and the mutants are judged by the
+              design's own bench alone
+H5   low      The README called DRC and LVS clean, while   The row and the release record say what was  README; ``runs/release_1_1.rst``
+              the kit has no LVS deck: the GDS's metal and traced and what was not
+              vias were traced to the cells' pins, no
+              device was extracted, and at the top the
+              lanes were traced to their pins only
+==== ======== ============================================ ============================================ ==========================

@@ -181,20 +181,25 @@ configuration is changed, the lane is disarmed with ``DISARM``.
 -------
 
 The block is timed in three modes, set by the case values of the top's constraints below. The lane's
-constraints set its own ``test_mode``, ``scan_en`` and ``mbist_en`` alike and leave its ``rst_n`` free.
+constraints set its own ``test_mode``, ``scan_en`` and ``mbist_en`` alike, time its ``scan_en`` in shift against
+the falling edge of ``clk`` within 500 ps, and leave its ``rst_n`` free.
 
 ====== ============= =========== ============ ==================== ========================================
 Mode   ``test_mode`` ``scan_en`` ``mbist_en`` ``rst_n``,           Use
                                               ``ring_rst_n``
 ====== ============= =========== ============ ==================== ========================================
 func   0             0           0            free                 pulses, loader and ring
-shift  1             1           0            1                    scan shift at 100 MHz on both clocks
+shift  1             timed       0            1                    scan shift at 100 MHz on both clocks
 bist   0             0           free         free                 March C- on every SRAM at 1 GHz
 ====== ============= =========== ============ ==================== ========================================
 
 ``test_mode`` is reserved and has no function at either level. Its case value only names the mode, and the chip
 may tie it to either level. ``scan_en`` switches every flop to its scan input and opens every clock gate. In
-``bist`` the asynchronous ``mbist_en`` is timed only to its synchronizer.
+``shift`` it is timed, not held: it may change only from the falling edge of the shift clock at the ``clk`` pin to
+1 ns after it, and its setup and hold are checked at every scan flop and clock gate of both clocks. The top's
+constraints count that budget from a virtual clock (``scan_clk``, 10 ns) with no pin, so that ``scan_en`` is one
+transfer into the flops of either clock and not a crossing between them. In ``bist`` the asynchronous
+``mbist_en`` is timed only to its synchronizer.
 
 8 Scan
 ------
@@ -245,23 +250,98 @@ layout there.
 =================== ============================================= =============================================
 View                Built at (``build/handoff/``)                 Content
 =================== ============================================= =============================================
+database            ``buc.odb``, ``buc_lane.odb``                 each level's final routed and filled
+                                                                  database, which writes the DEF below
+DEF                 ``buc.def``, ``buc_lane.def``                 the DEF that each level's sign-off read
 GDS                 ``buc.gds``, ``buc_lane.gds``                 block with the lanes merged in, and the lane
 LEF                 ``buc.lef``, ``buc_lane.lef``                 abstracts, supplies on M9 (block) and M6
                                                                   (lane)
 Liberty             ``buc_ss.lib``, ``buc_tt.lib``,               timing at SS, TT and FF, functional mode,
                     ``buc_ff.lib``, and the same for ``buc_lane`` propagated clocks, extracted wires
+Liberty, shift      ``buc_shift_ss.lib``, ``buc_shift_ff.lib``    the block in scan shift at SS and FF
 netlist             ``buc.v``, ``buc_lane.v``                     routed netlists, the lanes as instances in
                                                                   the block's
 SPEF                ``buc.spef``, ``buc_lane.spef``               parasitics of each level's own wires
-SDC                 ``sdc/buc/``, ``sdc/buc_lane/``               ``func.sdc``, ``shift.sdc`` and ``bist.sdc``,
-                                                                  each read with ``budgets.sdc``
+SDC                 ``sdc/buc/``, ``sdc/buc_lane/``               one file a mode and corner: ``func_ss.sdc``,
+                                                                  ``func_ff.sdc``, ``shift_ss.sdc``,
+                                                                  ``shift_ff.sdc``, ``bist_ss.sdc``,
+                                                                  ``bist_ff.sdc``
 =================== ============================================= =============================================
+
+10.1 Databases
+~~~~~~~~~~~~~~
+
+Each database was written by the layout tool at the end of its level's flow, and the DEF beside it is the file
+that the level's sign-off read. A database holds its technology, the abstracts of its cell libraries and its
+design, so the layout tool reads it with no other file. It is in the layout tool's own schema (revision 0.139,
+with the version in ``tools/README.rst``), which OpenROAD 26Q2 refuses (it reads up to 0.129), so a flow on
+OpenROAD reads the DEF with the kit's LEF files and the lane's abstract instead. The top's database holds the
+lane as a block master in a library of its own (``buc_lane``), copied from the lane's LEF abstract when the top
+was floorplanned. It refers to no file of the lane, so the lane's content comes from ``buc_lane.odb`` or
+``buc_lane.gds`` at assembly. The libraries that each database holds are listed below.
+
+============ ==================================================== ==========================================
+Database     Libraries                                            Blocks placed
+============ ==================================================== ==========================================
+``buc``      technology ``asap7_tech_1x_201209``, cells           8 ``buc_lane``, lanes 0 to 3 in R0 and 4
+             ``asap7sc7p5t_28_L_1x_220121a``, ``_R_`` and          to 7 in MX
+             ``_SL_``, ``fakeram_256x64``, ``buc_lane``
+``buc_lane`` the same technology and cells, ``fakeram_256x64``    4 ``fakeram_256x64`` in R0
+============ ==================================================== ==========================================
+
+The check reads each database back alone in a fresh layout session. It holds the DEF's and the database's
+checksums to the files that the level's sign-off and flow wrote, requires the DEF that the database writes to
+equal the signed-off DEF byte for byte, compares the instance count with the DEF's components, and holds each
+placed block master to its abstract (outline and pin names). ``make check-handoff-faults`` gives it the lane's
+database from before fill, on which it fails.
+
+10.2 Constraints
+~~~~~~~~~~~~~~~~
+
+The hand-off SDC files are generated by ``scripts/write_handoff_sdc.tcl`` from the project's constraints of
+each mode and the hand-off netlist and SPEF, and read with the hand-off files and the kit's Liberty alone. The
+project's constraints count each port delay from the register clock pin nearest the clock's mean arrival on the
+layout, which the sign-off command's SDC procedures find at the corner timed. Each hand-off file names that pin
+of its corner (``-reference_pin``), and its header gives the pin's arrival and the mean. One file serves each
+mode and corner, because at the top no single ``clk`` register lies within 0.5 ps of the pins of both corners
+(1.4 ps at best). The two corners' files of a mode differ only in these pins. The files keep the clocks,
+uncertainty, derates, case analysis, drivers, loads and every exception with its reason as a comment, and end by
+propagating the clocks. They set the driving cell on every input, as sign-off reads the constraints, while the
+Liberty views are written without it so that the chip's own drivers are timed once.
+
+The check runs each file in a fresh OpenSTA session with the hand-off netlist, SPEF and Liberty at its corner,
+and the same session with the project's constraints. Every port's setup and hold slack, every endpoint's slack
+and the register-to-register slacks agree within 0.5 ps, the constraints that the two sessions hold agree but
+for the reference pin, and the hand-off session finds no unconstrained endpoint. At the top the lane is read as
+its hand-off Liberty view. ``make check-handoff-faults`` removes one input delay of the top's pulse ports and the
+lane's drive output delays, and the check fails on each.
+
+Both sessions read the kit's sequential Liberty with the ``when`` condition taken off the clock gates' clock arc,
+as sign-off itself does, because OpenSTA passes no clock through a clock gate whose test enable is held at 1 and
+would leave the gated registers untimed in scan shift.
+
+10.3 Timing Views
+~~~~~~~~~~~~~~~~~
+
+The block's Liberty views of the functional mode (``buc_ss.lib``, ``buc_tt.lib``, ``buc_ff.lib``) are written
+from the top's functional constraints, with each lane as its functional view. The views in scan shift
+(``buc_shift_ss.lib``, ``buc_shift_ff.lib``) are written the same way from the shift constraints, with lane views
+written from the lane's shift constraints, so that they carry the setup and hold of ``scan_in`` and ``scan_en``
+into the lanes' flops as well as the top's. They relate ``scan_in[3:0]`` and ``scan_out[3:0]``
+to ``clk``, ``scan_in[4]`` and ``scan_out[4]`` to ``ring_clk``, and ``scan_en`` to both. ``rst_n`` and
+``ring_rst_n`` have no arc in shift, since they are held at 1 there. Each shift view is compared port by port with
+flat timing of the top and lane netlists in shift, within 5 ps, as the functional views are.
+
+Memory BIST needs no view of its own. In BIST every port but ``mbist_en`` keeps the timing of the functional mode,
+because the lanes' views are written with ``mbist_en`` free in both modes and the BIST controller's outputs are
+registered like the functional ones. A BIST view written from the BIST constraints had the same pins, arcs and
+table values as the functional view at every other port, and flat timing in BIST gave the same setup, hold and
+output figures at all 982 of them. The functional view holds ``mbist_en`` at 0, so it gives that pin a
+capacitance and no arc. ``mbist_en`` is asynchronous and enters a two-flop synchronizer, so the chip bounds only
+its own wire to the pin, and the block's sign-off in BIST bounds the path inside to 1 ns.
 
 The checks hold each LEF to its GDS (outline, every signal pin's layer and shape, and its label), each netlist
 and GDS to the files that the level's sign-off reads, and the block's Liberty at each corner to flat timing of
 the block and its lanes, port by port within 5 ps. ``make check-handoff-faults`` shows each check failing on a
 bad input. The Liberty views are written one corner a session from the constraints without the inputs' driving
-cell, so that the chip's own drivers are timed once. The kit has one set of extraction rules, so one SPEF per
-level serves all three corners. ``budgets.sdc`` takes ``at_mean_arrival`` from the sign-off command's SDC
-procedures (``/opt/signoff/sdc.tcl``), which set each port's delay against the mean clock arrival at the port
-registers, so the SDC does not stand alone without that file.
+cell. The kit has one set of extraction rules, so one SPEF per level serves all three corners.

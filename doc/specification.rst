@@ -469,7 +469,7 @@ The block has three timing modes, set by the test ports.
 Mode    ``test_mode`` ``scan_en`` ``mbist_en`` Use
 ======= ============= =========== ============ ===============================================
 func    0             0           0            pulses, loader and ring
-shift   1             1           0            scan shift at 100 MHz on both clocks
+shift   1             1, timed    0            scan shift at 100 MHz on both clocks
 bist    0             0           1            March C- on every SRAM at 1 GHz
 ======= ============= =========== ============ ===============================================
 
@@ -477,7 +477,9 @@ Every register is on a scan chain. The lane has four chains on ``clk``. The top 
 to 3 on ``clk`` pass chain 0 to 3 of every lane (lanes 0 to 3 west to east, then 7 to 4 back, as the RTL wires
 them) and then a strip of the top's ``clk`` registers, and chain 4 on ``ring_clk`` holds the ring domain.
 ``test_mode`` marks the shift mode for timing and is read by no logic, since every reset is synchronous. No chain mixes clocks or ends on a synchronizer's first stage. Clock gates
-have their test enable on ``scan_en``.
+have their test enable on ``scan_en``. In shift ``scan_en`` is not held by case analysis but timed as an input
+that changes in the low half of the shift clocks (*Amherstia-BUC Interface*, section 1), so its paths to every
+scan flop and clock gate are checked.
 
 8 Clocks and Crossings
 ----------------------

@@ -17,10 +17,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $::level_dir/final.spef
 
-write_timing_model -library_name buc_$corner -cell_name buc $views_dir/buc_$corner.lib
+# The views in scan shift take the shift constraints and the lanes' shift views, and
+# a name of their own (VIEW_NAME buc_shift). The abstract comes with the functional ones.
+set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "buc"}]
+write_timing_model -library_name ${name}_$corner -cell_name buc $views_dir/${name}_$corner.lib
 report_worst_slack -max
 report_worst_slack -min
 
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $name eq "buc"} {
     write_abstract_lef -bloat_factor 0 $views_dir/buc.lef
 }

@@ -45,10 +45,10 @@ HANDOFF_SHIFT_LIBS = $(foreach corner,$(SHIFT_CORNERS),$(SHIFT_HANDOFF)/buc_shif
 
 # One session a corner, with the lane's shift view of that corner
 $(HANDOFF_SHIFT_LIBS): $(SHIFT_HANDOFF)/buc_shift_%.lib: $(SHIFT_FINAL_STAMP) $(LANE_SHIFT_VIEWS)/buc_lane_%.lib \
-                                                        flow/common.tcl flow/buc/settings.tcl flow/buc/shift_views.tcl $(TOP_SHIFT_SDC)
+                                                        flow/common.tcl flow/buc/settings.tcl flow/buc/views.tcl $(TOP_SHIFT_SDC)
 	@mkdir -p $(@D)
 	LEVEL=buc LEVEL_DIR=$(TOP_DIR) SDC_FILES="$(TOP_SHIFT_SDC)" LANE_VIEWS=$(LANE_SHIFT_VIEWS) VIEW_CORNER=$* \
-	    VIEWS_DIR=$(SHIFT_HANDOFF) $(LAYOUT) -log $(SHIFT_HANDOFF)/shift_views_$*.log -exit flow/buc/shift_views.tcl
+	    VIEW_NAME=buc_shift VIEWS_DIR=$(SHIFT_HANDOFF) $(LAYOUT) -log $(SHIFT_HANDOFF)/shift_views_$*.log -exit flow/buc/views.tcl
 	$(call check_constraints,$(SHIFT_HANDOFF)/shift_views_$*.log)
 
 # ----------------------------------------------------------------------------

@@ -20,12 +20,14 @@ grid_vias (lane)     final        +32.6      0         +9.2      0        0     
 grid_vias (top)      final        +49.0      0         +3.5      0        0     83504 (81%)
 release_1_0 (lane)   final        +32.6      0         +9.2      0        0     5195 (53%)
 release_1_0 (top)    final        +49.0      0         +3.5      0        0     83504 (81%)
+release_1_1 (lane)   final        +32.6      0         +9.2      0        0     5195 (53%)
+release_1_1 (top)    final        +49.0      0         +3.5      0        0     83504 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
 with propagated clocks on extracted parasitics, and DRC is the router's marker count.
-The rows of ``grid_vias`` and ``release_1_0`` are sign-off's figures, and their layouts
-are equal.
+The rows of ``grid_vias``, ``release_1_0`` and ``release_1_1`` are sign-off's figures, and
+their layouts are equal.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

@@ -320,6 +320,14 @@ Both sessions read the kit's sequential Liberty with the ``when`` condition take
 as sign-off itself does, because OpenSTA passes no clock through a clock gate whose test enable is held at 1 and
 would leave the gated registers untimed in scan shift.
 
+The reference pins are those that the project's constraints take in OpenSTA on the hand-off SPEF, which counts
+the lanes' and SRAMs' clock pins into the mean arrival. Sign-off's own sessions leave those pins out and read
+their own extraction, so the pins that they take can lie a few picoseconds apart, and a port slack that the chip
+reads with these files can differ from sign-off's by as much. That distance was measured only in a trial with one
+pin for both corners, where the top's ``clk`` pin arrived 2.4 ps after the mean of sign-off's session at SS and
+0.3 ps at FF, and the lane's 0.1 and 0.2 ps, and not for the files handed off. No file is written for TT, since
+the block is signed off at SS and FF.
+
 10.3 Timing Views
 ~~~~~~~~~~~~~~~~~
 

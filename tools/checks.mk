@@ -212,3 +212,83 @@ check-cell-mix-fault:
 	@grep -q '^FAIL  slvt_share' $(CHECKS_DIR)/cell_mix_fault/check.log && grep -q '^FAIL  utilization' $(CHECKS_DIR)/cell_mix_fault/check.log \
 	    || { echo "FAIL  the faulty DEF failed for another reason, see $(CHECKS_DIR)/cell_mix_fault/check.log"; exit 1; }
 	@echo "caught the faulty DEF:"; grep '^FAIL' $(CHECKS_DIR)/cell_mix_fault/check.log
+
+# ----------------------------------------------------------------------------
+# Spare clusters of each level's final database
+# ----------------------------------------------------------------------------
+SPARES_DIR  = $(CHECKS_DIR)/spares
+CHECK_SPARE = $(CHECK_LIMIT) laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_spares.tcl
+
+# $(1) level, $(2) database, $(3) report
+define check_spares
+	@mkdir -p $(SPARES_DIR)
+	@test -f $(2) || { echo "FAIL  $(1) database missing: $(2)"; exit 1; }
+	@echo "spare clusters of $(2)"
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) LANE_VIEWS=$(LANE_VIEWS) SPARES_DB=$(2) $(CHECK_SPARE) > $(3).log 2>&1; \
+	    status=$$?; \
+	    grep -vE '^(read |\[INFO|#|generated-by)' $(3).log > $(3); cat $(3); \
+	    test $$status -eq 0 && grep -q '^PASS' $(3)
+endef
+
+SPARES_LANE_DB ?= $(LANE_DIR)/final.odb
+
+check-spares-lane:
+	$(call check_spares,buc_lane,$(SPARES_LANE_DB),$(SPARES_DIR)/buc_lane.txt)
+
+check-spares-top:
+	$(call check_spares,buc,$(TOP_DIR)/final.odb,$(SPARES_DIR)/buc.txt)
+
+# The lane's database without one cluster must fail on the reach.
+SPARES_FAULT_DIR   = $(CHECKS_DIR)/spares_fault
+SPARES_FAULT_DROP ?= 3
+
+check-spares-fault:
+	@mkdir -p $(SPARES_FAULT_DIR)
+	SPARES_DB=$(LANE_DIR)/final.odb SPARES_DROP=$(SPARES_FAULT_DROP) SPARES_FAULT_DB=$(SPARES_FAULT_DIR)/final.odb \
+	    $(CHECK_LIMIT) laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/drop_spare_cluster.tcl > $(SPARES_FAULT_DIR)/drop.log 2>&1 \
+	    || { cat $(SPARES_FAULT_DIR)/drop.log; exit 1; }
+	@if $(MAKE) --no-print-directory check-spares-lane SPARES_DIR=$(SPARES_FAULT_DIR) \
+	        SPARES_LANE_DB=$(SPARES_FAULT_DIR)/final.odb > $(SPARES_FAULT_DIR)/check.log 2>&1; then \
+	    echo "FAIL  the database without cluster $(SPARES_FAULT_DROP) passed the check"; exit 1; \
+	fi
+	@grep -q '^FAIL  .* from the nearest cluster' $(SPARES_FAULT_DIR)/check.log \
+	    || { echo "FAIL  the database without cluster $(SPARES_FAULT_DROP) failed for another reason, see $(SPARES_FAULT_DIR)/check.log"; exit 1; }
+	@echo "caught the missing cluster $(SPARES_FAULT_DROP):"; grep '^FAIL' $(SPARES_FAULT_DIR)/check.log | head -3
+
+# ----------------------------------------------------------------------------
+# Decap cells of each level's final database
+# ----------------------------------------------------------------------------
+DECAP_DIR   = $(CHECKS_DIR)/decap
+DECAP_TABLE = doc/decap_cells.csv
+CHECK_DECAP = $(CHECK_LIMIT) laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_decap.tcl
+
+# $(1) database, $(2) report
+define check_decap
+	@mkdir -p $(dir $(2))
+	@test -f $(1) || { echo "FAIL  database missing: $(1)"; exit 1; }
+	@echo "decap cells of $(1)"
+	@DECAP_DB=$(1) DECAP_TABLE=$(DECAP_TABLE) $(CHECK_DECAP) > $(2).log 2>&1; \
+	    status=$$?; \
+	    grep -vE '^(read |\[INFO|#|generated-by)' $(2).log > $(2); cat $(2); \
+	    test $$status -eq 0 && grep -q '^PASS' $(2)
+endef
+
+DECAP_LANE_DB ?= $(LANE_DIR)/final.odb
+
+check-decap-lane:
+	$(call check_decap,$(DECAP_LANE_DB),$(DECAP_DIR)/buc_lane.txt)
+
+check-decap-top:
+	$(call check_decap,$(TOP_DIR)/final.odb,$(DECAP_DIR)/buc.txt)
+
+# The lane's database from before the decap stage must fail.
+DECAP_FAULT_DIR = $(CHECKS_DIR)/decap_fault
+
+check-decap-fault:
+	@if $(MAKE) --no-print-directory check-decap-lane DECAP_LANE_DB=$(LANE_DIR)/6_global_route.odb DECAP_DIR=$(DECAP_FAULT_DIR) \
+	        > $(DECAP_FAULT_DIR).log 2>&1; then \
+	    echo "FAIL  the lane database from before the decap stage passed the check"; exit 1; \
+	fi
+	@grep -q '^FAIL  no decap cell' $(DECAP_FAULT_DIR).log && grep -q '^FAIL  .* runs of filler or empty row space' $(DECAP_FAULT_DIR).log \
+	    || { echo "FAIL  the database from before the decap stage failed for another reason, see $(DECAP_FAULT_DIR).log"; exit 1; }
+	@echo "caught the database without decap cells:"; grep '^FAIL' $(DECAP_FAULT_DIR).log

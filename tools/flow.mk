@@ -107,7 +107,7 @@ $(LANE_DIR)/3_scan.odb: $(call stamp,3_scan)
 	$(LANE_STAGE) -log $(LANE_DIR)/3_scan.log -exit flow/scan_swap.tcl
 	$(call check_constraints,$(LANE_DIR)/3_scan.log)
 
-$(call stamp,4_place): $(LANE_DIR)/3_scan.odb $(LANE_SETTINGS) flow/place.tcl flow/scan_stitch.tcl $(LANE_FLOW_SDC) FORCE
+$(call stamp,4_place): $(LANE_DIR)/3_scan.odb $(LANE_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LANE_FLOW_SDC) FORCE
 	$(update_stamp)
 
 $(LANE_DIR)/4_place.odb: $(call stamp,4_place)
@@ -206,6 +206,8 @@ $(LANE_DIR)/equivalence/report.json: $(call stamp,equivalence)
 # ----------------------------------------------------------------------------
 TOP_DIR      = $(BUILD)/buc
 TOP_MODE_SDC = constraints/buc/func.sdc constraints/buc/budgets.sdc
+# Layout times the functional mode with scan_en free.
+TOP_FLOW_SDC = constraints/buc/flow.sdc constraints/buc/budgets.sdc
 TOP_NETLIST  = $(TOP_DIR)/synth/buc.v
 LANE_VIEW_SS = $(wildcard $(LANE_DIR)/views/buc_lane_ss.lib)
 

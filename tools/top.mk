@@ -55,11 +55,11 @@ $(TOP_NETLIST): $(LANE_VIEW_SS)
 # ----------------------------------------------------------------------------
 # Top layout stages
 # ----------------------------------------------------------------------------
-TOP_STAGE = LEVEL=buc LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_MODE_SDC)" \
+TOP_STAGE = LEVEL=buc LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_FLOW_SDC)" \
             LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT)
 TOP_SETTINGS = flow/common.tcl flow/buc/settings.tcl
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIBS) $(TOP_SETTINGS) flow/buc/floorplan.tcl $(TOP_MODE_SDC)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIBS) $(TOP_SETTINGS) flow/buc/floorplan.tcl $(TOP_FLOW_SDC)
 	$(TOP_STAGE) -log $(TOP_DIR)/1_floorplan.log -exit flow/buc/floorplan.tcl
 	$(call check_constraints,$(TOP_DIR)/1_floorplan.log)
 
@@ -74,7 +74,7 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_power_grid.odb flow/scan_swap.tcl
 	$(TOP_STAGE) -log $(TOP_DIR)/3_scan.log -exit flow/scan_swap.tcl
 	$(call check_constraints,$(TOP_DIR)/3_scan.log)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_scan.odb flow/buc/place.tcl flow/buc/scan_stitch.tcl
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_scan.odb flow/buc/place.tcl flow/buc/scan_stitch.tcl flow/spares.tcl
 	$(TOP_STAGE) -log $(TOP_DIR)/4_place.log -exit flow/buc/place.tcl
 	$(call check_constraints,$(TOP_DIR)/4_place.log)
 

@@ -8,13 +8,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 # ring_clk
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# scan_clk
-# The tester's shift timing, with no pin, for scan_en alone. scan_en reaches the flops of
-# both clocks, and budgets.sdc bounds every path between clk and ring_clk to 1 ns, which
-# its budget and about 700 ps of buffers at SS cannot meet. Launched from this clock, it
-# is a timed transfer into the flops of either.
-create_clock -name scan_clk -period 10000
-
 # Mode
 # test_mode has no function, and its case value only names the mode.
 set_case_analysis 1 [get_ports test_mode]
@@ -27,10 +20,19 @@ set_case_analysis 0 [get_ports mbist_en]
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Scan enable
-# scan_en is left free, so that its setup and hold at every scan flop and clock gate are
-# timed and the block's shift view carries them. It changes in the low half of the shift
-# clocks, as at the lanes, so its budget counts from the falling edge. That edge has no
-# tree, so 1 ns covers the shortest budget on clk, 450 ps, after the mean arrival of
-# either clock (397 ps at most, clk at SS).
-set_input_delay -clock scan_clk -clock_fall -max 1000 [get_ports scan_en]
-set_input_delay -clock scan_clk -clock_fall -min 0    [get_ports scan_en]
+# scan_en reaches the scan flops of both clocks, so it is budgeted against each, launched
+# on the rising edge.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$core -max 450 [get_ports scan_en]
+set_input_delay {*}$core -min 0   [get_ports scan_en]
+set_input_delay {*}$ring -max 450 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0   -add_delay [get_ports scan_en]
+# The copy launched by one clock also reaches the other clock's flops, where the copy of
+# that clock times the same pin in full. As a crossing it keeps a bound, but the clock
+# latency and the budget alone use up the 1 ns of budgets.sdc, so it gets 2 ns, a fifth of
+# the shift period. Its hold is cut with every crossing's in budgets.sdc.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# The ring_clk copy at the clk flops and lanes, bounded as above
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -75,3 +75,7 @@ set_input_delay  {*}$outside -max $half_period [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0            [get_ports scan_in*]
 set_output_delay {*}$outside -max $half_period [get_ports scan_out*]
 set_output_delay {*}$outside -min 0            [get_ports scan_out*]
+
+# Scan enable, held at 0 outside scan shift
+set_input_delay  {*}$outside -max $half_period [get_ports scan_en]
+set_input_delay  {*}$outside -min 0            [get_ports scan_en]

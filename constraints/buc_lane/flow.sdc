@@ -8,7 +8,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 # Mode
 # test_mode has no function, and its case value only names the mode.
 set_case_analysis 0 [get_ports test_mode]
-# Scan shift is off; the hold of every shift path is still timed through SI.
-set_case_analysis 0 [get_ports scan_en]
 # mbist_en is left free, so that layout buffers its port and repairs the functional
 # and the BIST paths in one session.
+# scan_en is left free, so that the shift paths through SI and the enable itself get
+# hold repair.

@@ -8,6 +8,13 @@ open_stage 6_global_route $route_corners
 set_routing_layers -signal $signal_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Decoupling capacitance in the free row space, ahead of the wires so that none breaks
+# spacing to them. Every decap spans an even number of sites, so plain filler takes what
+# is left of an odd gap.
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement -verbose
+
 detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter $route_end_iterations -verbose 1
 
 # Router markers and opens stop the stage.

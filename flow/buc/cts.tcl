@@ -84,9 +84,12 @@ proc buffer_tree {net depth} {
     }
     list $sinks [expr {max($worst_fanout, $loads)}] $deepest
 }
+# Spare flops hold SE on their cluster's tie net, off the tree.
 set scan_pins 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SE] ne "NULL" || [[$inst getMaster] getName] eq $lane_master} { incr scan_pins }
+    set enable [$inst findITerm SE]
+    if {$enable ne "NULL" && [string match spare_*_tie_low [[$enable getNet] getName]]} continue
+    if {$enable ne "NULL" || [[$inst getMaster] getName] eq $lane_master} { incr scan_pins }
 }
 lassign [buffer_tree [[$block findBTerm scan_en] getNet] 0] sinks fanout depth
 puts "Scan enable: $sinks of $scan_pins pins, largest fanout $fanout, $depth buffer levels"

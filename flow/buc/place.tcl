@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/buc/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 open_stage 3_scan $place_corners
 set_routing_layers -signal $signal_layers
@@ -45,6 +46,10 @@ foreach bterm [$block getBTerms] {
     puts "Input buffer: [$bterm getName]"
 }
 global_placement -density $place_density -timing_driven -incremental
+
+# Spare clusters, anchored at legal cells
+detailed_placement
+place_spares $spare_pitch $spare_mix $spare_ties clk
 
 # Repair and legal placement
 estimate_parasitics -placement

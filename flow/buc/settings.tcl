@@ -85,6 +85,32 @@ set scan_chains {
 set ring_chain         4
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every logic cell lies within the reach of a cluster. The core is cut into rectangles of
+# the pitch, x by y, and each that holds rows gets a cluster of the kinds, cells and counts
+# below.
+set spare_reach        40.0
+set spare_pitch        {40.0 62.0}
+set spare_ties {
+    tie_low        TIELOx1_ASAP7_75t_L    1
+    tie_high       TIEHIx1_ASAP7_75t_L    1
+}
+set spare_mix {
+    inverter       INVx2_ASAP7_75t_L      3
+    buffer         BUFx2_ASAP7_75t_L      4
+    strong_buffer  BUFx12f_ASAP7_75t_L    2
+    nand2          NAND2x1_ASAP7_75t_L    4
+    nor2           NOR2x1_ASAP7_75t_L     4
+    and_or         AO21x1_ASAP7_75t_L     2
+    or_and         OA21x2_ASAP7_75t_L     2
+    mux            AO22x1_ASAP7_75t_L     2
+    xor2           XOR2x1_ASAP7_75t_L     1
+    xnor2          XNOR2x1_ASAP7_75t_L    1
+    flop           SDFHx1_ASAP7_75t_L     3
+}
+
+# ----------------------------------------------------------------------------
 # Static drop
 # ----------------------------------------------------------------------------
 set supply_volts       0.70
@@ -114,6 +140,8 @@ set setup_margin       5
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Decap cells of each flavour, largest first
+set decap_cells        [concat {*}[lmap vt {L R SL} { lmap size {10 6 4 2 1} { format DECAPx%d_ASAP7_75t_%s $size $vt } }]]
 set route_end_iterations 64
 set extraction_rules     $platform/rcx_patterns.rules
 

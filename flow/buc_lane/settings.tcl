@@ -63,6 +63,32 @@ set scan_chains {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every logic cell lies within the reach of a cluster. The core is cut into rectangles of
+# the pitch, x by y, and each that holds rows gets a cluster of the kinds, cells and counts
+# below.
+set spare_reach        25.0
+set spare_pitch        {30.0 30.0}
+set spare_ties {
+    tie_low        TIELOx1_ASAP7_75t_L    1
+    tie_high       TIEHIx1_ASAP7_75t_L    1
+}
+set spare_mix {
+    inverter       INVx2_ASAP7_75t_L      2
+    buffer         BUFx2_ASAP7_75t_L      2
+    strong_buffer  BUFx12f_ASAP7_75t_L    1
+    nand2          NAND2x1_ASAP7_75t_L    3
+    nor2           NOR2x1_ASAP7_75t_L     3
+    and_or         AO21x1_ASAP7_75t_L     2
+    or_and         OA21x2_ASAP7_75t_L     2
+    mux            AO22x1_ASAP7_75t_L     2
+    xor2           XOR2x1_ASAP7_75t_L     1
+    xnor2          XNOR2x1_ASAP7_75t_L    1
+    flop           SDFHx1_ASAP7_75t_L     2
+}
+
+# ----------------------------------------------------------------------------
 # Static drop at the floorplan
 # ----------------------------------------------------------------------------
 set trial_input_activity 0.2
@@ -93,12 +119,14 @@ set setup_margin         5
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Decap cells of each flavour, largest first
+set decap_cells        [concat {*}[lmap vt {L R SL} { lmap size {10 6 4 2 1} { format DECAPx%d_ASAP7_75t_%s $size $vt } }]]
 set route_end_iterations 64
 set extraction_rules     $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fillers of each flavour, whose implant matches its neighbours. Decaps placed
-# after routing can break spacing to the wires.
+# Plain fillers of each flavour, whose implant matches its neighbours, in the gaps that
+# no decap fits
 set filler_cells         [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -55,6 +55,14 @@ lane-power-sources: $(LANE_DIR)/reports/ir_VDD.csv
 	cp $(LANE_DIR)/feed_points.toml signoff/buc_lane_feed.toml
 
 # ----------------------------------------------------------------------------
+# Decap estimates from the kit's transistor netlists
+# ----------------------------------------------------------------------------
+.PHONY: decap-table
+decap-table:
+	python3 scripts/decap_estimate.py --netlist $(PDK_ROOT)/asap7/netlist --models $(PDK_ROOT)/asap7/models \
+	    --platform $(PLATFORM_DIR) --csv doc/decap_cells.csv --work $(BUILD)/decap_table
+
+# ----------------------------------------------------------------------------
 # Continuous integration: the lane through global placement and its checks
 # ----------------------------------------------------------------------------
 ci:
@@ -79,25 +87,28 @@ check-floorplan-top: $(TOP_DIR)/reports/check_floorplan.txt
 	cat $<
 
 # ----------------------------------------------------------------------------
-# Project checks: scan shift, reset, BIST and cell mix, and their fault runs
+# Project checks: scan shift, reset, BIST, cell mix, spares and decap, and their fault runs
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-lane check-faults check-scan-lane check-scan-top check-scan-faults \
         check-reset-rtl check-reset-gates check-reset-fault check-bist check-bist-fault check-credit-fault \
-        check-cell-mix-lane check-cell-mix-top check-cell-mix-fault
+        check-cell-mix-lane check-cell-mix-top check-cell-mix-fault check-spares-lane check-spares-top \
+        check-spares-fault check-decap-lane check-decap-top check-decap-fault
 
-checks: checks-lane check-scan-top check-cell-mix-top
+checks: checks-lane check-scan-top check-cell-mix-top check-spares-top check-decap-top
 
-checks-lane: check-scan-lane check-reset-rtl check-reset-gates check-bist check-cell-mix-lane
+checks-lane: check-scan-lane check-reset-rtl check-reset-gates check-bist check-cell-mix-lane check-spares-lane \
+             check-decap-lane
 
 check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-fault check-cell-mix-fault \
-              check-handoff-faults flat-timing-fault
+              check-spares-fault check-decap-fault check-handoff-faults flat-timing-fault
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout to GDS, and the project's checks
 # ----------------------------------------------------------------------------
 # Every step runs whatever an earlier one gave, and the summary lists each verdict.
 SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
-                check-scan-top check-cell-mix-top flat-timing check-floorplan check-floorplan-top
+                check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault check-decap-fault \
+                flat-timing check-floorplan check-floorplan-top
 SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt
 
 # RELEASE=1 runs each level's sign-off at the release bars, where nothing may be open.

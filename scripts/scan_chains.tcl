@@ -205,13 +205,37 @@ foreach module $modules {
     }
 }
 
+# A spare flop takes D, SI and SE from tie cells and drives nothing; it is counted apart
+# and stays off the chains.
+proc spare_flop {module pins} {
+    foreach pin {D SI SE} {
+        if {![dict exists $pins $pin]} { return 0 }
+        if {![info exists ::tie_bits($module,[root $module [lindex [dict get $pins $pin] 0]])]} { return 0 }
+    }
+    foreach pin {Q QN} {
+        if {[dict exists $pins $pin] && [llength [dict get $pins $pin]] && [lindex [dict get $pins $pin] 0] ne ""} { return 0 }
+    }
+    return 1
+}
+
+foreach module $modules {
+    foreach instance $instances($module) {
+        lassign $instance cell name body
+        if {![regexp {^TIE(LO|HI)} $cell]} continue
+        dict for {pin bits} [pin_connections $module $body] { set tie_bits($module,[root $module [lindex $bits 0]]) 1 }
+    }
+}
+
 foreach module $modules {
     set flop_count($module) 0
     set plain_count($module) 0
+    set spare_count($module) 0
     foreach instance $instances($module) {
         lassign $instance cell name body
         set pins [pin_connections $module $body]
-        if {[regexp $scan_flop_pattern $cell]} {
+        if {[regexp $scan_flop_pattern $cell] && [spare_flop $module $pins]} {
+            incr spare_count($module)
+        } elseif {[regexp $scan_flop_pattern $cell]} {
             incr flop_count($module)
             if {[dict exists $pins QN]} {
                 set output [lindex [dict get $pins QN] 0]
@@ -255,19 +279,21 @@ foreach module $modules {
 
 # Scan flops below an instance of a module, its own and its children's
 proc total_flops {module} {
-    global instances modules flop_count plain_count total_cache
+    global instances modules flop_count plain_count spare_count total_cache
     if {[info exists total_cache($module)]} { return $total_cache($module) }
     set flops $flop_count($module)
     set plain $plain_count($module)
+    set spares $spare_count($module)
     foreach instance $instances($module) {
         set cell [lindex $instance 0]
         if {$cell in $modules} {
-            lassign [total_flops $cell] child_flops child_plain
+            lassign [total_flops $cell] child_flops child_plain child_spares
             incr flops $child_flops
             incr plain $child_plain
+            incr spares $child_spares
         }
     }
-    set total_cache($module) [list $flops $plain]
+    set total_cache($module) [list $flops $plain $spares]
     return $total_cache($module)
 }
 
@@ -397,10 +423,10 @@ foreach scan_in $scan_inputs {
     lappend chains [list $index $flops $inverts]
 }
 
-lassign [total_flops $top_module] scan_flops plain_flops
+lassign [total_flops $top_module] scan_flops plain_flops spare_flops
 set chained 0
 foreach chain $chains { incr chained [lindex $chain 1] }
-puts "scan flops: $scan_flops, on a chain: $chained, plain flops: $plain_flops"
+puts "scan flops: $scan_flops, on a chain: $chained, plain flops: $plain_flops, spare flops: $spare_flops (tied, off the chains)"
 if {$chained != $scan_flops && $failures == 0} {
     puts "FAIL  [expr {$scan_flops - $chained}] scan flops on no chain"
     incr failures

@@ -411,14 +411,33 @@ rule m7_feed_pitch [expr {$m7_feed_pitch <= 10.0}] "M7 crossings every $m7_feed_
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# A spare flop takes D, SI and SE from tie cells and drives nothing; it stays off the chains.
+proc tied {term} {
+    set net [$term getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+proc spare_flop {inst} {
+    foreach pin {D SI SE} { if {![tied [$inst findITerm $pin]]} { return 0 } }
+    expr {[[$inst findITerm QN] getNet] eq "NULL"}
+}
+
 set flops {}
+set spares 0
 set plain 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match SDFH* $name]} { lappend flops $inst }
+    if {[string match SDFH* $name] && [spare_flop $inst]} {
+        incr spares
+    } elseif {[string match SDFH* $name]} {
+        lappend flops $inst
+    }
     if {[string match DFF* $name]} { incr plain }
 }
-rule scan_flops [expr {$plain == 0}] "[llength $flops] scan flops, $plain plain flops"
+rule scan_flops [expr {$plain == 0}] "[llength $flops] scan flops, $plain plain flops, $spares spare flops off the chains"
 
 # Walk each chain from its input port along SI and QN. Repair may have put buffers and
 # inverters on any of these nets, so each step searches through such trees.

@@ -14,7 +14,11 @@ set handle [open $source]
 set text [read $handle]
 close $handle
 
-set flops [regexp -all -indices -inline {SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s+[^;]*;} $text]
+# Spare flops, whose scan enable is a spare cluster's tie net, are passed over.
+set flops {}
+foreach range [regexp -all -indices -inline {SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s+[^;]*;} $text] {
+    if {![regexp {\.SE\(spare_\d+_tie_low\)} [string range $text {*}$range]]} { lappend flops $range }
+}
 if {[llength $flops] < 1000} {
     puts stderr "scan_fault: only [llength $flops] scan flops in $source"
     exit 1

@@ -297,16 +297,17 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc/*
 	@grep -h '^PASS' $(HANDOFF_REPORTS)
 
-# Each bad input must fail its check, for the reason named beside it: the lane's routed
-# database from before fill (not the database that sign-off's DEF came from), the lane's
-# first LEF pin moved 0.144 um (no pin shape under it), the top netlist with one buffer
+# Each bad input must fail its check, for the reason named beside it: the lane's database
+# from before detailed routing (not the database that sign-off's DEF came from; the one
+# before fill now differs in its checksum alone, since the rows are filled ahead of the
+# router), the lane's first LEF pin moved 0.144 um (no pin shape under it), the top netlist with one buffer
 # resized (not the signed-off netlist), and the slow view with every table 10 ps later
 # (port figures off).
 HANDOFF_FAULTS = $(CHECKS_DIR)/handoff_faults
 .PHONY: check-handoff-faults
 check-handoff-faults: check-handoff-sdc-fault check-handoff-shift-fault $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
-	cp $(LANE_DIR)/7_route.odb $(HANDOFF_FAULTS)/buc_lane.odb
+	cp $(LANE_DIR)/6_global_route.odb $(HANDOFF_FAULTS)/buc_lane.odb
 	@! { $(call check_database,buc_lane,$(HANDOFF_FAULTS)/buc_lane.odb,$(LANE_DIR)/final.odb,$(SRAM_LEF),$(HANDOFF_FAULTS)/database.txt); } \
 	    > $(HANDOFF_FAULTS)/database.out 2>&1
 	grep -E '^FAIL  database checksum' $(HANDOFF_FAULTS)/database.txt

@@ -182,3 +182,32 @@ H5   low      The README called DRC and LVS clean, while   The row and the relea
               device was extracted, and at the top the
               lanes were traced to their pins only
 ==== ======== ============================================ ============================================ ==========================
+
+4 Review of Release 1.2
+-----------------------
+
+Release 1.1 was read as a block that goes into a chip, and its scan interface as a chip's scan controller drives
+it. The faults found and their cover are listed below.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+R1   medium   A functional fix found after the base layers Clusters of spare gates in both levels,      ``check-spares-lane``,
+              are fixed had no gate to use, so it would    placed after global placement with inputs    ``check-spares-top`` and
+              need new cells and a new base                tied and outputs open: 322 in 14 clusters a  ``check-spares-fault`` in
+                                                           lane and 540 in 18 at the top, every logic   ``make signoff``;
+                                                           cell within 25 um (lane) or 40 um (top) of   ``runs/release_1_2.rst``
+                                                           one
+R2   medium   The lane switches about 14 mW at 1 GHz while Free row space is filled with the kit's      ``check-decap-lane``,
+              its free row space held plain filler alone,  decap cells before detailed routing, plain   ``check-decap-top`` and
+              so no charge was stored beside the logic     filler only in gaps too narrow for one.      ``check-decap-fault`` in
+                                                           Capacitance and leakage are estimated from   ``make signoff``;
+                                                           the kit's transistor netlists                *Amherstia-BUC Grid
+                                                                                                        Note*, section 6
+R3   medium   ``scan_en`` could change only in the low     ``scan_en`` is budgeted from the rising edge sign-off ``slack``,
+              half of the shift clock, while a chip's scan at the mean clock arrival, as ``scan_in``,   ``constrained`` and
+              controller launches it on the rising edge,   and left free in layout so that repair fixes ``sdc`` in shift at both
+              as it launches ``scan_in``. Layout did not   its hold. At the top the copy launched by    levels; ``sdc_*.txt`` and
+              repair its hold (this replaces the window    one clock at the other clock's flops is      ``liberty_shift_*.txt`` in
+              chosen under H3)                             bounded to 2 ns                              ``make handoff``
+==== ======== ============================================ ============================================ ==========================

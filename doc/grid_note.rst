@@ -17,7 +17,7 @@ the workload's power is shared as 0.5% in a lane and 1.9% at the top, both at th
 
 The table below gives, for each lane copy and rail, the top's worst drop at that copy's M6 pins, the lane's own
 drop at that copy's power, and their sum at 1.0 and 1.25 times the workload's power (supply 0.70 V). All figures
-come from the ``grid-note`` run on the layouts of the release run (``release_1_0``). The top's figures are the
+come from the ``grid-note`` run on the layouts of the release run (``release_1_2``). The top's figures are the
 top's drop analysis at the bump points, with the top's own cells at the per-instance power of the release run's
 top sign-off and each lane copy at its power from section 3. The voltage that the analysis reports for a lane's
 supply pin is the lowest over the nodes on its M6 pin shapes, which was checked once on VDD against a direct
@@ -27,57 +27,61 @@ the copy's power, since static drop is linear in current.
 ======= ===== ============ ============= ============= ============ =============
 Copy    Rail  Lane (mW)    Top (mV)      Lane (mV)     Sum, 1.0 x   Sum, 1.25 x
 ======= ===== ============ ============= ============= ============ =============
-0       VDD   13.88        1.100         0.575         0.239%       0.299%
-0       VSS   13.88        1.116         0.540         0.237%       0.296%
-1       VDD   13.90        1.067         0.576         0.235%       0.293%
-1       VSS   13.90        1.123         0.541         0.238%       0.297%
-2       VDD   13.93        1.068         0.577         0.235%       0.294%
-2       VSS   13.93        1.144         0.542         0.241%       0.301%
-3       VDD   13.93        1.299         0.577         0.268%       0.335%
-3       VSS   13.93        1.128         0.542         0.239%       0.298%
-4       VDD   13.88        1.197         0.575         0.253%       0.316%
-4       VSS   13.88        1.453         0.540         0.285%       0.356%
-5       VDD   13.90        1.200         0.576         0.254%       0.317%
-5       VSS   13.90        1.296         0.541         0.262%       0.328%
-6       VDD   13.93        1.221         0.577         0.257%       0.321%
-6       VSS   13.93        1.293         0.542         0.262%       0.328%
-7       VDD   13.96        1.207         0.578         0.255%       0.319%
-7       VSS   13.96        1.873         0.543         0.345%       0.431%
+0       VDD   13.97        1.117         0.493         0.230%       0.288%
+0       VSS   13.97        1.125         0.452         0.225%       0.282%
+1       VDD   13.99        1.075         0.494         0.224%       0.280%
+1       VSS   13.99        1.130         0.453         0.226%       0.283%
+2       VDD   14.03        1.076         0.495         0.224%       0.281%
+2       VSS   14.03        1.150         0.454         0.229%       0.286%
+3       VDD   14.03        1.311         0.495         0.258%       0.323%
+3       VSS   14.03        1.136         0.454         0.227%       0.284%
+4       VDD   13.97        1.205         0.493         0.243%       0.303%
+4       VSS   13.97        1.465         0.452         0.274%       0.342%
+5       VDD   13.99        1.206         0.494         0.243%       0.304%
+5       VSS   13.99        1.306         0.453         0.251%       0.314%
+6       VDD   14.03        1.232         0.495         0.247%       0.308%
+6       VSS   14.03        1.301         0.454         0.251%       0.313%
+7       VDD   14.06        1.219         0.496         0.245%       0.306%
+7       VSS   14.06        1.866         0.455         0.332%       0.414%
 ======= ===== ============ ============= ============= ============ =============
 
-The worst sum is 0.43% at 1.25 times the workload's power, on VSS at copy 7, against the specification's 3%. The
-top's worst drop anywhere in this analysis, its own cells included, is 2.25 mV on VDD and 3.01 mV on VSS (0.32% and
-0.43% of the supply), against the top's share of 1.9%. The analysis takes the flow's M8 and M9 resistances, and
-sign-off's own figures for each level are given in the README. The lane's worst is 0.576 mV on VDD and 0.540 mV on
-VSS (0.082% and 0.077%) against 0.5%.
+The worst sum is 0.41% at 1.25 times the workload's power, on VSS at copy 7, against the specification's 3%. The
+top's worst drop anywhere in this analysis, its own cells included, is 3.65 mV on VDD and 2.37 mV on VSS (0.52% and
+0.34% of the supply), against the top's share of 1.9%. The worst VDD point lies at a clock buffer (BUFx12f) in the
+west port column, where releases 1.0 and 1.1 had their worst at a leaf buffer of the spine (1.85 mV in
+sign-off). The
+analysis takes the flow's M8 and M9 resistances, and sign-off's own figures for each level are given in the
+README. The lane's worst is 0.493 mV on VDD and 0.452 mV on VSS (0.070% and 0.065%) against 0.5%.
 
 3 Power
 -------
 
-Sign-off of the release run gives each lane 13.88 mW on the workload, measured on copy 0, of which 11.34 mW is its
-four SRAMs at 2.83 to 2.84 mW each. The SRAM figures rest on the macro's typical-only view and are estimates.
-They are above the 2.5 mW per SRAM that the specification counts, so nothing is added for the SRAMs. The other
-copies take their power from their own activity on the same workload. Every bit change under each copy is counted
-on the RTL from the start of the workload's steady window, and the lane's power outside the SRAMs is scaled by
-the copy's count against copy 0's. The SRAMs read in every cycle in every copy, so their power is the same. The
-power of each copy is listed below.
+Sign-off of the release run (``release_1_2``) gives each lane 13.97 mW on the workload, measured on copy 0, of
+which 11.34 mW is its four SRAMs at 2.84 mW each. The SRAM figures rest on the macro's typical-only view and are
+estimates. They are above the 2.5 mW per SRAM that the specification counts, so nothing is added for the SRAMs.
+The other copies take their power from their own activity on the same workload. Every bit change under each copy
+is counted on the RTL from the start of the workload's steady window, and the lane's power outside the SRAMs is
+scaled by the copy's count against copy 0's. The SRAMs read in every cycle in every copy, so their power is the
+same. The power of each copy is listed below.
 
 ======= ============== ==============
 Copy    Toggle ratio   Power (mW)
 ======= ============== ==============
-0       1.0000         13.881
-1       1.0060         13.896
-2       1.0200         13.932
-3       1.0210         13.934
-4       0.9974         13.875
-5       1.0077         13.901
-6       1.0193         13.930
-7       1.0310         13.960
+0       1.0000         13.974
+1       1.0060         13.990
+2       1.0200         14.027
+3       1.0210         14.029
+4       0.9974         13.967
+5       1.0077         13.994
+6       1.0193         14.025
+7       1.0310         14.056
 ======= ============== ==============
 
 The copies differ by 0.6% at most, since every lane takes random positions from one distribution. The release
-run's top sign-off gives 119.2 mW for the whole block on the workload, of which 111.0 mW is the eight lanes, each
-at copy 0's power, and 8.1 mW the top's own cells.
+run's top sign-off gives 120.2 mW for the whole block on the workload, of which 111.8 mW is the eight lanes, each
+at copy 0's power, and 8.4 mW the top's own cells. The spare flops, which the clock tree drives, take 35 uW in
+each lane and 68 uW in the top's own logic. The decap cells' estimated leakage (section 6) is not in these
+figures.
 
 4 Feed Points
 -------------
@@ -92,7 +96,7 @@ its west edge, which the lane's analysis leaves out, so that analysis is fed at 
 -----------------
 
 The grid was sized for a trial power of 44 mW per lane, and the workload draws 13.9 mW, so the grid carries
-about a third of the current it was sized for. The worst sum of 0.43% at 1.25 times leaves about seven times the
+about a third of the current it was sized for. The worst sum of 0.41% at 1.25 times leaves about seven times the
 drop before the 3% limit. The grid is kept as sized in release 1.0.
 
 The share of each layer's routing tracks that the supply wires take, counted over the tracks' length on the
@@ -115,3 +119,60 @@ M6 straps take a fifth of M6, inside the two thirds that the top leaves to the l
 take a quarter of M7, and M8 and M9 carry power alone. M1, M3 and M4 carry no supply wire of the grid. At a third
 of the sized current, narrower M5 straps in the lane would still keep its drop under 0.5% and give back part of
 M5. That trade is not made in 1.0.
+
+6 Decoupling Capacitance
+------------------------
+
+From release 1.2 the free row space of both levels holds the kit's decap cells, placed before detailed routing,
+and plain filler only in gaps narrower than the smallest decap (four sites). The kit's Liberty has no decap
+cell, so each cell's capacitance and leakage are estimated from the kit's transistor netlist (CDL) of the cell.
+Each cell is simulated in ngspice with the kit's BSIM-CMG models at the supply and temperature of each corner's
+Liberty. The capacitance is the imaginary part of the supply current at 1 GHz over 2 pi f V, and the leakage is
+the supply current at the DC operating point. The figures are in ``doc/decap_cells.csv``, which
+``make decap-table`` writes. A DECAPx10 gives 4.02 fF and 22 pW at TT (LVT). Each decap is a cross-coupled pair,
+so its capacitance is reached through the other transistor's channel (231 ohm for a DECAPx10), and its leakage is
+gate tunnelling alone. The netlists hold no layout parasitics, so the estimates leave out the cells' own wiring.
+
+The decap of each level in the final layouts of run ``release_1_2`` is listed below against the charge that the
+level switches in one cycle at the workload's power, P / (VDD x f) at 0.70 V and 1 GHz, with P from the same
+run's sign-off at TT. The top's row counts its own rows and cells alone, and the block's adds the eight lanes to them.
+
+======= ======== ========== =============== ============ ============== ================ ===========
+Level   Decap    Area (um2) Capacitance at  Charge at    Power (mW)     Charge per cycle Ratio
+        cells               TT (pF)         0.70 V (pC)                 (pC)
+======= ======== ========== =============== ============ ============== ================ ===========
+lane    17,517   3,929.7    46.9            32.8         13.974         20.0             1.6
+top     55,696   15,091.5   184.9           129.4        8.39 (own)     12.0             10.8
+block   195,832  46,529     560.1           392.1        120.18         171.7            2.3
+======= ======== ========== =============== ============ ============== ================ ===========
+
+The lane's decap holds 1.6 times the charge that it switches in a cycle at peak. The top's own rows are mostly
+the end columns and the spine's free space, so they hold far more than the top's own cells switch, and that
+charge also sits on the top's grid between the bumps and the lanes' pins.
+
+The estimated leakage of the decap cells is 0.247 uW in a lane and 1.002 uW in the top's rows at TT, 2.98 uW in
+the block. Added to the sign-off power, it moves the lane's 13.974 mW and the block's 120.18 mW by less than
+0.01%, so the power figures of section 3 and the drop of section 2 stand. The decap leakage is an estimate.
+
+No dynamic drop analysis was run. The sign-off command and OpenROAD's grid analysis compute static drop alone,
+and no tool on this machine takes switching current waveforms with the grid's capacitance and inductance. The
+comparison with the charge per cycle above is the only figure for the decap's effect.
+
+The tools treat the decap cells as listed below.
+
+==================== ==========================================================================================
+Step                 Treatment of the decap cells
+==================== ==========================================================================================
+netlists             The final and hand-off netlists list them, with supply pins alone, as they list filler.
+equivalence          The flow's check compares the placed netlist, before any decap. Sign-off's ``equiv`` and
+                     ``rtl`` read the final netlist with them and pass, since they have no signal pin.
+sign-off power       Not seen. They have no Liberty cell, so each counts 0 W, and their leakage is added by
+                     hand above.
+sign-off drop        Not seen. The static analysis draws each instance's current from its power, so they
+                     draw none, and their capacitance plays no part in a static analysis.
+placement figures    Sign-off's placed cells, cell area and utilization leave them out, as they leave out fill.
+GDS                  The GDS merge takes each one's layout from the kit's GDS, as for filler.
+DRC                  The deck checks their shapes in the windows that it samples, and both levels pass.
+LVS                  Sign-off traces metal and vias to the cells' pins. A decap has only supply pins, joined by
+                     the rails, and no device is extracted.
+==================== ==========================================================================================

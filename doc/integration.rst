@@ -102,12 +102,12 @@ functional mode at the TT corner.
 ======================== ========== ======================================================================
 Part                     Power      Run
 ======================== ========== ======================================================================
-block                    119.2 mW   ``release_1_0``, top sign-off
-eight lanes              111.0 mW   ``release_1_0``, each lane at the 13.88 mW of the lane's sign-off
-top's own cells          8.1 mW     ``release_1_0``, top sign-off
+block                    120.2 mW   ``release_1_2``, top sign-off
+eight lanes              111.8 mW   ``release_1_2``, each lane at the 13.97 mW of the lane's sign-off
+top's own cells          8.4 mW     ``release_1_2``, top sign-off
 ======================== ========== ======================================================================
 
-The four SRAMs draw 11.3 mW of each lane's power (run ``release_1_0``). Their only timing view is typical, so
+The four SRAMs draw 11.3 mW of each lane's power (run ``release_1_2``). Their only timing view is typical, so
 every SRAM figure is an estimate. The static drop inside the block is given, by level, rail and lane copy, in
 *Amherstia-BUC Grid Note*. The specification allows 3% per rail at 1.25 times the workload's power, from the
 bumps to the cells.
@@ -131,15 +131,16 @@ lane's timing view at each corner. The port budgets of *Amherstia-BUC Interface*
 mean arrival at the port registers. The Liberty views carry the block's insertion delay of each clock as its
 minimum and maximum clock tree paths, so the chip balances its clocks against them.
 
-The arrivals that the layout flow reports on the extracted top of the release run (``release_1_0``) are listed
-below, from the ``clk`` pin at each corner. Offsets are from the mean over all top-level ``clk`` registers.
+The arrivals that the layout flow reports on the extracted top of the release run (``release_1_2``) are listed
+below, from the ``clk`` pin at each corner. Offsets are from the mean over all top-level ``clk`` registers, the
+spare flops included.
 
 ====== ============ ================= ================= ===================
 Corner Mean arrival Every register    Port registers    Lane targets
 ====== ============ ================= ================= ===================
-SS     391.8 ps     -13.1 to +7.6 ps  -13.1 to +7.5 ps  +5.8 to +15.3 ps
-TT     289.2 ps     -10.6 to +6.9 ps  -10.6 to +6.9 ps  +5.2 to +12.7 ps
-FF     230.6 ps     -9.1 to +6.5 ps   -9.1 to +6.5 ps   +6.4 to +12.6 ps
+SS     405.9 ps     -9.6 to +11.6 ps  -9.6 to +11.5 ps  +1.7 to +20.5 ps
+TT     300.5 ps     -8.0 to +7.8 ps   -8.0 to +7.7 ps   +0.6 to +13.8 ps
+FF     239.9 ps     -7.9 to +5.4 ps   -7.9 to +5.3 ps   +1.1 to +11.1 ps
 ====== ============ ================= ================= ===================
 
 5 Resets
@@ -181,8 +182,9 @@ configuration is changed, the lane is disarmed with ``DISARM``.
 -------
 
 The block is timed in three modes, set by the case values of the top's constraints below. The lane's
-constraints set its own ``test_mode``, ``scan_en`` and ``mbist_en`` alike, time its ``scan_en`` in shift against
-the falling edge of ``clk`` within 500 ps, and leave its ``rst_n`` free.
+constraints set its own ``test_mode``, ``scan_en`` and ``mbist_en`` alike and leave its ``rst_n`` free. In shift
+they budget the lane's ``scan_en`` like its other inputs, from the rising edge of ``clk``, 0 to 500 ps after the
+mean arrival.
 
 ====== ============= =========== ============ ==================== ========================================
 Mode   ``test_mode`` ``scan_en`` ``mbist_en`` ``rst_n``,           Use
@@ -195,19 +197,28 @@ bist   0             0           free         free                 March C- on e
 
 ``test_mode`` is reserved and has no function at either level. Its case value only names the mode, and the chip
 may tie it to either level. ``scan_en`` switches every flop to its scan input and opens every clock gate. In
-``shift`` it is timed, not held: it may change only from the falling edge of the shift clock at the ``clk`` pin to
-1 ns after it, and its setup and hold are checked at every scan flop and clock gate of both clocks. The top's
-constraints count that budget from a virtual clock (``scan_clk``, 10 ns) with no pin, so that ``scan_en`` is one
-transfer into the flops of either clock and not a crossing between them. In ``bist`` the asynchronous
-``mbist_en`` is timed only to its synchronizer.
+``shift`` it is timed, not held. It is launched on the rising edge of the shift clocks, like ``scan_in``, and may
+change from 0 to 450 ps after the mean arrival of each clock (*Amherstia-BUC Interface*, section 1). Its setup
+and hold are checked at every scan flop and clock gate of both clocks, in the lanes too.
+
+Because ``scan_en`` reaches the flops of both clocks, the top's shift constraints budget it against ``clk`` and,
+as a second input delay, against ``ring_clk``. The copy of each clock times the flops of that clock in full. The
+copy launched by one clock that reaches the other clock's flops is a crossing, and its hold is cut like that of
+every crossing. Its setup is bounded to 2 ns with the clock latency ignored, because the clock latency and the
+450 ps budget alone use up the 1 ns bound of the other crossings. The top's sign-off allows a bound of up to 2 ns
+for these two copies.
+
+Layout runs on constraints of its own at each level, the functional mode with ``scan_en`` free, so repair fixes
+the hold of ``scan_en`` like that of any other input. In ``bist`` the asynchronous ``mbist_en`` is timed only to
+its synchronizer.
 
 8 Scan
 ------
 
-Every register is a mux-scan flop without asynchronous set or reset, and every flop is on a chain. No chain mixes
-clocks or ends on a synchronizer's first stage. The chains of the routed netlists of the release run
-(``release_1_0``), as the project's scan check traces them, are listed below. ``make check-scan-top`` shifts random
-data through each of them.
+Every register is a mux-scan flop without asynchronous set or reset, and every flop but the spares is on a chain.
+No chain mixes clocks or ends on a synchronizer's first stage. The chains of the routed netlists of the release
+run (``release_1_2``), as the project's scan check traces them, are listed below. ``make check-scan-top`` shifts
+random data through each of them.
 
 ======= ============ ======= ============ ================================================================
 Chain   Clock        Flops   Polarity     Content
@@ -221,6 +232,9 @@ The scan flops drive only an inverted output, so each flop inverts the shifted d
 the parity of its inverting stages, as read from the netlist. Chains shift at 100 MHz with the case values of
 the ``shift`` mode. Each reset pin reaches only the D input of its synchronizer's first stage, which is on a
 chain, so scan sets every unit reset through the synchronizer flops and needs no bypass.
+
+The spare flops of section 11 have D, SI and SE tied low and stay off the chains. The scan check counts them
+apart, 28 in each lane and 54 in the top's own logic (run ``release_1_2``).
 
 9 Memory BIST
 -------------
@@ -293,7 +307,7 @@ The check reads each database back alone in a fresh layout session. It holds the
 checksums to the files that the level's sign-off and flow wrote, requires the DEF that the database writes to
 equal the signed-off DEF byte for byte, compares the instance count with the DEF's components, and holds each
 placed block master to its abstract (outline and pin names). ``make check-handoff-faults`` gives it the lane's
-database from before fill, on which it fails.
+database from before detailed routing, on which it fails.
 
 10.2 Constraints
 ~~~~~~~~~~~~~~~~
@@ -340,6 +354,10 @@ to ``clk``, ``scan_in[4]`` and ``scan_out[4]`` to ``ring_clk``, and ``scan_en`` 
 ``ring_rst_n`` have no arc in shift, since they are held at 1 there. Each shift view is compared port by port with
 flat timing of the top and lane netlists in shift, within 5 ps, as the functional views are.
 
+The lane's functional views, which the top's sign-off reads in every mode, are written from the lane's layout
+constraints, where ``scan_en`` is free. They therefore carry the setup and hold arcs of ``scan_en`` as well, and
+the top's sign-off times ``scan_en`` into the lanes' flops and not only to the lane pins.
+
 Memory BIST needs no view of its own. In BIST every port but ``mbist_en`` keeps the timing of the functional mode,
 because the lanes' views are written with ``mbist_en`` free in both modes and the BIST controller's outputs are
 registered like the functional ones. A BIST view written from the BIST constraints had the same pins, arcs and
@@ -353,3 +371,100 @@ and GDS to the files that the level's sign-off reads, and the block's Liberty at
 the block and its lanes, port by port within 5 ps. ``make check-handoff-faults`` shows each check failing on a
 bad input. The Liberty views are written one corner a session from the constraints without the inputs' driving
 cell. The kit has one set of extraction rules, so one SPEF per level serves all three corners.
+
+11 Spare Cells and Metal-Only Changes
+-------------------------------------
+
+11.1 Spare Map
+~~~~~~~~~~~~~~
+
+Both levels hold clusters of spare gates for a logic change made in metal alone. Their mix, pitch and reach are
+given in *Specification*, section 13. Every spare input is tied to its cluster's own TIELOx1 (net
+``spare_N_tie_low`` of cluster N), every output is open, and every spare but the flops is dont_touch. The spare
+flops are clocked by the ``clk`` tree. A register of the ``ring_clk`` domain added with one must have its clock
+pin moved to a nearby ``ring_clk`` leaf, and the skew of that leaf checked again.
+
+The clusters of the lane are listed below, from the final layout of run ``release_1_2``. Positions are the centre
+of each cluster in the lane's own coordinates, with the origin at its south-west corner in R0. Banks 0 to 3 stand
+from west to east.
+
+======= ======== ======== ====== ==================================================
+Cluster x (um)   y (um)   Cells  Place
+======= ======== ======== ====== ==================================================
+0       18.20    15.79    23     logic band, west end
+1       18.06    45.36    23     channel west of bank 0
+2       18.06    75.19    23     channel west of bank 0
+3       48.11    15.66    23     logic band
+4       48.84    45.36    23     channel west of bank 1
+5       47.92    75.19    23     channel west of bank 1
+6       77.87    15.66    23     logic band
+7       79.62    45.36    23     channel west of bank 2
+8       77.89    75.87    23     channel west of bank 2
+9       108.05   15.39    23     logic band
+10      110.40   45.36    23     channel west of bank 3
+11      110.40   75.19    23     channel west of bank 3
+12      128.22   15.53    23     logic band, east end
+13      128.12   32.13    23     east end, below bank 3
+======= ======== ======== ====== ==================================================
+
+Every lane copy in the top carries this map through its orientation. With the lane origins (x0, y0) of section
+2.1, a cluster at (x, y) of the map lies at (x0 + x, y0 + y) in a north lane (R0) and at
+(x0 + x, y0 + 77.220 - y) in a south lane (MX).
+
+The top's own clusters are listed below, from the same run, in the block's coordinates.
+
+======= ======== ======== ====== ==================================================
+Cluster x (um)   y (um)   Cells  Place
+======= ======== ======== ====== ==================================================
+0       8.78     31.45    30     west port column, south
+1       22.55    93.28    30     spine
+2       8.78     155.66   30     west port column, north
+3       64.88    93.28    30     spine
+4       102.90   93.02    30     spine
+5       142.26   94.77    30     spine
+6       177.74   93.28    30     spine
+7       222.99   94.91    30     spine
+8       262.74   93.28    30     spine
+9       302.94   93.42    30     spine
+10      342.93   93.42    30     spine
+11      384.56   98.14    30     spine
+12      420.96   94.91    30     spine
+13      461.32   91.94    30     spine
+14      502.88   92.75    30     spine
+15      553.12   31.18    30     east port column, south
+16      540.08   92.47    30     spine
+17      553.12   155.38   30     east port column, north
+======= ======== ======== ====== ==================================================
+
+The router gave every spare pin an access point (1,008 pins in the lane and 1,638 at the top, run
+``release_1_2``), and no spare lies under a hard placement blockage or a macro. In the lane the channels west of
+the SRAMs carry soft placement blockages, which only steer global placement. Clusters stand inside them, as
+logic does (the buffers that repair and hold fixing add).
+
+The rows of both levels also hold decap cells of every flavour, placed largest first in the free row space before
+detailed routing, and plain filler where no decap fits. Every decap spans an even number of sites, so a gap of an
+odd count ends in a filler. Their counts and estimated capacitance are given in *Amherstia-BUC Grid Note*, section
+6.
+
+11.2 Metal-Only Changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps the base layers of the released database. Every cell keeps its master, place and
+orientation, the fill, decap cells and taps stay, and every layer up to and including M1 is unchanged (the
+cells' own layers and pins, and the M1 rails). The change rewires on V1, M2 and above only, up to M6 in the lane
+and M7 at the top, and leaves the power straps alone. A spare is brought into the logic by cutting its inputs
+from the tie net and routing the new nets to its pins. A spare flop keeps SI and SE tied, so a register that it
+adds is on no scan chain unless the change also stitches it into one.
+
+A change is checked in the order below.
+
+1. The changed RTL is synthesized.
+2. The netlist of the changed database is proved equal to that synthesis by the equivalence checker, with the new
+   function of the spares included.
+3. The sign-off command is run on the changed database with a ``[frozen]`` table, whose start is the released
+   database of section 10.1 and whose kept items and layers cover the base layers. Its ``frozen`` check
+   (``base_layers``) requires the same cells in the same places, fill included.
+4. The same run checks timing in every mode and DRC, as for the release.
+
+The unused spares change no function. The flow's equivalence run compares the lane's placed netlist, spares
+included and before any decap, with the RTL, and finds it equivalent (run ``release_1_2``).

@@ -47,18 +47,17 @@ Port                Dir   Width   Clock        Budget   Function
 ``mbist_done``      out   1       ``clk``      500 ps   BIST sequence and results complete
 ``mbist_fail``      out   1       ``clk``      500 ps   OR of the 32 bank fail bits
 ``test_mode``       in    1       none         static   reserved, read by no logic
-``scan_en``         in    1       shift, fall  1 ns     scan shift enable and test enable of every clock
-                                                        gate; static in func and bist
+``scan_en``         in    1       ``clk``,     450 ps   scan shift enable and test enable of every clock
+                                  ``ring_clk``          gate, 0 in func and bist
 ``scan_in[3:0]``    in    4       ``clk``      500 ps   inputs of scan chains 0 to 3
 ``scan_out[3:0]``   out   4       ``clk``      500 ps   outputs of scan chains 0 to 3
 ``scan_in[4]``      in    1       ``ring_clk`` 4 ns     input of scan chain 4
 ``scan_out[4]``     out   1       ``ring_clk`` 4 ns     output of scan chain 4
 =================== ===== ======= ============ ======== ====================================================
 
-``scan_en`` is 0 in the functional and BIST modes. In scan shift it may change only in the low half of the shift
-clocks, from the falling edge of the clock at the ``clk`` pin to 1 ns after it, and is then timed into every
-flop and clock gate of both clocks. It is launched from that edge because a change at the rising edge would
-leave no hold margin at the lanes' gated flops, on a net whose hold the layout does not repair.
+``scan_en`` is 0 in the functional and BIST modes. In scan shift it is launched on the rising edge of the shift
+clocks, like ``scan_in``, and may change from 0 to 450 ps after the mean arrival of each clock, ``clk`` and
+``ring_clk``. It is timed from there into every flop and clock gate of both clocks, those of the lanes included.
 
 ``test_mode`` has no function. No register or gate of either level reads it, and it may be tied to either
 level. The port stays in the pin list of both levels. The constraints set it to 1 in scan shift and to 0 in

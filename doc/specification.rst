@@ -473,13 +473,14 @@ shift   1             1, timed    0            scan shift at 100 MHz on both clo
 bist    0             0           1            March C- on every SRAM at 1 GHz
 ======= ============= =========== ============ ===============================================
 
-Every register is on a scan chain. The lane has four chains on ``clk``. The top has five scan ports: chains 0
+Every register of the design is on a scan chain. The spare flops of section 13 are not, since their scan input
+and scan enable are tied low. The lane has four chains on ``clk``. The top has five scan ports: chains 0
 to 3 on ``clk`` pass chain 0 to 3 of every lane (lanes 0 to 3 west to east, then 7 to 4 back, as the RTL wires
 them) and then a strip of the top's ``clk`` registers, and chain 4 on ``ring_clk`` holds the ring domain.
 ``test_mode`` marks the shift mode for timing and is read by no logic, since every reset is synchronous. No chain mixes clocks or ends on a synchronizer's first stage. Clock gates
 have their test enable on ``scan_en``. In shift ``scan_en`` is not held by case analysis but timed as an input
-that changes in the low half of the shift clocks (*Amherstia-BUC Interface*, section 1), so its paths to every
-scan flop and clock gate are checked.
+launched on the rising edge of the shift clocks, like ``scan_in`` (*Amherstia-BUC Interface*, section 1), so its
+paths to every scan flop and clock gate are checked, inside the lanes as well as in the top.
 
 8 Clocks and Crossings
 ----------------------
@@ -519,10 +520,14 @@ core reset state              ``clk``    ring       two-flop synchronizer
 9.1 Lane
 ~~~~~~~~
 
-The lane is a rectangle of about 1:1.7 at 52% utilization, counted as standard cells, taps and macros over the
-core area of the placed design before the clock tree. In its master orientation (R0) every port lies on the south
-(long) edge: pulse pins on the west half, drive pins on the east half, and configuration, knot, BIST and test pins
-in the middle, with ``clk`` at the centre. The four SRAMs stand in one row along the north edge, all R0, each with
+The lane is a rectangle of about 1:1.7 at 52% utilization, counted as logic cells, taps and macros over the
+core area of the placed design before the clock tree. The spare cells of section 13 count as logic cells. The
+decap and filler cells that fill the free row space before routing are not counted. The placed lane of run
+``release_1_2`` is at 52.5%, and its final layout at 53.4% with the clock tree left out.
+
+In its master orientation (R0) every port of the lane lies on the south (long) edge: pulse pins on the west
+half, drive pins on the east half, and configuration, knot, BIST and test pins in the middle, with ``clk`` at the
+centre. The four SRAMs stand in one row along the north edge, all R0, each with
 a channel of at least 14 um on its west side, where its pins lie, so that the channel rows get taps and room for
 hold buffers. The logic band lies between the bank row and the port edge: the coordinate unit by the pulse pins,
 the steer and interpolation under the bank row, and the gain chain toward the drive pins.
@@ -597,11 +602,11 @@ With eight lanes the placed total is about 8 x 15,729 + 12,902 = 138,700 cells, 
 half of its planned 24,000 cells, because its arithmetic needs no more. No logic is added to reach the planned
 size.
 
-The final layouts of the release run (``release_1_0``) hold 16,945 placed cells a lane, 1,834 of them taps, and
-31,094 in the top, 3,720 of them taps, so 166,654 in all, from 118,449 synthesized cells (13,199 a lane and 12,857
-in the top). The top's own cells grew most from synthesis to layout: besides its taps, repair put about 12,800
-buffers on the long wires across the die, and 636 for hold. These figures are given once here, and the README
-quotes them.
+The final layouts of the release run (``release_1_2``) hold 17,481 placed cells a lane, 1,834 of them taps and
+322 spares, and 32,082 in the top, 3,720 of them taps and 540 spares, so 171,930 in all, from 118,418 synthesized
+cells (13,199 a lane and 12,826 in the top). Decap and filler cells are not counted. The top's own cells grew most
+from synthesis to layout, because repair put about 14,500 buffers on the long wires across the die. Release 1.0
+held 166,654 placed cells without spares. These figures are given once here, and the README quotes them.
 
 12.2 Lane Outline
 ~~~~~~~~~~~~~~~~~
@@ -617,3 +622,81 @@ scan flops, port buffers and repair, and the four SRAMs add 4 x 16.72 x 42.0 = 2
    core    129.55 x 77.22 um   =  10,004 um2 at 1:1.68, utilization 51.9%
 
 The bank row needs 4 x (16.72 + 14.04) = 123 um of the 129.55 um width.
+
+13 Spare Cells
+--------------
+
+13.1 Clusters
+~~~~~~~~~~~~~
+
+Both levels carry clusters of spare gates, so that a later logic change can be made in metal alone
+(*Amherstia-BUC Integration Notes*, section 11). The clusters are placed right after global placement and a
+legalization, and each is anchored at a legal cell. The core is cut into rectangles of the spare pitch, and every
+rectangle that holds rows gets one cluster, at the logic or tap cell nearest the rectangle's centre. A logic cell
+lies at most half a diagonal from the centre of its rectangle (21.2 um in the lane and 36.9 um at the top). The
+reach, which every logic cell must keep to its nearest cluster, adds a few micrometres to that for anchors away
+from the centre. At the top the 62 um pitch cuts the die into three bands, and the middle band covers the spine.
+The port register columns at both ends get a cluster in each of the outer bands.
+
+The figures of each level are listed below, from the final layouts of run ``release_1_2``. The share is the count
+of spares over the other logic cells of the level.
+
+========= ============ ======== ======== ======== ================== ======================
+Level     Pitch        Reach    Clusters Spares   Share              Farthest logic cell
+========= ============ ======== ======== ======== ================== ======================
+lane      30 x 30 um   25 um    14       322      2.10% of 15,325    22.3 um
+top       40 x 62 um   40 um    18       540      1.94% of 27,822    34.5 um
+========= ============ ======== ======== ======== ================== ======================
+
+The eight lanes add 8 x 322 = 2,576 spares to the 540 of the top, 3,116 in the block. The position of every
+cluster is given in *Amherstia-BUC Integration Notes*, section 11.
+
+13.2 Mix
+~~~~~~~~
+
+Every cluster holds the cells below, all LVT (``_ASAP7_75t_L``).
+
+================= =========== ===== ===== ======================================================
+Kind              Cell        Lane  Top   Use in a change
+================= =========== ===== ===== ======================================================
+``tie_low``       TIELOx1     1     1     constant 0 on every spare input of the cluster
+``tie_high``      TIEHIx1     1     1     spare constant 1, output open
+``inverter``      INVx2       2     3     polarity, multiplexer select
+``buffer``        BUFx2       2     4     fanout, delay
+``strong_buffer`` BUFx12f     1     2     long net, such as a control across the lane or along
+                                          the spine
+``nand2``         NAND2x1     3     4     gate or qualify a control signal
+``nor2``          NOR2x1      3     4     gate or qualify a control signal
+``and_or``        AO21x1      2     2     add a term to a condition or a next state
+``or_and``        OA21x2      2     2     add a term to a condition or a next state
+``mux``           AO22x1      2     2     2:1 multiplexer that selects the source of a register
+``xor2``          XOR2x1      1     1     polarity, parity
+``xnor2``         XNOR2x1     1     1     polarity, parity
+``flop``          SDFHx1      2     3     added register, such as a pipeline stage or a sticky bit
+total                         23    30
+================= =========== ===== ===== ======================================================
+
+The mix follows the fixes that this design is likely to need, as the last column shows. The kit has no 2:1
+multiplexer cell, so a multiplexer is an AO22x1 with one of the cluster's inverters on its select. XOR2 and XNOR2
+would also serve a change to the lane's parity check on knots (``status_parity_error``). The top has more
+buffers than the lane because repair made most of its logic into buffers on long wires (about 14,500 of its
+28,000 logic cells).
+
+Every spare input is tied to the cluster's own TIELOx1, on the net ``spare_N_tie_low`` of cluster N. The TIEHIx1
+drives nothing and is kept as a spare constant 1. Every output is open. All spares but the flops are dont_touch.
+The flops are not, because the tree builder stops at a dont_touch flop. A spare is named
+``spare_<cluster>_<kind>_<index>`` (``spare_3_nand2_1``, for example), with the kinds of the table.
+
+13.3 Spare Flops
+~~~~~~~~~~~~~~~~
+
+The clock pin of a spare flop joins the net of the ``clk`` port before the clock tree is built, and the tree
+builder balances it like any other register. Its D, SI and SE are tied low, which keeps it off the scan chains,
+and the scan check counts it apart. Each lane holds 28 spare flops, and the top 54 of its own.
+
+In the lane's sign-off power run of run ``release_1_2`` (TT, the sustained workload), each spare flop draws about
+1.25 uW of internal power at its clock pin. The 28 of the lane draw 35 uW, 0.25% of the lane's 13.97 mW. The
+other 294 spares of the lane draw 0.4 uW of leakage. A spare flop with a tied clock pin would save that power,
+but the change that uses it would then have to join it to a nearby leaf of a built tree, which moves the skew of
+that leaf. Until then the timer would see an unclocked register. The spare flops are therefore clocked from the
+start.

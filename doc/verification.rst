@@ -283,7 +283,7 @@ Memory BIST is also run on the final netlists of the whole block: the top netlis
 the SRAM model of section 1 (``make check-bist``). The testbench ``bist_run_tb`` holds ``mbist_en`` high until
 ``mbist_done`` rises, counts the cycles from the ``mbist_en`` rise, and then reads the MBIST register over the
 ring. Each check that the testbench adds is also run once on a faulty input and must fail there for the reason
-named. The BIST results are those of the release run (``release_1_0``) on the routed netlists of both levels,
+named. The BIST results are those of the release run (``release_1_2``) on the routed netlists of both levels,
 and the credit check's that of ``make check-credit-fault`` on the release commit. They are listed below.
 
 ====================== ======================================== ==============================================
@@ -303,3 +303,42 @@ Command                Input                                    Result
 alone, so a fail reported in any other bank fails it. Each BIST run takes under 10 s, so ``make signoff`` runs
 both. ``check-credit-fault`` applies its patch to a copy of the RTL and passes only when the bound checker prints
 its overflow message. The same patched RTL fires the checker in Verilator as well.
+
+9 Spare and Decap Checks
+------------------------
+
+Two of the project's checks read the final database of each level. The spare check lists every cluster with its
+position and cells, and fails unless all of the rules below hold.
+
+* Every cluster holds its whole mix and no other cell (*Amherstia-BUC Specification*, section 13).
+* Every logic cell lies within the reach of its level from the centre of the nearest cluster.
+* The spares make up 1.5% to 3.0% of the other logic cells.
+* Every spare input is on its cluster's tie net, or on a clock net for a flop's clock pin.
+* Every spare output is open, and every spare but the flops is dont_touch.
+* Every signal pin of a spare has an access point of the router.
+* No spare lies under a hard placement blockage, a macro or an obstruction on M1 to M3.
+
+The decap check counts the decap cells of a level with their capacitance and leakage, estimated for each cell in
+ngspice on the kit's netlists (``make decap-table``), and counts the plain filler. It fails where the level holds
+no decap cell, or where a run of filler or empty row space is as wide as the smallest decap cell.
+
+Each check is also run once on a faulty input, and must fail there for the reason named. The results of run
+``release_1_2`` are listed below.
+
+====================== ======================================== ==============================================
+Command                Input                                    Result
+====================== ======================================== ==============================================
+``check-spares-lane``  final lane database                      passes: 14 clusters, the farthest logic cell
+                                                                22.3 um from the nearest (reach 25 um)
+``check-spares-top``   final top database                       passes: 18 clusters, the farthest logic cell
+                                                                34.5 um from the nearest (reach 40 um)
+``check-spares-fault`` final lane database without cluster 3    fails as required: a logic cell 33.4 um from
+                                                                the nearest cluster
+``check-decap-lane``   final lane database                      passes: no free row space that fits a decap
+``check-decap-top``    final top database                       passes: no free row space that fits a decap
+``check-decap-fault``  lane database from before the decap      fails as required: no decap cell, and 7,811
+                       stage                                    runs of open row space that fit one
+====================== ======================================== ==============================================
+
+``check-spares-fault`` passes only when the check fails on the reach, and ``check-decap-fault`` only when it
+fails both for the missing decap cells and for the open row space. ``make signoff`` runs all six.

@@ -37,8 +37,10 @@ early: early-lane early-top
 early-lane: $(LANE_DIR)/4_place.odb
 	signoff run signoff/buc_lane.toml --early $(LANE_DIR)/4_place.def
 
-early-top: $(TOP_NETLIST)
-	signoff run signoff/buc.toml --early $(TOP_NETLIST)
+# The top is judged placed, once its scan flops stand: before that scan_en reaches no
+# ring_clk flop, and the bound on its copy from clk matches no path.
+early-top: $(TOP_DIR)/4_place.odb
+	signoff run signoff/buc.toml --early $(TOP_DIR)/4_place.def
 
 # ----------------------------------------------------------------------------
 # Lane sign-off: timing alone while closing, then the whole run

@@ -5,10 +5,10 @@
 # The testbench, mutants and coverage of both levels run beside the lane flow,
 # which goes through global placement and stops on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply. The
-# lane is then routed for the timing views that the top's early sign-off reads. The
-# placed netlist is then proved equal to the RTL, the placed lane is held to the
-# floorplan and scan targets, and each level's constraints go through the early
-# sign-off.
+# lane is then routed for the timing views on which the top is placed. The placed
+# netlist is then proved equal to the RTL, the placed lane is held to the floorplan
+# and scan targets, and each level's constraints go through the early sign-off on
+# the placed level.
 
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/ci
@@ -50,9 +50,10 @@ step "floorplan check" make check-floorplan
 step "equivalence" make equivalence
 step "top synthesis" make top-synth
 step "early sign-off, lane" make early-lane
-# The top's constraints are read against the lane's timing views, taken from the
-# lane's routed database
+# The top is placed on the lane's timing views, taken from the lane's routed database,
+# and its constraints are read on the placed top.
 step "lane views" make lane-views
+step "top through placement" make top
 step "early sign-off, top" make early-top
 
 wait_step() {

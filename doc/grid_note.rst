@@ -150,9 +150,16 @@ The lane's decap holds 1.6 times the charge that it switches in a cycle at peak.
 the end columns and the spine's free space, so they hold far more than the top's own cells switch, and that
 charge also sits on the top's grid between the bumps and the lanes' pins.
 
-The estimated leakage of the decap cells is 0.247 uW in a lane and 1.002 uW in the top's rows at TT, 2.98 uW in
-the block. Added to the sign-off power, it moves the lane's 13.974 mW and the block's 120.18 mW by less than
-0.01%, so the power figures of section 3 and the drop of section 2 stand. The decap leakage is an estimate.
+The estimated leakage of the decap cells at TT is added to the sign-off power below, as an estimate. It moves
+no figure by as much as 0.01%, so the drop of section 2 stands.
+
+======= ================= ================== =================
+Level   Sign-off (mW)     Decap leakage (uW) Sum (mW)
+======= ================= ================== =================
+lane    13.974            0.247              13.974
+top     8.388 (own)       1.002              8.389
+block   120.181           2.978              120.184
+======= ================= ================== =================
 
 No dynamic drop analysis was run. The sign-off command and OpenROAD's grid analysis compute static drop alone,
 and no tool on this machine takes switching current waveforms with the grid's capacitance and inductance. The

@@ -61,7 +61,7 @@ flat        +25.1 ps         +20.9 ps         +3.6 ps          +5.0 ps
 
 Because the lane's layout constraints now leave ``scan_en`` free, its timing views carry ``scan_en``'s setup and
 hold arcs, and the top's sign-off times ``scan_en`` into the lanes' flops too. The hand-off SDC check matches
-every case to 0.000 ps with the new constraints, and the shift views stay within 0.8 ps of flat timing (5 ps
+every case to 0.000 ps with the new constraints, and the shift views stay within 1.2 ps of flat timing (5 ps
 allowed).
 
 4 Not Checked

@@ -22,12 +22,20 @@ release_1_0 (lane)   final        +32.6      0         +9.2      0        0     
 release_1_0 (top)    final        +49.0      0         +3.5      0        0     83504 (81%)
 release_1_1 (lane)   final        +32.6      0         +9.2      0        0     5195 (53%)
 release_1_1 (top)    final        +49.0      0         +3.5      0        0     83504 (81%)
+spares_and_decap     final        +26.1      0         +9.6      0        0     5251 (54%)
+  (lane)
+spares_and_decap     final        +52.5      0         +3.6      0        0     83665 (81%)
+  (top)
+release_1_2 (lane)   final        +26.1      0         +9.6      0        0     5251 (54%)
+release_1_2 (top)    final        +52.5      0         +3.6      0        0     83665 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
 with propagated clocks on extracted parasitics, and DRC is the router's marker count.
 The rows of ``grid_vias``, ``release_1_0`` and ``release_1_1`` are sign-off's figures, and
-their layouts are equal.
+their layouts are equal. The rows of ``spares_and_decap`` and ``release_1_2`` are sign-off's
+figures of the layouts with spares and decap, which are equal; their area counts the spares
+and not the decap.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

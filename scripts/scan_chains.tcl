@@ -205,24 +205,43 @@ foreach module $modules {
     }
 }
 
+# Polarity of the tie cell that drives a pin's net, or "" where none does
+proc pin_tie {module pins pin} {
+    if {![dict exists $pins $pin]} { return "" }
+    set bit [lindex [dict get $pins $pin] 0]
+    if {$bit eq "" || ![info exists ::tie_bits($module,[root $module $bit])]} { return "" }
+    return $::tie_bits($module,[root $module $bit])
+}
+
+proc pin_open {pins pin} {
+    return [expr {![dict exists $pins $pin] || ![llength [dict get $pins $pin]] || [lindex [dict get $pins $pin] 0] eq ""}]
+}
+
 # A spare flop takes D, SI and SE from tie cells and drives nothing; it is counted apart
 # and stays off the chains.
 proc spare_flop {module pins} {
     foreach pin {D SI SE} {
-        if {![dict exists $pins $pin]} { return 0 }
-        if {![info exists ::tie_bits($module,[root $module [lindex [dict get $pins $pin] 0]])]} { return 0 }
+        if {[pin_tie $module $pins $pin] eq ""} { return 0 }
     }
-    foreach pin {Q QN} {
-        if {[dict exists $pins $pin] && [llength [dict get $pins $pin]] && [lindex [dict get $pins $pin] 0] ne ""} { return 0 }
-    }
-    return 1
+    return [expr {[pin_open $pins Q] && [pin_open $pins QN]}]
+}
+
+# A spare flop taken by a metal-only change keeps SI and SE on its tie cells and takes D
+# from logic, so it works as a functional flop off the chains. SE must be tied low, or the
+# flop would load its tied SI on every edge.
+proc used_spare_flop {module pins} {
+    if {[pin_tie $module $pins SI] eq "" || [pin_tie $module $pins SE] ne "low"} { return 0 }
+    if {[pin_open $pins D] || [pin_tie $module $pins D] ne ""} { return 0 }
+    if {[string match "1'b*" [lindex [dict get $pins D] 0]]} { return 0 }
+    return [expr {![pin_open $pins Q] || ![pin_open $pins QN]}]
 }
 
 foreach module $modules {
     foreach instance $instances($module) {
         lassign $instance cell name body
-        if {![regexp {^TIE(LO|HI)} $cell]} continue
-        dict for {pin bits} [pin_connections $module $body] { set tie_bits($module,[root $module [lindex $bits 0]]) 1 }
+        if {![regexp {^TIE(LO|HI)} $cell -> polarity]} continue
+        set polarity [expr {$polarity eq "LO" ? "low" : "high"}]
+        dict for {pin bits} [pin_connections $module $body] { set tie_bits($module,[root $module [lindex $bits 0]]) $polarity }
     }
 }
 
@@ -230,11 +249,16 @@ foreach module $modules {
     set flop_count($module) 0
     set plain_count($module) 0
     set spare_count($module) 0
+    set used_count($module) 0
+    set used_names($module) {}
     foreach instance $instances($module) {
         lassign $instance cell name body
         set pins [pin_connections $module $body]
         if {[regexp $scan_flop_pattern $cell] && [spare_flop $module $pins]} {
             incr spare_count($module)
+        } elseif {[regexp $scan_flop_pattern $cell] && [used_spare_flop $module $pins]} {
+            incr used_count($module)
+            lappend used_names($module) $name
         } elseif {[regexp $scan_flop_pattern $cell]} {
             incr flop_count($module)
             if {[dict exists $pins QN]} {
@@ -279,21 +303,23 @@ foreach module $modules {
 
 # Scan flops below an instance of a module, its own and its children's
 proc total_flops {module} {
-    global instances modules flop_count plain_count spare_count total_cache
+    global instances modules flop_count plain_count spare_count used_count total_cache
     if {[info exists total_cache($module)]} { return $total_cache($module) }
     set flops $flop_count($module)
     set plain $plain_count($module)
     set spares $spare_count($module)
+    set used $used_count($module)
     foreach instance $instances($module) {
         set cell [lindex $instance 0]
         if {$cell in $modules} {
-            lassign [total_flops $cell] child_flops child_plain child_spares
+            lassign [total_flops $cell] child_flops child_plain child_spares child_used
             incr flops $child_flops
             incr plain $child_plain
             incr spares $child_spares
+            incr used $child_used
         }
     }
-    set total_cache($module) [list $flops $plain $spares]
+    set total_cache($module) [list $flops $plain $spares $used]
     return $total_cache($module)
 }
 
@@ -423,10 +449,13 @@ foreach scan_in $scan_inputs {
     lappend chains [list $index $flops $inverts]
 }
 
-lassign [total_flops $top_module] scan_flops plain_flops spare_flops
+lassign [total_flops $top_module] scan_flops plain_flops spare_flops used_flops
 set chained 0
 foreach chain $chains { incr chained [lindex $chain 1] }
-puts "scan flops: $scan_flops, on a chain: $chained, plain flops: $plain_flops, spare flops: $spare_flops (tied, off the chains)"
+puts "scan flops: $scan_flops, on a chain: $chained, plain flops: $plain_flops, spare flops: $spare_flops idle, $used_flops in use (off the chains)"
+foreach module $modules {
+    if {[llength $used_names($module)]} { puts "spare flops in use in $module: [join $used_names($module) {, }]" }
+}
 if {$chained != $scan_flops && $failures == 0} {
     puts "FAIL  [expr {$scan_flops - $chained}] scan flops on no chain"
     incr failures

@@ -13,12 +13,12 @@ LANE_GATES ?= $(firstword $(wildcard $(LANE_DIR)/final.v) $(LANE_DIR)/4_place.v)
 TOP_GATES  ?= $(firstword $(wildcard $(TOP_DIR)/final.v $(TOP_DIR)/4_place.v))
 
 # Databases for the cell mix: the placed one, and the final one where it exists
-LANE_DEF   ?= $(LANE_DIR)/4_place.def $(wildcard $(LANE_DIR)/final.def)
+LANE_DEF   ?= $(LANE_BASE_DIR)/4_place.def $(wildcard $(LANE_DIR)/final.def)
 TOP_DEF    ?= $(TOP_DIR)/4_place.def $(wildcard $(TOP_DIR)/final.def)
 
-CHECK_RTL_DIR    ?= rtl
+CHECK_RTL_DIR    ?= $(ECO_SRC)/rtl
 CHECK_SRAM_MODEL ?= sim/fakeram_256x64.sv
-CHECK_RTL         = $(sort $(wildcard $(CHECK_RTL_DIR)/*.sv))
+CHECK_RTL         = $(addprefix $(CHECK_RTL_DIR)/,$(notdir $(RTL_FILES)))
 CHECK_RTL_NO_LANE = $(filter-out %/buc_lane.sv,$(CHECK_RTL))
 
 # ----------------------------------------------------------------------------
@@ -94,7 +94,7 @@ check-scan-faults: $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 RESET_DIR ?= $(CHECKS_DIR)/reset
 
-check-reset-rtl:
+check-reset-rtl: $(ECO_APPLIED)
 	$(call simulate,$(RESET_DIR)/rtl_top,$(SIMULATE) $(CHECK_RTL) sim/*.sv scripts/reset_known_top_tb.sv --top reset_known_top_tb)
 	$(call simulate,$(RESET_DIR)/rtl_lane,$(SIMULATE) $(CHECK_RTL) sim/*.sv scripts/reset_known_lane_tb.sv --top reset_known_lane_tb)
 
@@ -110,9 +110,9 @@ check-reset-gates: $(CELL_MODELS)
 # The patched copy drops the reset of the BIST collars' sticky fail bit.
 RESET_FAULT_DIR = $(CHECKS_DIR)/reset_fault
 
-check-reset-fault:
+check-reset-fault: $(ECO_APPLIED)
 	rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
-	cp -r rtl $(RESET_FAULT_DIR)/rtl
+	cp -r $(ECO_SRC)/rtl $(RESET_FAULT_DIR)/rtl
 	patch -s -p1 -d $(RESET_FAULT_DIR) < tests/cases/collar_fail_without_reset.patch
 	@if $(MAKE) --no-print-directory check-reset-rtl CHECK_RTL_DIR=$(RESET_FAULT_DIR)/rtl RESET_DIR=$(RESET_FAULT_DIR) \
 	        > $(RESET_FAULT_DIR)/check.log 2>&1; then \
@@ -159,11 +159,11 @@ check-bist-fault: $(CELL_MODELS)
 # The load_stream run fills a lane's buffer while the lane reads in every cycle,
 # so the fifth credit must trip the bound checker.
 CREDIT_FAULT_DIR = $(CHECKS_DIR)/credit_fault
-CREDIT_BENCH     = model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv
+CREDIT_BENCH     = $(addprefix $(ECO_SRC)/,model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv)
 
-check-credit-fault:
+check-credit-fault: $(ECO_APPLIED)
 	rm -rf $(CREDIT_FAULT_DIR) && mkdir -p $(CREDIT_FAULT_DIR)
-	cp -r rtl $(CREDIT_FAULT_DIR)/rtl
+	cp -r $(ECO_SRC)/rtl $(CREDIT_FAULT_DIR)/rtl
 	patch -s -p1 -d $(CREDIT_FAULT_DIR) < tests/cases/loader_five_credits.patch
 	$(SIMULATE) $(CREDIT_FAULT_DIR)/rtl/*.sv sim/*.sv $(CREDIT_BENCH) --top buc_tb \
 	    +test=load_stream +seed=$(CHECK_SEED) +period_ns=1 > $(CREDIT_FAULT_DIR)/run.log 2>&1 || true
@@ -173,6 +173,24 @@ check-credit-fault:
 	@grep -q 'knot buffer overflow' $(CREDIT_FAULT_DIR)/run.log \
 	    || { echo "FAIL  the five-credit run failed for another reason, see $(CREDIT_FAULT_DIR)/run.log"; exit 1; }
 	@echo "caught the fifth credit:"; grep -m 3 'knot buffer overflow' $(CREDIT_FAULT_DIR)/run.log
+
+# ----------------------------------------------------------------------------
+# Parity blanking cases on the released RTL
+# ----------------------------------------------------------------------------
+# The released lane processes a pulse on a bad knot with the fields as read, so the
+# bench's blanking cases must fail on it.
+BLANK_FAULT_DIR = $(CHECKS_DIR)/blank_fault
+
+check-blank-fault: $(ECO_APPLIED)
+	rm -rf $(BLANK_FAULT_DIR) && mkdir -p $(BLANK_FAULT_DIR)
+	$(SIMULATE) $(RTL_FILES) sim/*.sv $(CREDIT_BENCH) --top buc_tb \
+	    +test=parity_blank +seed=$(CHECK_SEED) +period_ns=1 > $(BLANK_FAULT_DIR)/run.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(BLANK_FAULT_DIR)/run.log; then \
+	    echo "FAIL  the blanking cases passed on the released RTL"; exit 1; \
+	fi
+	@grep -q 'fails parity and is not blanked' $(BLANK_FAULT_DIR)/run.log \
+	    || { echo "FAIL  the blanking cases failed for another reason, see $(BLANK_FAULT_DIR)/run.log"; exit 1; }
+	@echo "caught the released RTL:"; grep -m 3 'fails parity and is not blanked' $(BLANK_FAULT_DIR)/run.log
 
 # ----------------------------------------------------------------------------
 # SLVT share and utilization
@@ -219,12 +237,13 @@ check-cell-mix-fault:
 SPARES_DIR  = $(CHECKS_DIR)/spares
 CHECK_SPARE = $(CHECK_LIMIT) laypnr -threads $(CHECK_THREADS) -no_splash -exit scripts/check_spares.tcl
 
-# $(1) level, $(2) database, $(3) report
+# $(1) level, $(2) database, $(3) report, $(4) patch table of the spares that a change
+# took, if any
 define check_spares
 	@mkdir -p $(SPARES_DIR)
 	@test -f $(2) || { echo "FAIL  $(1) database missing: $(2)"; exit 1; }
-	@echo "spare clusters of $(2)"
-	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) LANE_VIEWS=$(LANE_VIEWS) SPARES_DB=$(2) $(CHECK_SPARE) > $(3).log 2>&1; \
+	@echo "spare clusters of $(2)$(if $(4), with the spares that $(4) uses)"
+	@LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) LANE_VIEWS=$(LANE_VIEWS) SPARES_DB=$(2) SPARES_PATCH=$(4) $(CHECK_SPARE) > $(3).log 2>&1; \
 	    status=$$?; \
 	    grep -vE '^(read |\[INFO|#|generated-by)' $(3).log > $(3); cat $(3); \
 	    test $$status -eq 0 && grep -q '^PASS' $(3)
@@ -233,7 +252,7 @@ endef
 SPARES_LANE_DB ?= $(LANE_DIR)/final.odb
 
 check-spares-lane:
-	$(call check_spares,buc_lane,$(SPARES_LANE_DB),$(SPARES_DIR)/buc_lane.txt)
+	$(call check_spares,buc_lane,$(SPARES_LANE_DB),$(SPARES_DIR)/buc_lane.txt,$(ECO_TABLE))
 
 check-spares-top:
 	$(call check_spares,buc,$(TOP_DIR)/final.odb,$(SPARES_DIR)/buc.txt)
@@ -285,10 +304,50 @@ check-decap-top:
 DECAP_FAULT_DIR = $(CHECKS_DIR)/decap_fault
 
 check-decap-fault:
-	@if $(MAKE) --no-print-directory check-decap-lane DECAP_LANE_DB=$(LANE_DIR)/6_global_route.odb DECAP_DIR=$(DECAP_FAULT_DIR) \
+	@if $(MAKE) --no-print-directory check-decap-lane DECAP_LANE_DB=$(LANE_BASE_DIR)/6_global_route.odb DECAP_DIR=$(DECAP_FAULT_DIR) \
 	        > $(DECAP_FAULT_DIR).log 2>&1; then \
 	    echo "FAIL  the lane database from before the decap stage passed the check"; exit 1; \
 	fi
 	@grep -q '^FAIL  no decap cell' $(DECAP_FAULT_DIR).log && grep -q '^FAIL  .* runs of filler or empty row space' $(DECAP_FAULT_DIR).log \
 	    || { echo "FAIL  the database from before the decap stage failed for another reason, see $(DECAP_FAULT_DIR).log"; exit 1; }
 	@echo "caught the database without decap cells:"; grep '^FAIL' $(DECAP_FAULT_DIR).log
+
+# ----------------------------------------------------------------------------
+# Release 1.2's layouts, rebuilt from the released sources
+# ----------------------------------------------------------------------------
+BASE_SUMS       = eco/release_1_2.sha256
+BASE_FAULTS_DIR = $(CHECKS_DIR)/base_def_fault
+
+# $(1) level, $(2) DEF
+define check_base_def
+	@test -f $(2) || { echo "FAIL  $(1) DEF missing: $(2)"; exit 1; }
+	@expected=$$(awk '$$2 == "$(1)" { print $$1 }' $(BASE_SUMS)); actual=$$(sha256sum < $(2) | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "PASS  $(1) DEF $(2) is release 1.2's, $$actual"; \
+	else echo "FAIL  $(1) DEF $(2) is $$actual, release 1.2's is $${expected:-missing}"; exit 1; fi
+endef
+
+BASE_LANE_DEF ?= $(LANE_BASE_DIR)/final.def
+BASE_TOP_DEF  ?= $(TOP_DIR)/final.def
+
+.PHONY: check-base-lane check-base-top check-base-faults
+check-base-lane: $(LANE_BASE_DIR)/final.odb
+	$(call check_base_def,buc_lane,$(BASE_LANE_DEF))
+
+check-base-top: $(TOP_DIR)/final.odb
+	$(call check_base_def,buc,$(BASE_TOP_DEF))
+
+# Each must fail: the lane check on the delivered lane's DEF, and the top check on a
+# copy of the top's DEF with its first component one site to the east.
+check-base-faults: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@mkdir -p $(BASE_FAULTS_DIR)
+	@if $(MAKE) --no-print-directory check-base-lane BASE_LANE_DEF=$(LANE_DIR)/final.def > $(BASE_FAULTS_DIR)/lane.log 2>&1; then \
+	    echo "FAIL  the base lane check passed the changed lane's DEF"; exit 1; \
+	fi
+	awk '/^COMPONENTS / { inside = 1 } inside && !moved && match($$0, /\( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3) + 54; $$0 = substr($$0, 1, RSTART - 1) "( " x " " substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	    $(TOP_DIR)/final.def > $(BASE_FAULTS_DIR)/buc.def
+	@if $(MAKE) --no-print-directory check-base-top BASE_TOP_DEF=$(BASE_FAULTS_DIR)/buc.def > $(BASE_FAULTS_DIR)/top.log 2>&1; then \
+	    echo "FAIL  the base top check passed a moved component"; exit 1; \
+	fi
+	@grep -h '^FAIL' $(BASE_FAULTS_DIR)/lane.log $(BASE_FAULTS_DIR)/top.log
+	@echo "base checks fail on both bad inputs"

@@ -9,10 +9,11 @@
 BENCH_DIR     ?= build/bench
 BENCH_TOP     := buc_tb
 # The bound checker is left out of the sign-off's bench, which may not look inside the design.
-BENCH_SOURCES := model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv
+# The bench runs the changed sources, the copy that the parity blanking patch makes.
+BENCH_SOURCES := $(addprefix $(ECO_SRC)/,model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv)
 BENCH_MODELS  ?= $(sort $(wildcard sim/*.sv))
-BENCH_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TESTS   := workload ring ring_frames core_reset ring_reset reset_sweep mbist overrun clamp load_stream \
+BENCH_RTL     ?= $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+BENCH_TESTS   := workload ring ring_frames core_reset ring_reset reset_sweep mbist overrun clamp load_stream parity_blank parity_random \
                  loader_errors mbist_defect
 BENCH_SEED    ?= 1
 BENCH_PERIOD  := 1

@@ -6,12 +6,15 @@
 # Lane views
 # ----------------------------------------------------------------------------
 # Views of the routed lane with its extracted parasitics, from the lane's layout SDC
-# (mbist_en free), so the top times its functional and BIST ports alike.
-LANE_VIEW_SOURCE     ?= $(LANE_DIR)/final.odb
-LANE_VIEW_PARASITICS ?= $(LANE_DIR)/final.spef
+# (mbist_en free), so the top times its functional and BIST ports alike. The top is
+# synthesized and laid out on the base lane's views, as released; hand-off and sign-off
+# take the delivered lane's.
 LANE_VIEW_SDC         = $(LANE_FLOW_SDC)
-LANE_VIEWS            = $(TOP_DIR)/lane_views
 LANE_VIEW_CORNERS     = ss tt ff
+LANE_BASE_VIEWS       = $(TOP_DIR)/lane_views
+LANE_BASE_LIBS        = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_BASE_VIEWS)/buc_lane_$(corner).lib)
+LANE_BASE_LEF         = $(LANE_BASE_VIEWS)/buc_lane.lef
+LANE_VIEWS            = $(TOP_DIR)/lane_eco_views
 LANE_LIBS             = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/buc_lane_$(corner).lib)
 LANE_LEF              = $(LANE_VIEWS)/buc_lane.lef
 
@@ -20,8 +23,10 @@ LANE_LEF              = $(LANE_VIEWS)/buc_lane.lef
 # that a top build never reruns lane stages while the lane is being worked on.
 TOP_STAMP_DIR = $(TOP_DIR)/stamps
 top_stamp     = $(TOP_STAMP_DIR)/$(1)
-LANE_FINAL    = $(LANE_VIEW_SOURCE) $(LANE_VIEW_PARASITICS)
+LANE_BASE_FINAL = $(LANE_BASE_DIR)/final.odb $(LANE_BASE_DIR)/final.spef
+LANE_FINAL      = $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef
 lane_final_if_missing = $(if $(wildcard $(LANE_FINAL)),,$(LANE_DIR)/final.odb)
+lane_base_final_if_missing = $(if $(wildcard $(LANE_BASE_FINAL)),,$(LANE_BASE_DIR)/final.odb)
 
 # $(1) files checksummed beside the prerequisites
 define update_top_stamp
@@ -30,36 +35,51 @@ define update_top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-$(call top_stamp,lane_views): $(lane_final_if_missing) flow/common.tcl flow/buc_lane/settings.tcl \
-                              flow/buc_lane/views.tcl $(LANE_VIEW_SDC) FORCE
+VIEW_SCRIPTS = flow/common.tcl flow/buc_lane/settings.tcl flow/buc_lane/views.tcl $(LANE_VIEW_SDC)
+
+$(call top_stamp,lane_base_views): $(lane_base_final_if_missing) $(VIEW_SCRIPTS) FORCE
+	$(call update_top_stamp,$(LANE_BASE_FINAL))
+
+$(call top_stamp,lane_views): $(lane_final_if_missing) $(VIEW_SCRIPTS) FORCE
 	$(call update_top_stamp,$(LANE_FINAL))
 
 # One session a corner, so that no view takes another corner's delays.
+# $(1) lane folder, $(2) views folder
+define lane_views
+	@mkdir -p $(2)
+	LEVEL=buc_lane LEVEL_DIR=$(1) SDC_FILES="$(LANE_VIEW_SDC)" VIEW_SOURCE=$(1)/final.odb \
+	    VIEW_PARASITICS=$(1)/final.spef VIEW_CORNER=$* VIEWS_DIR=$(2) \
+	    $(LAYOUT) -log $(2)/views_$*.log -exit flow/buc_lane/views.tcl
+	$(call check_constraints,$(2)/views_$*.log)
+endef
+
+$(LANE_BASE_VIEWS)/buc_lane_%.lib: $(call top_stamp,lane_base_views)
+	$(call lane_views,$(LANE_BASE_DIR),$(LANE_BASE_VIEWS))
+
 $(LANE_VIEWS)/buc_lane_%.lib: $(call top_stamp,lane_views)
-	@mkdir -p $(@D)
-	LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_VIEW_SDC)" VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
-	    VIEW_PARASITICS=$(LANE_VIEW_PARASITICS) VIEW_CORNER=$* VIEWS_DIR=$(LANE_VIEWS) \
-	    $(LAYOUT) -log $(LANE_VIEWS)/views_$*.log -exit flow/buc_lane/views.tcl
-	$(call check_constraints,$(LANE_VIEWS)/views_$*.log)
+	$(call lane_views,$(LANE_DIR),$(LANE_VIEWS))
 
 # The slow corner's session also writes the abstract.
+$(LANE_BASE_LEF): $(LANE_BASE_VIEWS)/buc_lane_ss.lib
+	test -s $@
+
 $(LANE_LEF): $(LANE_VIEWS)/buc_lane_ss.lib
 	test -s $@
 
 # ----------------------------------------------------------------------------
 # Top synthesis against the lane's slow view
 # ----------------------------------------------------------------------------
-LANE_VIEW_SS = $(LANE_VIEWS)/buc_lane_ss.lib
+LANE_VIEW_SS = $(LANE_BASE_VIEWS)/buc_lane_ss.lib
 $(TOP_NETLIST): $(LANE_VIEW_SS)
 
 # ----------------------------------------------------------------------------
 # Top layout stages
 # ----------------------------------------------------------------------------
 TOP_STAGE = LEVEL=buc LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_FLOW_SDC)" \
-            LANE_VIEWS=$(LANE_VIEWS) $(LAYOUT)
+            LANE_VIEWS=$(LANE_BASE_VIEWS) $(LAYOUT)
 TOP_SETTINGS = flow/common.tcl flow/buc/settings.tcl
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIBS) $(TOP_SETTINGS) flow/buc/floorplan.tcl $(TOP_FLOW_SDC)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(LANE_BASE_LEF) $(LANE_BASE_LIBS) $(TOP_SETTINGS) flow/buc/floorplan.tcl $(TOP_FLOW_SDC)
 	$(TOP_STAGE) -log $(TOP_DIR)/1_floorplan.log -exit flow/buc/floorplan.tcl
 	$(call check_constraints,$(TOP_DIR)/1_floorplan.log)
 
@@ -83,7 +103,7 @@ $(TOP_DIR)/reports/ir_VDD.csv: $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_sources.to
 	$(call check_constraints,$(TOP_DIR)/ir_drop.log)
 
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_PNG=$@ BLOCK_LEF=$(LANE_LEF) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_PNG=$@ BLOCK_LEF=$(LANE_BASE_LEF) \
 	    openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -97,7 +117,7 @@ top-power-sources: $(TOP_DIR)/bump_sources.toml
 # Floorplan check of the placed top
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/reports/check_floorplan.txt: $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_sources.toml scripts/check_floorplan.tcl
-	LEVEL=buc LEVEL_DIR=$(TOP_DIR) PLACED_DB=$(TOP_DIR)/4_place.odb LANE_VIEWS=$(LANE_VIEWS) \
+	LEVEL=buc LEVEL_DIR=$(TOP_DIR) PLACED_DB=$(TOP_DIR)/4_place.odb LANE_VIEWS=$(LANE_BASE_VIEWS) \
 	    SIGNOFF_CONFIG=signoff/buc.toml $(LAYOUT) -exit scripts/check_floorplan.tcl > $@.tmp 2>&1 || { grep -v '^read' $@.tmp; exit 1; }
 	grep -v '^read' $@.tmp > $@ && rm $@.tmp
 
@@ -307,7 +327,7 @@ HANDOFF_FAULTS = $(CHECKS_DIR)/handoff_faults
 .PHONY: check-handoff-faults
 check-handoff-faults: check-handoff-sdc-fault check-handoff-shift-fault $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/liberty_ss.txt
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
-	cp $(LANE_DIR)/6_global_route.odb $(HANDOFF_FAULTS)/buc_lane.odb
+	cp $(LANE_BASE_DIR)/6_global_route.odb $(HANDOFF_FAULTS)/buc_lane.odb
 	@! { $(call check_database,buc_lane,$(HANDOFF_FAULTS)/buc_lane.odb,$(LANE_DIR)/final.odb,$(SRAM_LEF),$(HANDOFF_FAULTS)/database.txt); } \
 	    > $(HANDOFF_FAULTS)/database.out 2>&1
 	grep -E '^FAIL  database checksum' $(HANDOFF_FAULTS)/database.txt
@@ -355,7 +375,7 @@ grid-note: $(GRID_TOP_DIR)/final.odb $(GRID_NOTE_DIR)/lane_activity.csv
 	@mkdir -p $(GRID_NOTE_DIR)
 	python3 scripts/grid_note.py power --lane-signoff $(GRID_LANE_SIGNOFF) --activity $(GRID_NOTE_DIR)/lane_activity.csv \
 	    > $(GRID_NOTE_DIR)/lane_power.csv
-	LEVEL=buc LEVEL_DIR=$(GRID_TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(GRID_TOP_DIR)/lane_views \
+	LEVEL=buc LEVEL_DIR=$(GRID_TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(GRID_TOP_DIR)/$(notdir $(LANE_VIEWS)) \
 	    GRID_NOTE_DIR=$(GRID_NOTE_DIR) TOP_INSTANCE_POWER=$(GRID_TOP_SIGNOFF)/power/instances.tsv \
 	    LANE_COPY_POWER=$(GRID_NOTE_DIR)/lane_power.csv BUMP_POINTS_DIR=$(GRID_TOP_DIR)/reports \
 	    laypnr -threads 4 -no_splash -log $(GRID_NOTE_DIR)/top.log -exit flow/buc/grid_note.tcl

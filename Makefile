@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 # The commands of synthesis, layout and equivalence stand in tools/flow.mk.
 include tools/flow.mk
+include tools/eco.mk
 include tools/checks.mk
 include tools/sim.mk
 include tools/handoff_sdc.mk
@@ -17,29 +18,30 @@ all: lane top-synth
 synth: $(LANE_NETLIST) $(TOP_NETLIST)
 
 # Lane through global placement, with its drop at the feed points and a picture
-lane: $(LANE_DIR)/4_place.odb $(LANE_DIR)/reports/ir_VDD.csv $(LANE_DIR)/4_place.png
+lane: $(LANE_BASE_DIR)/4_place.odb $(LANE_BASE_DIR)/reports/ir_VDD.csv $(LANE_BASE_DIR)/4_place.png
 
-# Lane through the clock tree, routing and fill to its GDS and picture
-lane-gds: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
+# Lane through the clock tree, routing and fill, then the parity blanking change in
+# metal, to the delivered lane's GDS and picture
+lane-gds: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png $(LANE_DIR)/reports/eco_cone.txt
 
 top-synth: $(TOP_NETLIST)
 
-check-floorplan: $(LANE_DIR)/reports/check_floorplan.txt
+check-floorplan: $(LANE_BASE_DIR)/reports/check_floorplan.txt
 	cat $<
 
-equivalence: $(LANE_DIR)/equivalence/report.json
+equivalence: $(LANE_BASE_DIR)/equivalence/report.json
 
 # ----------------------------------------------------------------------------
 # Early sign-off: constraints and taps of each level
 # ----------------------------------------------------------------------------
 early: early-lane early-top
 
-early-lane: $(LANE_DIR)/4_place.odb
-	signoff run signoff/buc_lane.toml --early $(LANE_DIR)/4_place.def
+early-lane: $(LANE_BASE_DIR)/4_place.odb eco-sources
+	signoff run signoff/buc_lane.toml --early $(LANE_BASE_DIR)/4_place.def
 
 # The top is judged placed, once its scan flops stand: before that scan_en reaches no
 # ring_clk flop, and the bound on its copy from clk matches no path.
-early-top: $(TOP_DIR)/4_place.odb
+early-top: $(TOP_DIR)/4_place.odb eco-sources
 	signoff run signoff/buc.toml --early $(TOP_DIR)/4_place.def
 
 # ----------------------------------------------------------------------------
@@ -53,8 +55,8 @@ signoff-lane: lane-gds
 	signoff run signoff/buc_lane.toml
 
 # The lane's drop is fed at the top's M7 crossings, which the drop stage writes out.
-lane-power-sources: $(LANE_DIR)/reports/ir_VDD.csv
-	cp $(LANE_DIR)/feed_points.toml signoff/buc_lane_feed.toml
+lane-power-sources: $(LANE_BASE_DIR)/reports/ir_VDD.csv
+	cp $(LANE_BASE_DIR)/feed_points.toml signoff/buc_lane_feed.toml
 
 # ----------------------------------------------------------------------------
 # Decap estimates from the kit's transistor netlists
@@ -71,19 +73,21 @@ ci:
 	sh scripts/ci.sh
 
 clean:
-	rm -rf $(LANE_DIR) $(TOP_DIR) $(BUILD)/flow/sources.f
+	rm -rf $(LANE_BASE_DIR) $(LANE_DIR) $(TOP_DIR) $(BUILD)/eco $(BUILD)/flow/sources.f
 
 # ----------------------------------------------------------------------------
 # Top through placement, with the lane's views, its drop at the bumps and its checks
 # ----------------------------------------------------------------------------
 .PHONY: lane-views top top-gds flat-timing flat-timing-fault check-floorplan-top top-power-sources handoff signoff
 
-lane-views: $(LANE_LEF) $(LANE_LIBS)
+# The base lane's views, on which the top is synthesized and laid out
+lane-views: $(LANE_BASE_LEF) $(LANE_BASE_LIBS)
 
 top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/reports/ir_VDD.csv $(TOP_DIR)/4_place.png
 
-# Top through the clock trees, routing and fill to its GDS, with the lane as a cell
-top-gds: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/reports/final_ir_VDD.csv
+# Top through the clock trees, routing and fill to its GDS, with the delivered lane as a
+# cell, and the delivered lane's views for its sign-off
+top-gds: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/reports/final_ir_VDD.csv $(LANE_LEF) $(LANE_LIBS)
 
 check-floorplan-top: $(TOP_DIR)/reports/check_floorplan.txt
 	cat $<
@@ -94,7 +98,7 @@ check-floorplan-top: $(TOP_DIR)/reports/check_floorplan.txt
 .PHONY: checks checks-lane check-faults check-scan-lane check-scan-top check-scan-faults \
         check-reset-rtl check-reset-gates check-reset-fault check-bist check-bist-fault check-credit-fault \
         check-cell-mix-lane check-cell-mix-top check-cell-mix-fault check-spares-lane check-spares-top \
-        check-spares-fault check-decap-lane check-decap-top check-decap-fault
+        check-spares-fault check-decap-lane check-decap-top check-decap-fault check-blank-fault
 
 checks: checks-lane check-scan-top check-cell-mix-top check-spares-top check-decap-top
 
@@ -102,14 +106,14 @@ checks-lane: check-scan-lane check-reset-rtl check-reset-gates check-bist check-
              check-decap-lane
 
 check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-fault check-cell-mix-fault \
-              check-spares-fault check-decap-fault check-handoff-faults flat-timing-fault
+              check-spares-fault check-decap-fault check-handoff-faults flat-timing-fault check-base-faults check-blank-fault
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout to GDS, and the project's checks
 # ----------------------------------------------------------------------------
 # Every step runs whatever an earlier one gave, and the summary lists each verdict.
-SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
-                check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault check-decap-fault \
+SIGNOFF_STEPS = check-base-lane check-base-top check-base-faults signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
+                check-blank-fault check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault check-decap-fault \
                 flat-timing check-floorplan check-floorplan-top
 SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt
 

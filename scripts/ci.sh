@@ -8,7 +8,8 @@
 # lane is then routed for the timing views on which the top is placed. The placed
 # netlist is then proved equal to the RTL, the placed lane is held to the floorplan
 # and scan targets, and each level's constraints go through the early sign-off on
-# the placed level.
+# the placed level. The routed lane is held to release 1.2's and takes the parity
+# blanking change in metal.
 
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/ci
@@ -27,6 +28,9 @@ step() {
         echo "=== $name: FAIL"
     fi
 }
+
+# The sign-off configurations name the changed sources, which the patch writes first.
+step "changed sources" make eco-sources
 
 # Function checks of each level, in the background
 function_checks() {
@@ -53,6 +57,9 @@ step "early sign-off, lane" make early-lane
 # The top is placed on the lane's timing views, taken from the lane's routed database,
 # and its constraints are read on the placed top.
 step "lane views" make lane-views
+# The routed lane is release 1.2's, and the change is made on it in metal.
+step "base lane against release 1.2" make check-base-lane
+step "metal-only change" make lane-gds
 step "top through placement" make top
 step "early sign-off, top" make early-top
 

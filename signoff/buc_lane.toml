@@ -2,12 +2,25 @@
 # buc_lane.toml : sign-off of the lane partition
 # ----------------------------------------------------------------------------
 include = ["signoff/buc_lane.limits.toml", "signoff/buc_lane_feed.toml"]
-design = "designs/buc_lane.json"
+# The lane as delivered: release 1.2's routed lane with the parity blanking change in
+# metal. Its design files name the changed sources, which make eco-sources writes.
+design = "build/eco/src/designs/buc_lane.json"
 
 [files]
-synth = "build/buc_lane/synth/buc_lane.v"
-def = "build/buc_lane/final.def"
-gds = "build/buc_lane/final.gds"
+synth = "build/buc_lane_eco/synth/buc_lane.v"
+def = "build/buc_lane_eco/final.def"
+gds = "build/buc_lane_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+# The change joins spare cells by wires alone. Cells, fill, decap, ports, pins, outline
+# and the clock tree stay as in the rebuilt base lane, whose DEF is release 1.2's.
+[frozen]
+start = "build/buc_lane/final.def"
+keep = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
+layers = ["M6"]
+reason = "parity blanking on release 1.2's spare cells: nets routed anew keep to M2 to M4 and extended nets to M2 to M5, so M6, whose tracks the top shares, is held"
 
 # ----------------------------------------------------------------------------
 # Modes

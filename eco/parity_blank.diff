@@ -1,30 +1,34 @@
 diff --git a/design.json b/design.json
-index a5bce36..1cfdc9b 100644
+index a5bce36..8535a23 100644
 --- a/design.json
 +++ b/design.json
-@@ -72,7 +72,9 @@
+@@ -70,9 +70,9 @@
+    "+test=mbist +seed=1",
+    "+test=overrun +seed=1",
     "+test=clamp +seed=1",
-    "+test=load_stream +seed=1",
-    "+test=loader_errors +seed=1",
+-   "+test=load_stream +seed=1",
+-   "+test=loader_errors +seed=1",
 -   "+test=mbist_defect +seed=1 +sram_defect=4.1,7.0"
++   "+test=load_stream,loader_errors +seed=1",
 +   "+test=mbist_defect +seed=1 +sram_defect=4.1,7.0",
-+   "+test=parity_blank +seed=1",
-+   "+test=parity_random +seed=1"
++   "+test=parity_blank,parity_random +seed=1"
    ]
   },
   "spec": "doc/specification.rst",
 diff --git a/designs/buc_lane.json b/designs/buc_lane.json
-index fc729d1..c2027f3 100644
+index fc729d1..5b9d59f 100644
 --- a/designs/buc_lane.json
 +++ b/designs/buc_lane.json
-@@ -60,7 +60,9 @@
+@@ -58,9 +58,9 @@
+    "+test=mbist +seed=1",
+    "+test=overrun +seed=1",
     "+test=clamp +seed=1",
-    "+test=load_stream +seed=1",
-    "+test=loader_errors +seed=1",
+-   "+test=load_stream +seed=1",
+-   "+test=loader_errors +seed=1",
 -   "+test=mbist_defect +seed=1 +sram_defect=0.2"
++   "+test=load_stream,loader_errors +seed=1",
 +   "+test=mbist_defect +seed=1 +sram_defect=0.2",
-+   "+test=parity_blank +seed=1",
-+   "+test=parity_random +seed=1"
++   "+test=parity_blank,parity_random +seed=1"
    ],
    "instance": "dut.g_lane[0].u_lane"
   },
@@ -168,18 +172,42 @@ index febb1fe..b22f930 100644
        drive_green <= drive_next[1];
        drive_blue  <= drive_next[2];
 diff --git a/tb/buc_tb.sv b/tb/buc_tb.sv
-index e64c2e4..f8ebf08 100644
+index e64c2e4..0755f38 100644
 --- a/tb/buc_tb.sv
 +++ b/tb/buc_tb.sv
-@@ -23,6 +23,7 @@ module buc_tb;
+@@ -23,8 +23,11 @@ module buc_tb;
    localparam int     BIST_DONE    = 2643;
    localparam int     COPY_REACH   = 3;
    localparam real    RESET_MIN    = 40.0;
 +  localparam int     FLIP_ONE_IN  = 16;
  
    string test_name;
++  string test_names[$];
++  string run_name;
    int    lane_count;
-@@ -299,6 +300,19 @@ module buc_tb;
+   int    seed;
+   real   period;
+@@ -164,6 +167,19 @@ module buc_tb;
+   initial begin
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
++    begin
++      string name;
++      name = "";
++      foreach (test_name[index]) begin
++        if (test_name[index] == ",") begin
++          test_names.push_back(name);
++          name = "";
++        end else begin
++          name = {name, test_name[index]};
++        end
++      end
++      test_names.push_back(name);
++    end
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
+     if (!$value$plusargs("period_ns=%f", period))
+@@ -299,6 +315,19 @@ module buc_tb;
    int           latency_seen = 0;
    bit           latency_mixed = 0;
  
@@ -199,7 +227,7 @@ index e64c2e4..f8ebf08 100644
    // workload window
    bit           window_open = 0;
    longint       window_accepted = 0;
-@@ -435,6 +449,13 @@ module buc_tb;
+@@ -435,6 +464,13 @@ module buc_tb;
        overrun[lane]          = 0;
        parity_flag[lane]      = 0;
        parity_maybe[lane]     = 0;
@@ -213,7 +241,7 @@ index e64c2e4..f8ebf08 100644
        pulse_rate[lane]       = 0;
        x_low[lane]            = '0;
        x_high[lane]           = '1;
-@@ -556,7 +577,8 @@ module buc_tb;
+@@ -556,7 +592,8 @@ module buc_tb;
    endfunction
  
    function automatic bit match_geometry(int lane, expect_t pulse, geometry_t geometry, drive_t observed,
@@ -223,7 +251,7 @@ index e64c2e4..f8ebf08 100644
      axis_t  ax;
      axis_t  ay;
      int     index [4];
-@@ -565,10 +587,12 @@ module buc_tb;
+@@ -565,10 +602,12 @@ module buc_tb;
      drive_t code;
      ax = axis_position(pulse.x, geometry.origin_x, geometry.scale_x);
      ay = axis_position(pulse.y, geometry.origin_y, geometry.scale_y);
@@ -240,7 +268,7 @@ index e64c2e4..f8ebf08 100644
      for (int corner = 0; corner < 4; corner++) begin
        index[corner] = corner_knot(corner, ay.lattice_cell, ax.lattice_cell);
        if (!gather_candidates(lane, corner, index[corner], pulse.gap))
-@@ -582,9 +606,13 @@ module buc_tb;
+@@ -582,9 +621,13 @@ module buc_tb;
            for (int d = 0; d < candidate[3].size(); d++) begin
              code = drive_code(candidate[0][a], candidate[1][b], candidate[2][c], candidate[3][d],
                                ax.fraction, ay.fraction, pulse.red, pulse.green, pulse.blue);
@@ -256,7 +284,7 @@ index e64c2e4..f8ebf08 100644
                if (matched && bad != parity_bad)
                  parity_mixed = 1;
                parity_bad = parity_bad | bad;
-@@ -617,8 +645,12 @@ module buc_tb;
+@@ -617,8 +660,12 @@ module buc_tb;
      bit        parity_bad;
      bit        parity_mixed;
      bit        unknown;
@@ -269,7 +297,7 @@ index e64c2e4..f8ebf08 100644
      bit        own_unknown;
      bit        matched_own;
      bit        matched_previous;
-@@ -638,6 +670,8 @@ module buc_tb;
+@@ -638,6 +685,8 @@ module buc_tb;
      // own geometry, then the registers of a write still on its way
      own_bad          = 0;
      own_mixed        = 0;
@@ -278,7 +306,7 @@ index e64c2e4..f8ebf08 100644
      own_unknown      = 0;
      matched_own      = 0;
      matched_previous = 0;
-@@ -653,26 +687,34 @@ module buc_tb;
+@@ -653,26 +702,34 @@ module buc_tb;
          wanted = !matched_own && !matched_previous && !own_unknown;
        if (!wanted)
          continue;
@@ -317,7 +345,7 @@ index e64c2e4..f8ebf08 100644
        if (pulse.either && !matched_previous &&
            (copy_new_earliest[lane] < 0.0 || pulse.since_write < copy_new_earliest[lane]))
          copy_new_earliest[lane] = pulse.since_write;
-@@ -687,6 +729,12 @@ module buc_tb;
+@@ -687,6 +744,12 @@ module buc_tb;
        return;
      if (own_unknown)
        fail($sformatf("lane %0d: pulse at x %04h y %04h read a knot the bench never loaded", lane, pulse.x, pulse.y));
@@ -330,7 +358,7 @@ index e64c2e4..f8ebf08 100644
      else if (matched_previous)
        fail($sformatf("lane %0d: pulse taken %0.1f ns after the last word of a register write used the old value; a copy must reach the lane within %0d ring cycles",
                       lane, pulse.since_write, COPY_REACH));
-@@ -1293,6 +1341,11 @@ module buc_tb;
+@@ -1293,6 +1356,11 @@ module buc_tb;
          quiet_edges[lane]++;
        end
      end
@@ -342,7 +370,7 @@ index e64c2e4..f8ebf08 100644
      if (window_open) begin
        window_cycles++;
        window_accepted += $countones(accepted);
-@@ -1806,6 +1859,31 @@ module buc_tb;
+@@ -1806,6 +1874,31 @@ module buc_tb;
      return make_knot({$urandom, $urandom});
    endfunction
  
@@ -374,7 +402,7 @@ index e64c2e4..f8ebf08 100644
    function automatic void queue_packet(int lane, int first, logic [63:0] words[$]);
      beat_t beat;
      beat.data = make_header(lane, first, words.size());
-@@ -1838,7 +1916,8 @@ module buc_tb;
+@@ -1838,7 +1931,8 @@ module buc_tb;
      wait_cycles(80);
    endtask
  
@@ -384,7 +412,7 @@ index e64c2e4..f8ebf08 100644
    task automatic do_load_lattice(logic [LANES-1:0] mask, int style);
      logic [63:0] words[$];
      /*verilator unroll_disable*/
-@@ -1848,7 +1927,8 @@ module buc_tb;
+@@ -1848,7 +1942,8 @@ module buc_tb;
            continue;
          words.delete();
          for (int i = 0; i < 64; i++)
@@ -394,7 +422,7 @@ index e64c2e4..f8ebf08 100644
          queue_packet(lane, 64 * chunk, words);
        end
      do_wait_loader();
-@@ -2698,6 +2778,15 @@ module buc_tb;
+@@ -2698,6 +2793,15 @@ module buc_tb;
      read_status_registers();
      clear_flags('1, 1'b1);
  
@@ -410,7 +438,7 @@ index e64c2e4..f8ebf08 100644
      // BIST dropped in mid-march, and dropped during its wait
      pulse_traffic('1, 100);
      bist_start();
-@@ -2770,19 +2859,24 @@ module buc_tb;
+@@ -2770,19 +2874,24 @@ module buc_tb;
      clear_flags('1, 1'b0);
      read_status_registers();
  
@@ -438,7 +466,7 @@ index e64c2e4..f8ebf08 100644
      read_status_registers();
      clear_flags('1, 1'b0);
      read_status_registers();
-@@ -3078,11 +3172,295 @@ module buc_tb;
+@@ -3078,33 +3187,327 @@ module buc_tb;
      read_status_registers();
    endtask
  
@@ -733,17 +761,44 @@ index e64c2e4..f8ebf08 100644
 +    longint blanked_total;
      #(0.01);
      start_up();
-     case (test_name)
-@@ -3098,6 +3476,8 @@ module buc_tb;
-       "load_stream":   test_load_stream();
-       "loader_errors": test_loader_errors();
-       "mbist_defect":  test_mbist_defect();
-+      "parity_blank":  test_parity_blank();
-+      "parity_random": test_parity_random();
-       default:         fail($sformatf("unknown test %s", test_name));
-     endcase
+-    case (test_name)
+-      "workload":      test_workload();
+-      "ring":          test_ring();
+-      "ring_frames":   test_ring_frames();
+-      "core_reset":    test_core_reset();
+-      "ring_reset":    test_ring_reset();
+-      "reset_sweep":   test_reset_sweep();
+-      "mbist":         test_mbist();
+-      "overrun":       test_overrun();
+-      "clamp":         test_clamp();
+-      "load_stream":   test_load_stream();
+-      "loader_errors": test_loader_errors();
+-      "mbist_defect":  test_mbist_defect();
+-      default:         fail($sformatf("unknown test %s", test_name));
+-    endcase
++    // A comma-separated list runs its tests one after another.
++    foreach (test_names[index]) begin
++      run_name = test_names[index];
++      case (run_name)
++        "workload":      test_workload();
++        "ring":          test_ring();
++        "ring_frames":   test_ring_frames();
++        "core_reset":    test_core_reset();
++        "ring_reset":    test_ring_reset();
++        "reset_sweep":   test_reset_sweep();
++        "mbist":         test_mbist();
++        "overrun":       test_overrun();
++        "clamp":         test_clamp();
++        "load_stream":   test_load_stream();
++        "loader_errors": test_loader_errors();
++        "mbist_defect":  test_mbist_defect();
++        "parity_blank":  test_parity_blank();
++        "parity_random": test_parity_random();
++        default:         fail($sformatf("unknown test %s", run_name));
++      endcase
++    end
      ring_drain();
-@@ -3105,6 +3485,10 @@ module buc_tb;
+     wait_cycles(50);
      $display("checked %0d drive codes (%0d dropped by the serializer), %0d ring frames in %0.1f us", drives_checked,
               drives_dropped, next_frame, $realtime / 1000.0);
      $display("at most %0d knots waited in a lane that read in every cycle", queue_bound_peak);
@@ -754,12 +809,41 @@ index e64c2e4..f8ebf08 100644
      if (drives_checked == 0 && test_name != "ring_frames")
        fail("no drive code was checked");
      if (latency_mixed)
-@@ -3136,6 +3520,8 @@ module buc_tb;
-       "overrun":       limit = 200.0e3;
-       "clamp":         limit = 60.0e3;
-       "load_stream":   limit = 80.0e3;
-+      "parity_blank":  limit = 70.0e3;
-+      "parity_random": limit = 60.0e3;
-       default:         limit = 100.0e3;
-     endcase
+@@ -3125,19 +3528,24 @@ module buc_tb;
+   initial begin : watchdog
+     real limit;
+     #(0.02);
+-    case (test_name)
+-      "workload":      limit = 50.0e3;
+-      "ring":          limit = 120.0e3;
+-      "ring_frames":   limit = 150.0e3;
+-      "core_reset":    limit = 250.0e3;
+-      "ring_reset":    limit = 200.0e3;
+-      "reset_sweep":   limit = 330.0e3;
+-      "mbist":         limit = 250.0e3;
+-      "overrun":       limit = 200.0e3;
+-      "clamp":         limit = 60.0e3;
+-      "load_stream":   limit = 80.0e3;
+-      default:         limit = 100.0e3;
+-    endcase
++    limit = 0.0;
++    foreach (test_names[index]) begin
++      case (test_names[index])
++        "workload":      limit += 50.0e3;
++        "ring":          limit += 120.0e3;
++        "ring_frames":   limit += 150.0e3;
++        "core_reset":    limit += 250.0e3;
++        "ring_reset":    limit += 200.0e3;
++        "reset_sweep":   limit += 330.0e3;
++        "mbist":         limit += 250.0e3;
++        "overrun":       limit += 200.0e3;
++        "clamp":         limit += 60.0e3;
++        "load_stream":   limit += 80.0e3;
++        "parity_blank":  limit += 70.0e3;
++        "parity_random": limit += 60.0e3;
++        default:         limit += 100.0e3;
++      endcase
++    end
      #(limit);
+     $display("BENCH FAIL watchdog: test %s still running at %0.1f ns", test_name, $realtime);
+     $finish;

@@ -5,6 +5,11 @@
 # holds that pin in the signed-off lane, and any other name is a new net. Pins of the
 # spares that no row names stay on their cluster's tie cell.
 #
+# In the base lane one AND2 (_16012_) gives product_valid and not reset both to the 36
+# drive code registers' load logic and to drive_valid's D. Its product_valid input moves
+# to the term with the fault flag, and drive_valid takes the old term from a spare, so
+# two pins move in place of 36.
+#
 # instance           cluster  function                  pin  net
 spare_3_and_or_0     3        fault_delay[0] input      A1   net(_26365_/Y)
 spare_3_and_or_0     3        fault_delay[0] input      A2   net(_15979_/Y)
@@ -43,3 +48,7 @@ spare_9_and_or_0     9        drive load term           A1   net(_16012_/A)
 spare_9_and_or_0     9        drive load term           A2   eco_fault_n_7
 spare_9_and_or_0     9        drive load term           Y    eco_drive_load
 _16012_              -        drive load term           A    eco_drive_load
+spare_9_and_or_1     9        drive_valid input         A1   net(_16012_/A)
+spare_9_and_or_1     9        drive_valid input         A2   net(_16012_/B)
+spare_9_and_or_1     9        drive_valid input         Y    eco_drive_valid_next
+u_gain.drive_valid$_DFF_P_  -  drive_valid              D    eco_drive_valid_next

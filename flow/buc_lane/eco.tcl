@@ -95,20 +95,40 @@ foreach net_name [dict keys $touched] {
 # ----------------------------------------------------------------------------
 # Route the touched nets
 # ----------------------------------------------------------------------------
-# The lane keeps its signal layers, M2 to M6. Nets routed anew keep to M2 to M4, with
-# vias down to their M1 pins, so that M5 and M6 stay as they are. A net with a range is
-# routed anew whole, so nets that keep their wire get none.
+# The lane keeps its signal layers, M2 to M6, and the change holds M6, whose tracks it
+# shares with the top's buses. Nets routed anew keep to M2 to M4, with vias down to
+# their M1 pins. A net that only gained a pin keeps its wire, and the router joins the
+# new pin to it below M6. A range below a net's present wire would route that net anew
+# whole, so a net that already has M6 wire gets none.
 set_routing_layers -signal $signal_layers
-set eco_layers M2-M4
+set eco_layers      M2-M4
+set extended_layers M2-M5
+
+proc wire_layers {net} {
+    set layers {}
+    if {[$net getWire] eq "NULL"} { return $layers }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_POINT} { lappend layers [[$decoder getLayer] getName] }
+    }
+    return [lsort -unique $layers]
+}
+
 set rerouted [dict keys $lost]
+set extended {}
 foreach net_name [dict keys $touched] {
-    if {[[$block findNet $net_name] getWire] eq "NULL"} { lappend rerouted $net_name }
+    set net [$block findNet $net_name]
+    if {[$net getWire] eq "NULL"} {
+        lappend rerouted $net_name
+    } elseif {![dict exists $lost $net_name] && "M6" ni [wire_layers $net]} {
+        lappend extended $net_name
+    }
 }
 set rerouted [lsort -unique $rerouted]
 set_net_routing -layers $eco_layers [get_nets $rerouted]
-set_wire_rc -clock -layer $clock_wire_layer
-# A net that lost a pin is routed anew. One that only gained a pin keeps its wire, and
-# the router joins the new pin to it.
+if {[llength $extended]} { set_net_routing -layers $extended_layers [get_nets $extended] }
+
 global_route -start_incremental
 foreach net_name [dict keys $lost] {
     set wire [[$block findNet $net_name] getWire]

@@ -211,3 +211,39 @@ R3   medium   ``scan_en`` could change only in the low     ``scan_en`` is budget
               repair its hold (this replaces the window    one clock at the other clock's flops is      ``liberty_shift_*.txt`` in
               chosen under H3)                             bounded to 2 ns                              ``make handoff``
 ==== ======== ============================================ ============================================ ==========================
+
+5 Review of Release 1.3
+-----------------------
+
+Release 1.2 was read against its CI runs and sign-off records, and the parity blanking change of release 1.3 was
+worked through case by case like the plan. The faults found and their cover are listed below.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+E1   high     A knot that fails parity drives an           A pulse with a failing corner knot leaves at ``parity_blank`` and
+              over-bright pulse. Its fields are used as    its fixed latency with zero drive codes, and ``parity_random`` on the
+              read, and one flipped top bit of a U1.9 gain the flag is set as before. Made in metal on  RTL and the final netlist
+              takes it from 1.0 to 2.0 and doubles the     18 spares of each lane and two moved pins,   (sign-off ``bench`` and
+              drive code, which a scanned-laser display's  with M6 held                                 ``gatesim``); sign-off
+              eye-safety case cannot accept                                                             ``rtl`` and ``equiv``
+                                                                                                        against the changed RTL;
+                                                                                                        ``check-blank-fault``;
+                                                                                                        ``frozen`` at the release
+                                                                                                        bars
+E2   medium   Release 1.2 is named as commit ``6c7fccd``,  Release 1.3 names a commit on which          the CI run and the release
+              on which CI fails. The top's early sign-off  ``make ci`` passes and from which the        record of release 1.3
+              ran on the synthesized netlist, where        release run was made
+              ``scan_en``'s 2 ns bound from ``clk`` to
+              ``ring_clk`` matched no path, since no scan
+              flop stands there yet. Commit ``84fcdcb``
+              moved that run to the placed top and mends
+              it
+E3   low      The top's excepted endpoints rose from 1,294 The rise is recorded and counted. Each of    *Scan Enable Exceptions*,
+              (release 1.1) to 12,709 (release 1.2) with   the 3,805 ``scan_en`` endpoints counts three sections 3 and 4;
+              the two ``set_max_delay -through scan_en``   times in shift, under the 2 ns bound and the ``scripts/scan_en_paths.tcl``
+              bounds, and no record said so                crossing ``set_max_delay`` and
+                                                           ``set_false_path -hold``, so 3 x 3,805 =
+                                                           11,415 = 12,709 - 1,294. Each endpoint is
+                                                           also timed in full by its own clock in shift
+==== ======== ============================================ ============================================ ==========================

@@ -234,7 +234,8 @@ the ``shift`` mode. Each reset pin reaches only the D input of its synchronizer'
 chain, so scan sets every unit reset through the synchronizer flops and needs no bypass.
 
 The spare flops of section 11 have D, SI and SE tied low and stay off the chains. The scan check counts them
-apart, 28 in each lane and 54 in the top's own logic (run ``release_1_2``).
+apart, 28 in each lane and 54 in the top's own logic (run ``release_1_2``). From release 1.3, 8 spare flops of
+each lane carry the parity fault flag with SI and SE still tied low, so they work off the chains (section 11.3).
 
 9 Memory BIST
 -------------
@@ -384,34 +385,42 @@ given in *Specification*, section 13. Every spare input is tied to its cluster's
 flops are clocked by the ``clk`` tree. A register of the ``ring_clk`` domain added with one must have its clock
 pin moved to a nearby ``ring_clk`` leaf, and the skew of that leaf checked again.
 
-The clusters of the lane are listed below, from the final layout of run ``release_1_2``. Positions are the centre
-of each cluster in the lane's own coordinates, with the origin at its south-west corner in R0. Banks 0 to 3 stand
-from west to east.
+The clusters of the lane are listed below, with the spares that the parity blanking change of release 1.3
+(section 11.3) uses and those left in each. Positions are those of the final layout of run ``release_1_2``, which
+the change keeps, given as the centre of each cluster in the lane's own coordinates, with the origin at its
+south-west corner in R0. Banks 0 to 3 stand from west to east. The counts are those that
+``make check-spares-lane`` prints for the changed lane.
 
-======= ======== ======== ====== ==================================================
-Cluster x (um)   y (um)   Cells  Place
-======= ======== ======== ====== ==================================================
-0       18.20    15.79    23     logic band, west end
-1       18.06    45.36    23     channel west of bank 0
-2       18.06    75.19    23     channel west of bank 0
-3       48.11    15.66    23     logic band
-4       48.84    45.36    23     channel west of bank 1
-5       47.92    75.19    23     channel west of bank 1
-6       77.87    15.66    23     logic band
-7       79.62    45.36    23     channel west of bank 2
-8       77.89    75.87    23     channel west of bank 2
-9       108.05   15.39    23     logic band
-10      110.40   45.36    23     channel west of bank 3
-11      110.40   75.19    23     channel west of bank 3
-12      128.22   15.53    23     logic band, east end
-13      128.12   32.13    23     east end, below bank 3
-======= ======== ======== ====== ==================================================
+======= ======== ======== ====== ===== ===== ==================================================
+Cluster x (um)   y (um)   Cells  Used  Left  Place
+======= ======== ======== ====== ===== ===== ==================================================
+0       18.20    15.79    23     0     23    logic band, west end
+1       18.06    45.36    23     0     23    channel west of bank 0
+2       18.06    75.19    23     0     23    channel west of bank 0
+3       48.11    15.66    23     5     18    logic band
+4       48.84    45.36    23     0     23    channel west of bank 1
+5       47.92    75.19    23     0     23    channel west of bank 1
+6       77.87    15.66    23     4     19    logic band
+7       79.62    45.36    23     4     19    channel west of bank 2
+8       77.89    75.87    23     0     23    channel west of bank 2
+9       108.05   15.39    23     5     18    logic band
+10      110.40   45.36    23     0     23    channel west of bank 3
+11      110.40   75.19    23     0     23    channel west of bank 3
+12      128.22   15.53    23     0     23    logic band, east end
+13      128.12   32.13    23     0     23    east end, below bank 3
+total                     322    18    304
+======= ======== ======== ====== ===== ===== ==================================================
 
-Every lane copy in the top carries this map through its orientation. With the lane origins (x0, y0) of section
-2.1, a cluster at (x, y) of the map lies at (x0 + x, y0 + y) in a north lane (R0) and at
-(x0 + x, y0 + 77.220 - y) in a south lane (MX).
+The change used 8 SDFHx1, 7 INVx2 and 3 AO21x1. Clusters 3, 6 and 7 have no flop or inverter left, and cluster 9
+no flop or AO21x1, so the lane's other 20 spare flops stand in the ten untouched clusters. The cells used in each
+cluster are listed in *Specification*, section 13.4.
 
-The top's own clusters are listed below, from the same run, in the block's coordinates.
+Every lane copy in the top is the same changed lane and carries this map through its orientation. With the lane
+origins (x0, y0) of section 2.1, a cluster at (x, y) of the map lies at (x0 + x, y0 + y) in a north lane (R0)
+and at (x0 + x, y0 + 77.220 - y) in a south lane (MX).
+
+The top's own clusters are listed below, from the same run, in the block's coordinates. The change uses none of
+them, so all 540 are left.
 
 ======= ======== ======== ====== ==================================================
 Cluster x (um)   y (um)   Cells  Place
@@ -468,3 +477,61 @@ A change is checked in the order below.
 
 The unused spares change no function. The flow's equivalence run compares the lane's placed netlist, spares
 included and before any decap, with the RTL, and finds it equivalent (run ``release_1_2``).
+
+11.3 Parity Blanking Change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 blanks every pulse that has a corner knot failing parity (*Specification*, section 2.3). The change
+is made in metal on release 1.2's routed lane. The released sources in ``rtl/``, ``model/`` and ``tb/`` stay as
+they are, so release 1.2's layouts still build from them. The change to the RTL, the model and the testbench is
+the patch ``eco/parity_blank.diff``, which make applies to a copy in ``build/eco/src`` (target ``eco-sources``).
+
+``scripts/eco_cone.py`` derived the changed cone from a synthesis of the changed RTL against the base netlist.
+The cone holds 8 new registers (``fault_delay``) and 36 drive code registers changed through one load term, and
+changes no output and no macro or clock gate pin. The patch table ``eco/parity_blank_spares.tsv`` maps it onto
+the 18 spares of section 11.1 and moves two pins of other logic, listed below. In the base netlist one AND2
+(``_16012_``) drives both ``drive_valid``'s D and the load logic of the 36 drive code registers, so moving its
+input and giving ``drive_valid`` the old term from a spare moves two pins instead of 36.
+
+================================== ================================= ==========================================
+Pin                                Before                            After
+================================== ================================= ==========================================
+``_16012_/A``                      ``product_valid``                 ``product_valid`` and not
+                                                                     ``fault_delay[7]``, from
+                                                                     ``spare_9_and_or_0``
+``u_gain.drive_valid$_DFF_P_/D``   ``_16012_/Y``, ``product_valid``  ``product_valid`` and not reset, from
+                                   and not reset                     ``spare_9_and_or_1``
+================================== ================================= ==========================================
+
+The stage ``flow/buc_lane/eco.tcl`` reads the base lane's final database, joins the pins as the table says and
+routes again only the nets that the change touched. The layers that it uses and holds are listed below.
+
+======================== ==========================================================================
+Object                   Layers
+======================== ==========================================================================
+nets routed anew         M2 to M4, with vias down to their M1 pins, for the new nets and the nets
+                         that lost a pin
+nets that gained a pin   their wire kept and extended on M2 to M5
+M6                       unchanged, since the lane shares its tracks with the top's buses, and held
+                         by the ``[frozen]`` table of the lane's sign-off
+supply grid              unchanged
+cells                    every cell, tap, decap and fill in its place, master and orientation
+======================== ==========================================================================
+
+The used spare flops keep SI and SE tied low, so they are functional flops off the scan chains. The scan check
+counts them apart, 20 idle and 8 in use in the lane, and 214 idle and 64 in use in the top's run.
+
+11.4 Rebuilding Release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane-gds`` first builds the base lane from the released sources in ``build/buc_lane``, through routing and
+fill. It then applies the patch, synthesizes the changed RTL, writes the cone report and runs the metal-only
+stage on the base lane's final database. The delivered lane's database, DEF, netlist, SPEF and GDS stand in
+``build/buc_lane_eco``.
+
+The top's layout does not change. Its flow runs on the base lane's views and gives release 1.2's DEF byte for
+byte, and the top is signed off, merged and handed off with the changed lane's views and GDS. Two checks hold the rebuilt
+layouts to release 1.2's final DEF checksums (``eco/release_1_2.sha256``). ``make check-base-lane`` reads the
+base lane's DEF and ``make check-base-top`` the top's. ``make check-base-faults`` gives each of them a bad input,
+the changed lane's DEF and a copy of the top's DEF with its first component moved one site to the east, and both
+must fail.

@@ -29,8 +29,11 @@ Port                Dir   Width   Clock        Budget   Function
 ``drive_valid``     out   L       ``clk``      550 ps   drive code offered for one cycle
 ``drive_ready``     in    L       ``clk``      550 ps   serializer ready, sampled only with ``drive_valid``
 ``drive_red``       out   12 L    ``clk``      550 ps   red drive code, zero while ``drive_valid`` is low
+                                                        and for a blanked pulse
 ``drive_green``     out   12 L    ``clk``      550 ps   green drive code, zero while ``drive_valid`` is low
+                                                        and for a blanked pulse
 ``drive_blue``      out   12 L    ``clk``      550 ps   blue drive code, zero while ``drive_valid`` is low
+                                                        and for a blanked pulse
 ``grid_tdata``      in    64      ``clk``      500 ps   header or knot word
 ``grid_tvalid``     in    1       ``clk``      500 ps   beat offered
 ``grid_tuser``      in    1       ``clk``      500 ps   header beat
@@ -82,7 +85,10 @@ Output                                          Value while its domain is in res
 
 ``pulse_ready`` and ``grid_tready`` depend only on registered state, never on ``pulse_valid`` or
 ``grid_tvalid``, and an offer may change or be withdrawn before it is taken. A pulse taken at edge ``t`` leaves
-as a drive code with ``drive_valid`` high in the cycle that ends with edge ``t + 20``, on every lane. The ring
+as a drive code with ``drive_valid`` high in the cycle that ends with edge ``t + 20``, on every lane. A pulse
+whose four corner knots include one that fails the parity check is blanked. It leaves at the same edge with
+``drive_valid`` high and all three drive codes zero, and sets the lane's bit of ``STATUS.parity_error``
+(*Specification*, section 2.3). A blanked code meets ``drive_ready`` like any other. The ring
 framing and forwarding rules are given in *Specification*, section 4.1, and the loader's packet rules in
 section 3.
 
@@ -107,10 +113,13 @@ Port                    Dir   Width Function
 ``pulse_green``         in    12    green intensity
 ``pulse_blue``          in    12    blue intensity
 ``drive_valid``         out   1     drive code present for one cycle, in the cycle that ends 15 edges
-                                    after the edge that took its pulse
-``drive_red``           out   12    red drive code, zero while ``drive_valid`` is low
-``drive_green``         out   12    green drive code, zero while ``drive_valid`` is low
-``drive_blue``          out   12    blue drive code, zero while ``drive_valid`` is low
+                                    after the edge that took its pulse, also for a blanked pulse
+``drive_red``           out   12    red drive code, zero while ``drive_valid`` is low and for a blanked
+                                    pulse
+``drive_green``         out   12    green drive code, zero while ``drive_valid`` is low and for a blanked
+                                    pulse
+``drive_blue``          out   12    blue drive code, zero while ``drive_valid`` is low and for a blanked
+                                    pulse
 ``cfg_write``           in    1     configuration write, at most one a cycle (section 4)
 ``cfg_address``         in    4     configuration register
 ``cfg_data``            in    16    configuration data
@@ -122,7 +131,8 @@ Port                    Dir   Width Function
 ``mbist_en``            in    1     collars own the banks from the second edge that sees it high
 ``mbist_command``       in    11    BIST command (section 5)
 ``mbist_fail``          out   4     sticky fail bit of bank ``b`` on bit ``b``
-``status_parity_error`` out   1     sticky knot parity error
+``status_parity_error`` out   1     sticky knot parity error, set by each pulse that is blanked because a
+                                    corner knot fails parity
 ``test_mode``           in    1     reserved, read by no logic
 ``scan_en``             in    1     scan shift enable and test enable of every clock gate
 ``scan_in``             in    4     inputs of the lane's scan chains 0 to 3
@@ -176,7 +186,7 @@ Bits    Field             Meaning
 [5]     bist_active       BIST active
 [15:8]  armed             lane ``l`` armed, enabled and ready for pulses
 [23:16] overrun           sticky overrun flag of lane ``l``
-[31:24] parity_error      sticky knot parity error of lane ``l``
+[31:24] parity_error      sticky knot parity error of lane ``l``, set by each blanked pulse
 ======= ================= ============================================================
 
 Every field but ``core_in_reset`` and ``shadow_valid`` reads zero while ``shadow_valid`` is 0, and so do
@@ -306,8 +316,9 @@ core reset in mid-packet                         knots already in a lane's buffe
 BIST started during a packet                     ``grid_tready`` falls at the edge after BIST becomes active, beats
                                                  already taken are written during the drain, the march then
                                                  overwrites every word, and the packet resumes after BIST
-lattice after a complete BIST run                every word is zero, which fails the parity check, so the lattice
-                                                 is loaded again before the lanes are armed
+lattice after a complete BIST run                every word is zero, which fails the parity check and would blank
+                                                 every pulse, so the lattice is loaded again before the lanes are
+                                                 armed
 ================================================ ==================================================================
 
 6.4 Memory BIST
@@ -365,6 +376,10 @@ The outcomes where drive codes, error events and ``CLEAR`` meet on a flag or cou
 Case                                             Outcome
 ================================================ ==================================================================
 drive code offered with ``drive_ready`` low      dropped, overrun flag set, drop counter up by one (holds at 65535)
+pulse with a corner knot that fails parity       leaves valid at its fixed latency with all three codes zero, and
+                                                 sets the parity flag
+blanked code offered with ``drive_ready`` low    dropped and counted as an overrun like any other code, and the
+                                                 parity flag is set all the same
 ``CLEAR`` and a drop in the same cycle           the flag and counter clear and the drop is not counted
 ``CLEAR`` and a parity error together            the flag stays set
 ``CLEAR`` and a loader error together            the flag stays set

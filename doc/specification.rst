@@ -101,7 +101,14 @@ Bits         Field      Format
 
 Parity bit ``60 + i`` (i from 0 to 3) makes the sixteen bits ``{word[60+i], word[15i+14:15i]}`` hold an odd
 number of ones. An all-zero or all-one word fails the check. A failed check in any of the four corners sets the
-lane's sticky parity-error flag, and the pulse is still processed with the fields as read.
+lane's sticky parity-error flag and blanks the pulse, which leaves at its fixed latency with ``drive_valid`` high
+and all three drive codes zero. A pulse whose four corners pass is processed as section 2.5 gives.
+
+Blanking replaces the rule of release 1.2, under which such a pulse was processed with the fields as read. A
+corrupted field can hold any value, and the product of the six fields reaches a gain of almost 16. One flipped top
+bit of a U1.9 gain field takes it from 1.0 to 2.0 and doubles the pulse's drive code. In a scanned-laser display a
+pulse brighter than its calibration is a failure that the eye-safety case cannot accept, while a dark pulse is a
+blemish of one pixel.
 
 The corners of cell (cy, cx) are named as follows.
 
@@ -147,6 +154,7 @@ Each product is rounded half up to 11 fraction bits. The color ``k`` stands for 
    drive_k = min((g3_k * intensity_k + 1024) >> 11, 4095)
 
 A knot whose six fields are all 512 (1.0) leaves the intensity unchanged. ``drive_k`` is the 12-bit drive code.
+A pulse blanked for a parity fault (section 2.3) has ``drive_k = 0`` for every color.
 
 2.6 Pipeline and Latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,6 +191,13 @@ c       top    distribution stages to the lane in column c (0 at the west)
 The lane alone has a latency of 15 cycles from its input pins to its output pins. The bank read stage holds the
 SRAM access, the steer and the wire across the bank row in one cycle. The five spare cycles against the limit
 are kept for later timing work and are not used.
+
+The parity check gives a fault flag with each pulse. ``corner_fault`` is high when the corner registers hold a
+valid pulse and any parity group of its four corners is even. The flag is registered at the end of the parity
+check stage and follows the pulse through eight plain registers (``fault_delay``) to the x intensity stage,
+where it stands beside the product. The lane output register then loads zero in place of the rounded code, while
+``drive_valid`` follows the valid bit as for every pulse, so the latency is unchanged. The eight registers have no
+reset and no enable. A core reset flushes them, because no valid pulse enters them while it lasts.
 
 A lane never stalls. The data registers of each stage load only with a valid pulse (clock gating), except the
 lane's output registers and the top's east port registers, which load zero in every cycle without a valid code. The drive code outputs of the lane and of the top are therefore zero in every cycle where their
@@ -473,8 +488,9 @@ shift   1             1, timed    0            scan shift at 100 MHz on both clo
 bist    0             0           1            March C- on every SRAM at 1 GHz
 ======= ============= =========== ============ ===============================================
 
-Every register of the design is on a scan chain. The spare flops of section 13 are not, since their scan input
-and scan enable are tied low. The lane has four chains on ``clk``. The top has five scan ports: chains 0
+Every register of the design is on a scan chain, except the eight fault flag registers of section 2.6, which
+are built from spare flops. Neither those nor the idle spare flops of section 13 are on a chain, since their scan
+input and scan enable are tied low. The lane has four chains on ``clk``. The top has five scan ports: chains 0
 to 3 on ``clk`` pass chain 0 to 3 of every lane (lanes 0 to 3 west to east, then 7 to 4 back, as the RTL wires
 them) and then a strip of the top's ``clk`` registers, and chain 4 on ``ring_clk`` holds the ring domain.
 ``test_mode`` marks the shift mode for timing and is read by no logic, since every reset is synchronous. No chain mixes clocks or ends on a synchronizer's first stage. Clock gates
@@ -694,9 +710,41 @@ The clock pin of a spare flop joins the net of the ``clk`` port before the clock
 builder balances it like any other register. Its D, SI and SE are tied low, which keeps it off the scan chains,
 and the scan check counts it apart. Each lane holds 28 spare flops, and the top 54 of its own.
 
+From release 1.3, 8 of each lane's 28 spare flops serve the parity blanking change as the ``fault_delay``
+registers (section 2.6). They take D from logic and keep SI and SE tied low, so they work as functional flops
+off the scan chains. The scan check counts them apart from the idle spare flops, 8 in use and 20 idle in the
+lane, and 64 in use and 214 idle in the top's run, which holds eight lanes and the top's own 54.
+
 In the lane's sign-off power run of run ``release_1_2`` (TT, the sustained workload), each spare flop draws about
 1.25 uW of internal power at its clock pin. The 28 of the lane draw 35 uW, 0.25% of the lane's 13.97 mW. The
 other 294 spares of the lane draw 0.4 uW of leakage. A spare flop with a tied clock pin would save that power,
 but the change that uses it would then have to join it to a nearby leaf of a built tree, which moves the skew of
 that leaf. Until then the timer would see an unclocked register. The spare flops are therefore clocked from the
 start.
+
+13.4 Spares Used by Release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parity blanking change of release 1.3 (section 2.3) is made in metal on 18 spares of each lane and two moved
+pins of other logic. The eight flops are ``fault_delay[0]`` to ``fault_delay[7]``, two in each of clusters 3, 6, 7
+and 9, in pipeline order from west to east. The SDFHx1 has only an inverted output, so an inverter before each
+later flop restores the polarity. The AO21x1 of cluster 3 forms ``corner_fault`` from the parity check. The two of
+cluster 9 form the drive code load term with the fault flag, and ``drive_valid``'s next state (``product_valid``
+and not reset), which the base lane took from the same AND2 as the 36 drive code load pins.
+
+The spares used and left in each cluster of the changed lane are listed below. Every lane copy is alike, and the
+top's own clusters are untouched.
+
+======== ==== ============================== ==== ========================================
+Cluster  Used Cells used                     Left Left of the kinds used
+======== ==== ============================== ==== ========================================
+3        5    2 SDFHx1, 2 INVx2, 1 AO21x1    18   1 AO21x1, no flop or inverter
+6        4    2 SDFHx1, 2 INVx2              19   no flop or inverter
+7        4    2 SDFHx1, 2 INVx2              19   no flop or inverter
+9        5    2 SDFHx1, 1 INVx2, 2 AO21x1    18   1 INVx2, no flop or AO21x1
+other 10 0                                   23   the whole mix in each
+total    18   8 SDFHx1, 7 INVx2, 3 AO21x1    304  20 SDFHx1, 21 INVx2, 25 AO21x1
+======== ==== ============================== ==== ========================================
+
+A later change in a lane can draw on 304 of its 322 spares, and the block holds 8 x 304 + 540 = 2,972 unused
+spares of 3,116. The map of used and left spares is printed by ``make check-spares-lane``.

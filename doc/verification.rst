@@ -8,8 +8,9 @@ Amherstia-BUC Verification
 The top-level testbench ``buc_tb`` drives ``buc`` (instance ``dut``) only through its ports and checks every
 output against a reference model written from the documents *Amherstia-BUC Specification* and *Amherstia-BUC
 Interface*. The model is the package ``buc_model_pkg`` (``model/buc_model_pkg.sv``). It holds the coordinate and
-clamp, the knot bank map and corner steer, parity, interpolation, the gain chain and drive code, the grid
-loader's state table, the ring frame fields and station rule, and the register map. The bench keeps the state
+clamp, the knot bank map and corner steer, parity and the blanking of a pulse with a failing corner,
+interpolation, the gain chain and drive code, the grid loader's state table, the ring frame fields and station
+rule, and the register map. The bench keeps the state
 that the model needs: the lattice of every lane, the lane registers on the ring side, the geometry that each lane
 runs on, the arm state, and the status flags and drop counters.
 
@@ -17,8 +18,10 @@ The core clock runs at the period given by ``+period_ns`` (1 ns) and the ring cl
 so that no edges coincide. All inputs are driven from time 0, both resets start asserted, and outputs are judged
 only after each reset has been seen for 8 core edges or 6 ring edges. Every bench variable is initialized, since
 netlist runs fill uninitialised variables at random. A run is chosen by ``+test=NAME`` and seeded by
-``+seed=N``. It ends with ``BENCH PASS``, or prints one ``BENCH FAIL`` line for each failed check (up to 60),
-then ``BENCH FAIL`` and an error. The commands that build and run the bench are in ``tools/sim.mk``.
+``+seed=N``. A comma-separated list (``+test=load_stream,loader_errors``) runs its tests one after another in one
+simulation, with the sum of their time limits. A run ends with ``BENCH PASS``, or prints one ``BENCH FAIL`` line
+for each failed check (up to 60), then ``BENCH FAIL`` and an error. The commands that build and run the bench
+are in ``tools/sim.mk``.
 
 One checker looks inside the design. The module ``buc_knot_credit_check`` (``tb/buc_knot_credit_check.sv``) is
 bound into every knot store and holds the credit rule of its write buffer (section 3). It judges nothing until the
@@ -39,8 +42,8 @@ gate-level runs and the netlist BIST check of section 8. Without the plusarg eve
 2 Runs
 ------
 
-The runs are listed below with their simulated length and their time on RTL at a 1 ns period. Together they take
-about 15 s, and the Verilator build about 28 s.
+The runs are listed below with their simulated length and their time on RTL at a 1 ns period. The first twelve
+take about 15 s together, the two parity runs about 1 s more, and the Verilator build about 28 s.
 
 =============== ========== ======== ==========================================================================
 Run             Simulated  Time     Coverage
@@ -62,16 +65,20 @@ ring_reset      101 us     1.3 s    ring reset at 40 ns while lanes run (three t
                                     geometry, a frame in the first ring cycle after it, defaults afterwards
 reset_sweep     165 us     2.1 s    core, ring and both resets at 40 ns placed in each of ten ring cycles of
                                     a register copy followed by an ARM; lane 0 checked on the copied geometry
-mbist           125 us     1.6 s    BIST raised in mid-traffic and mid-load, ARM ignored during BIST, done
+mbist           134 us     1.8 s    BIST raised in mid-traffic and mid-load, ARM ignored during BIST, done
                                     and fail, STATUS and MBIST, lanes disarmed after, all-zero and all-one
-                                    knots, BIST dropped in mid-march and in its wait; then in the drain, the
-                                    march and the result collection in turn: ``mbist_en`` low for less than
-                                    the retire, a core reset with ``mbist_en`` high, a core reset during the
-                                    retire, and ``mbist_en`` raised during a core reset
+                                    knots, a lattice of all-one fields with good parity (the saturation case,
+                                    since all-one words fail parity and are blanked), BIST dropped in
+                                    mid-march and in its wait; then in the drain, the march and the result
+                                    collection in turn: ``mbist_en`` low for less than the retire, a core
+                                    reset with ``mbist_en`` high, a core reset during the retire, and
+                                    ``mbist_en`` raised during a core reset
 overrun         99 us      2.6 s    random drive_ready stalls, flags and counters over the ring, CLEAR, reads
-                                    of a counter stepping every cycle, counters held at 65535, bad parity
+                                    of a counter stepping every cycle, counters held at 65535, flipped knots
+                                    that set the flag and blank their pulses
 clamp           26 us      0.6 s    every edge position of both axes with scale 0, 0x0001, 0x1000, 0x8000 and
                                     0xFFFF, random positions, all-zero and all-one knots at the lattice edges
+                                    (pulses on all-one knots blanked)
 load_stream     28 us      0.7 s    each lane loaded while it takes a pulse every cycle, then with short gaps,
                                     then the effect of every knot
 loader_errors   38 us      0.6 s    bad lane, zero and overlong counts, reserved bits, header with tlast, knot
@@ -82,7 +89,20 @@ mbist_defect    30 us      0.6 s    defective banks, lane 4 bank 1 with lane 7 b
                                     after the run and after ``mbist_en`` falls, a run stopped in its drain
                                     clearing both, a second run setting them again and a core reset clearing
                                     them, then the other lanes on the lattice that BIST left
+parity_blank    33 us      0.4 s    a knot with one flipped bit loaded through the grid stream, inside the
+                                    lattice and on its edges and corners; pulses in the four cells that use
+                                    it, so that it stands once in each corner position, blanked, and those
+                                    of the neighbouring cells not; good and bad pulses back to back in both
+                                    orders; bad pulses with ``drive_ready`` low counted as overruns; the
+                                    sticky flag set, and a CLEAR of some lanes clearing only theirs; the
+                                    knot written again with good parity
+parity_random   28 us      0.5 s    one bit flipped in 1 of 16 knots loaded, random geometry, pulse rates
+                                    and serializer stalls, knots loaded during traffic; prints the blanking
+                                    rate of section 10.1
 =============== ========== ======== ==========================================================================
+
+``make bench`` runs every test alone. Sign-off's list holds at most twelve runs, so it runs
+``load_stream,loader_errors`` and ``parity_blank,parity_random`` as one run each, beside the ten other tests.
 
 The defective banks of ``mbist_defect`` are named by ``+sram_defect`` in each level's list of runs, and by
 ``BENCH_DEFECT`` (4.1,7.0) for ``make bench``. No pulse reaches a defective lane, whose lattice holds the stuck
@@ -135,6 +155,10 @@ knot buffer             in every knot store, no knot enters the write buffer whi
 knot effect             a pulse reads the knot its bank held in its read cycle, checked through the drive
                         code; loader errors leave knots as the state table says
 parity flag             set by a pulse whose corners include a knot with bad parity
+parity blanking         a pulse whose corners include a knot with bad parity leaves at the usual latency
+                        with ``drive_valid`` high and all three codes zero; a non-zero code on it fails,
+                        and so does a zero code where the model gives a non-zero code from corners that
+                        pass
 BIST done               ``mbist_done`` rises 2,643 edges after the edge that first sees ``mbist_en`` high,
                         within one edge
 BIST restart            a run restarted before the retire has ended completes 2,659 edges (16 + 2,643)
@@ -284,7 +308,8 @@ the SRAM model of section 1 (``make check-bist``). The testbench ``bist_run_tb``
 ``mbist_done`` rises, counts the cycles from the ``mbist_en`` rise, and then reads the MBIST register over the
 ring. Each check that the testbench adds is also run once on a faulty input and must fail there for the reason
 named. The BIST results are those of the release run (``release_1_2``) on the routed netlists of both levels,
-and the credit check's that of ``make check-credit-fault`` on the release commit. They are listed below.
+the credit check's that of ``make check-credit-fault`` on the release commit, and the blanking check's that of
+``make check-blank-fault`` on the sources of release 1.3. They are listed below.
 
 ====================== ======================================== ==============================================
 Command                Input                                    Result
@@ -297,12 +322,18 @@ Command                Input                                    Result
                                                                 MBIST 0x08000000 (lane 6 bank 3 alone)
 ``check-credit-fault`` RTL whose loader starts each lane with   fails as required: knot buffer overflow in
                        five credits, ``load_stream`` run        lane 0 at 15.39 us, five knots held
+``check-blank-fault``  released RTL, which does not blank,      fails as required: 650 failed checks, the
+                       with the bench of release 1.3,           first at 20.39 us in lane 0 (a pulse that
+                       ``parity_blank`` run                     holds a knot that fails parity and is not
+                                                                blanked)
 ====================== ======================================== ==============================================
 
 ``check-bist-fault`` passes only when the run fails on ``mbist_fail`` and the register holds bit ``4 L + B``
 alone, so a fail reported in any other bank fails it. Each BIST run takes under 10 s, so ``make signoff`` runs
 both. ``check-credit-fault`` applies its patch to a copy of the RTL and passes only when the bound checker prints
-its overflow message. The same patched RTL fires the checker in Verilator as well.
+its overflow message. The same patched RTL fires the checker in Verilator as well. ``check-blank-fault`` passes
+only when the run fails with the message ``... holds a knot that fails parity and is not blanked``. In Verilator
+the bench on the released RTL fails 659 checks in ``parity_blank`` and 7,909 in ``parity_random``.
 
 9 Spare and Decap Checks
 ------------------------
@@ -317,6 +348,8 @@ position and cells, and fails unless all of the rules below hold.
 * Every spare output is open, and every spare but the flops is dont_touch.
 * Every signal pin of a spare has an access point of the router.
 * No spare lies under a hard placement blockage, a macro or an obstruction on M1 to M3.
+* Where a change has used spares, every pin that its patch table names is on the net that the table gives, and
+  every other spare pin keeps the rules above.
 
 The decap check counts the decap cells of a level with their capacitance and leakage, estimated for each cell in
 ngspice on the kit's netlists (``make decap-table``), and counts the plain filler. It fails where the level holds
@@ -341,4 +374,72 @@ Command                Input                                    Result
 ====================== ======================================== ==============================================
 
 ``check-spares-fault`` passes only when the check fails on the reach, and ``check-decap-fault`` only when it
-fails both for the missing decap cells and for the open row space. ``make signoff`` runs all six.
+fails both for the missing decap cells and for the open row space. ``make signoff`` runs all six. On the changed
+lane of release 1.3, ``check-spares-lane`` reads the patch table of the parity blanking change and passes with
+18 spares used, 304 left and 39 of 39 named pins on their nets.
+
+10 Parity Blanking
+------------------
+
+10.1 Runs
+~~~~~~~~~
+
+Release 1.3 blanks every pulse that has a corner knot failing parity (*Amherstia-BUC Specification*, section
+2.3). The model's drive code is zero for such a pulse, and the bench counts a pulse as blanked when the corner
+knots that its code matches include one that fails parity. ``parity_blank`` places each flipped knot so that the
+pulses due to be blanked are known in advance, and checks the count of blanked pulses against that number in
+each case. Its pulses use fields of 520 to 640 and intensities of 256 to 1,535, so every blanked pulse would
+have had a non-zero code as read.
+
+``parity_random`` loads random knots with one bit flipped in 1 of 16 and runs them under random traffic. The
+figures of seed 1 in Verilator are listed below.
+
+===================================== ==================== ==========================================
+Figure                                ``parity_random``    ``parity_blank,parity_random`` (sign-off)
+===================================== ==================== ==========================================
+knots loaded with a flipped bit       500 of 8,352         532 of 8,352
+pulses blanked                        7,900 of 36,979      10,017 of 43,590, both tests
+blanked with a non-zero code as read  every one            every one
+===================================== ==================== ==========================================
+
+About 6% of the knots fail parity, and a pulse reads four of them, so about a fifth of the pulses are blanked.
+In the combined run the random test continues the first test's random sequence and draws other knots.
+
+10.2 Scan Coverage
+~~~~~~~~~~~~~~~~~~
+
+The eight ``fault_delay`` flops keep SI and SE tied low and are on no scan chain, so scan can neither load nor
+capture them. A stuck-at fault in them, or in the three AO21x1 and seven INVx2 around them, is observable only
+through functional patterns at the drive codes, and the scan shift test does not reach these 18 cells. The flops
+are 8 of the lane's 2,372 functional flops, and the other 2,364 stand on its four chains.
+
+10.3 Base Layouts and Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made on release 1.2's layouts, rebuilt from the released sources. Two checks hold the rebuilt base
+lane's final DEF and the top's final DEF to release 1.2's checksums, and a fault run gives each of them a bad
+input. The checks are listed below.
+
+====================== ======================================== ==============================================
+Command                Input                                    Required result
+====================== ======================================== ==============================================
+``check-base-lane``    final DEF of the rebuilt base lane       passes: the checksum of release 1.2's lane
+``check-base-top``     final DEF of the top                     passes: the checksum of release 1.2's top
+``check-base-faults``  the changed lane's DEF, and a copy of    both checks fail
+                       the top's DEF with its first component
+                       one site to the east
+====================== ======================================== ==============================================
+
+The four-state reset check (``make check-reset-rtl``) passes on the changed RTL for the lane and the top, with
+every control output known after reset. The ``fault_delay`` flops have no reset, and a reset flushes them
+because no valid pulse enters them while it lasts.
+
+10.4 Weaknesses
+~~~~~~~~~~~~~~~
+
+* A pulse on all-zero knots has a zero code whether it is blanked or not, so such pulses do not show blanking.
+  The directed cases use bright knots for this reason.
+* Only single flipped bits are injected. An even number of flips in one parity group passes parity in the model
+  and in the RTL alike, so the bench cannot see it.
+* A bad pulse in flight across a core reset is not tested.
+* A parity fault in the same cycle as a ``CLEAR`` of its lane is not tested.

@@ -252,6 +252,7 @@ Where the documents leave timing free, the bench accepts every outcome they allo
 Sign-off draws mutants from the RTL of each level and runs every bench run against each of them. A mutant is
 caught when a run fails or hangs, and mutants proved to change no output are drawn again. A lane mutant is placed
 in every lane of the top. The results of the default draw with the twelve runs of section 2 are listed below.
+The draw on the changed RTL of release 1.3 gave the same counts and survivors at both levels.
 
 ============ ==================== ==================== ==========================
 Level        All modules (caught) Control (caught)     Survivors

@@ -185,24 +185,22 @@ foreach corner $final_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final_limits.rpt]
 
-# Worst paths through each patched cell
+# Worst paths through each pin that the patch joined
+set patched_pins [lsort -unique [lmap row $rows { format %s/%s [lindex $row 0] [lindex $row 3] }]]
 set patched_file [open [report_file eco_patched_paths.rpt] w]
 foreach corner {ss ff} {
     foreach delay {max min} {
         set worst ""
-        set worst_cell ""
-        foreach instance_name [lsort -unique [lmap row $rows { lindex $row 0 }]] {
-            set pins [get_pins -quiet $instance_name/*]
-            if {![llength $pins]} continue
-            set paths [find_timing_paths -scene $corner -path_delay $delay -through $pins -group_path_count 1]
-            foreach path $paths {
+        set worst_pin ""
+        foreach pin_name $patched_pins {
+            foreach path [find_timing_paths -scene $corner -path_delay $delay -through [get_pins $pin_name] -group_path_count 1] {
                 set slack [get_property $path slack]
-                if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_cell $instance_name }
+                if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_pin $pin_name }
             }
         }
-        puts $patched_file [format "%-2s %-5s worst slack %s ps through %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst $worst_cell]
-        if {$worst_cell ne ""} {
-            with_output_to_variable text { report_checks -scene $corner -path_delay $delay -through [get_pins $worst_cell/*] -format full_clock_expanded }
+        puts $patched_file [format "%-2s %-5s worst slack %s ps through %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst $worst_pin]
+        if {$worst_pin ne ""} {
+            with_output_to_variable text { report_checks -scene $corner -path_delay $delay -through [get_pins $worst_pin] -format full_clock_expanded }
             puts $patched_file $text
         }
     }

@@ -48,4 +48,4 @@ foreach cluster [array names extent] {
 }
 
 # Supply straps would hide the cells.
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_PNG)
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_PNG)

@@ -32,6 +32,8 @@ eco_parity_blank     ECO          +26.5      0         +9.6      0        0     
   (lane)
 eco_parity_blank     final        +52.5      0         +3.6      0        0     83665 (81%)
   (top)
+release_1_3 (lane)   ECO          +26.5      0         +9.6      0        0     5251 (54%)
+release_1_3 (top)    final        +52.5      0         +3.6      0        0     83665 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -41,7 +43,7 @@ their layouts are equal. The rows of ``spares_and_decap`` and ``release_1_2`` ar
 figures of the layouts with spares and decap, which are equal; their area counts the spares
 and not the decap. The rows of ``eco_parity_blank`` are sign-off's figures of the lane changed
 in metal on those spares and of the top laid out as in release 1.2, whose area is unchanged
-since no cell was added.
+since no cell was added. Those of ``release_1_3`` are the release run's, on equal layouts.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

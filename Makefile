@@ -2,6 +2,14 @@
 # Makefile : lane and top builds, checks and early sign-off
 # ----------------------------------------------------------------------------
 # The commands of synthesis, layout and equivalence stand in tools/flow.mk.
+
+# A speed grade (GRADE=1100) is built by the same rules, from the changed sources, in
+# folders and with constraints and settings of its own.
+GRADE ?=
+ifneq ($(GRADE),)
+include grades/$(GRADE).mk
+endif
+
 include tools/flow.mk
 include tools/eco.mk
 include tools/checks.mk
@@ -22,7 +30,7 @@ lane: $(LANE_BASE_DIR)/4_place.odb $(LANE_BASE_DIR)/reports/ir_VDD.csv $(LANE_BA
 
 # Lane through the clock tree, routing and fill, then the parity blanking change in
 # metal, to the delivered lane's GDS and picture
-lane-gds: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png $(LANE_DIR)/reports/eco_cone.txt
+lane-gds: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png $(if $(GRADE),,$(LANE_DIR)/reports/eco_cone.txt)
 
 top-synth: $(TOP_NETLIST)
 
@@ -37,22 +45,22 @@ equivalence: $(LANE_BASE_DIR)/equivalence/report.json
 early: early-lane early-top
 
 early-lane: $(LANE_BASE_DIR)/4_place.odb eco-sources
-	signoff run signoff/buc_lane.toml --early $(LANE_BASE_DIR)/4_place.def
+	signoff run signoff/$(LANE_LEVEL).toml --early $(LANE_BASE_DIR)/4_place.def
 
 # The top is judged placed, once its scan flops stand: before that scan_en reaches no
 # ring_clk flop, and the bound on its copy from clk matches no path.
 early-top: $(TOP_DIR)/4_place.odb eco-sources
-	signoff run signoff/buc.toml --early $(TOP_DIR)/4_place.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_DIR)/4_place.def
 
 # ----------------------------------------------------------------------------
 # Lane sign-off: timing alone while closing, then the whole run
 # ----------------------------------------------------------------------------
 signoff-lane-timing: lane-gds
-	signoff run signoff/buc_lane.toml --only slack,electrical,clocks,sdc,constrained,exceptions \
-	    --out $(BUILD)/signoff_lane_timing
+	signoff run signoff/$(LANE_LEVEL).toml --only slack,electrical,clocks,sdc,constrained,exceptions \
+	    --out $(BUILD)/signoff_$(LANE_LEVEL)_timing
 
 signoff-lane: lane-gds
-	signoff run signoff/buc_lane.toml
+	signoff run signoff/$(LANE_LEVEL).toml
 
 # The lane's drop is fed at the top's M7 crossings, which the drop stage writes out.
 lane-power-sources: $(LANE_BASE_DIR)/reports/ir_VDD.csv
@@ -112,10 +120,10 @@ check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-
 # Sign-off of every level, from a clean checkout to GDS, and the project's checks
 # ----------------------------------------------------------------------------
 # Every step runs whatever an earlier one gave, and the summary lists each verdict.
-SIGNOFF_STEPS = check-base-lane check-base-top check-base-faults signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
+SIGNOFF_STEPS ?= check-base-lane check-base-top check-base-faults signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
                 check-blank-fault check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault check-decap-fault \
                 flat-timing check-floorplan check-floorplan-top
-SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt
+SIGNOFF_LOG   ?= $(BUILD)/signoff_summary.txt
 
 # RELEASE=1 runs each level's sign-off at the release bars, where nothing may be open.
 RELEASE       ?= 0
@@ -136,12 +144,61 @@ signoff: lane-gds top-gds
 	@cat $(SIGNOFF_LOG)
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
-.PHONY: release signoff-lane-whole signoff-top-whole
+.PHONY: release release-layouts release-products signoff-lane-whole signoff-top-whole
+# Both products from one build folder: release 1.3 and the 1100 MHz grade. Their layouts
+# are built side by side first, since the grade's sign-off and drop-in check read release
+# 1.3's final DEFs, and then each product's steps run beside the other's.
 release:
-	$(MAKE) signoff RELEASE=1
+	$(MAKE) eco-sources
+	$(MAKE) -j2 release-layouts
+	$(MAKE) -j2 release-products
+
+release-layouts: release-layouts-1.3 release-layouts-1100
+release-layouts-1.3:
+	$(MAKE) lane-gds top-gds
+release-layouts-1100:
+	$(MAKE) GRADE=1100 lane-gds top-gds
+
+release-products: release-1.3 release-1100
+release-1.3:
+	$(MAKE) signoff RELEASE=1 > $(BUILD)/release_1.3.log 2>&1; status=$$?; tail -30 $(BUILD)/release_1.3.log; exit $$status
+release-1100:
+	$(MAKE) signoff GRADE=1100 RELEASE=1 > $(BUILD)/release_1100.log 2>&1; status=$$?; tail -30 $(BUILD)/release_1100.log; exit $$status
 
 signoff-lane-whole:
-	signoff run signoff/buc_lane.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LANE_LEVEL).toml $(SIGNOFF_FLAGS)
 
 signoff-top-whole:
-	signoff run signoff/buc.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
+# Drop-in of the grade: macros, die and bumps against release 1.3's layouts
+# ----------------------------------------------------------------------------
+# Ports, pins, their order and the outline are held by each grade level's [frozen]
+# table; this check adds the SRAMs, the lanes and the bump array.
+.PHONY: check-drop-in check-drop-in-fault
+RELEASED_LANE_DEF = $(BUILD)/buc_lane_eco/final.def
+RELEASED_TOP_DEF  = $(BUILD)/buc/final.def
+DROP_IN_DIR       = $(CHECKS_DIR)/drop_in
+
+# $(1) released DEF, $(2) grade DEF, $(3) masters, $(4) report, $(5) further options
+check_drop_in = python3 scripts/check_drop_in.py --released $(1) --grade $(2) --masters $(3) --report $(4) $(5)
+
+check-drop-in: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@mkdir -p $(DROP_IN_DIR)
+	$(call check_drop_in,$(RELEASED_LANE_DEF),$(LANE_DIR)/final.def,fakeram_256x64,$(DROP_IN_DIR)/lane.txt)
+	$(call check_drop_in,$(RELEASED_TOP_DEF),$(TOP_DIR)/final.def,buc_lane,$(DROP_IN_DIR)/top.txt,\
+	    --released-config signoff/buc.toml --grade-config signoff/$(TOP_LEVEL).toml)
+
+# A copy of the lane's DEF with its first SRAM one site to the east must fail.
+check-drop-in-fault: $(LANE_DIR)/final.odb
+	@mkdir -p $(DROP_IN_DIR)
+	awk '!moved && / fakeram_256x64 .*\( [0-9]+ / { match($$0, /\( [0-9]+ /); \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3) + 54; $$0 = substr($$0, 1, RSTART - 1) "( " x " " substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	    $(LANE_DIR)/final.def > $(DROP_IN_DIR)/moved_sram.def
+	@if $(call check_drop_in,$(RELEASED_LANE_DEF),$(DROP_IN_DIR)/moved_sram.def,fakeram_256x64,$(DROP_IN_DIR)/fault.txt) \
+	        > $(DROP_IN_DIR)/fault.log 2>&1; then \
+	    echo "FAIL  the drop-in check passed a lane with a moved SRAM"; exit 1; \
+	fi
+	@grep '^FAIL  macros' $(DROP_IN_DIR)/fault.log
+	@echo "the drop-in check fails on a moved SRAM"

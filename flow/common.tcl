@@ -7,6 +7,15 @@ set level     $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set flow_dir  [file dirname [info script]]
 source $flow_dir/$level/settings.tcl
+# A speed grade's own settings follow the level's.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { source $flow_dir/$level/grade_$::env(GRADE).tcl }
+
+# Repair options that only a grade sets
+foreach {name value} {setup_repair_options {} hold_repair_options {} repair_effort {} tree_hold_repair 1 trim_setup_target 0 trim_hold_margin {}} {
+    if {![info exists $name]} { set $name $value }
+}
+if {$trim_hold_margin eq ""} { set trim_hold_margin $hold_margin }
+if {$repair_effort ne ""} { set_effort $repair_effort }
 
 # ----------------------------------------------------------------------------
 # Libraries

@@ -116,8 +116,8 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

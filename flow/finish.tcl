@@ -5,7 +5,8 @@ source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
 set final_corners {ss tt ff}
-open_stage 7_route $final_corners
+# A grade's timing ECO stage comes between the route and the fill.
+open_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_route"}] $final_corners
 set block [ord::get_db_block]
 
 # Fill every row gap

@@ -54,8 +54,9 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+# A grade may leave hold to the global route's wires, which placement estimates overstate.
+if {$tree_hold_repair} { repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options }
 detailed_placement
 check_placement -verbose
 global_connect

@@ -57,13 +57,19 @@ if {$core_width < $bank_row} {
     set core_height [expr {$core_area / $core_width}]
 }
 set sites [expr {int(ceil($core_width / $site_width))}]
+# A drop-in keeps the outline of the lane that it replaces, whatever its cell area.
+if {[info exists fixed_core]} {
+    lassign $fixed_core sites fixed_rows
+    set core_height [expr {$fixed_rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 
 # The SRAM's M4 pins sit on the M4 track grid only where its origin lies on 0.048 um,
 # so the bank row's place and the row count are chosen together, with the least gap to the core top.
 set rows_target [expr {int(round($core_height / $row_height))}]
 set best_gap 1e9
-for {set rows [expr {$rows_target - 4}]} {$rows <= $rows_target + 4} {incr rows} {
+set rows_span [expr {[info exists fixed_core] ? 0 : 4}]
+for {set rows [expr {$rows_target - $rows_span}]} {$rows <= $rows_target + $rows_span} {incr rows} {
     set core_top [expr {$core_margin + $rows * $row_height}]
     set step [expr {int(floor(($core_top - $sram_height - $core_margin) / $row_height))}]
     while {$step > 0} {

@@ -2,7 +2,7 @@
 # checks.mk : scan, reset, BIST, credit and cell mix check commands
 # ----------------------------------------------------------------------------
 
-CHECKS_DIR    = $(BUILD)/checks
+CHECKS_DIR   ?= $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_SEED   ?= 1
 CHECK_LIMIT   = timeout 900
@@ -251,8 +251,11 @@ endef
 
 SPARES_LANE_DB ?= $(LANE_DIR)/final.odb
 
+# Spares that a metal-only change took, by its patch table
+SPARES_PATCH_TABLE ?= $(ECO_TABLE)
+
 check-spares-lane:
-	$(call check_spares,buc_lane,$(SPARES_LANE_DB),$(SPARES_DIR)/buc_lane.txt,$(ECO_TABLE))
+	$(call check_spares,buc_lane,$(SPARES_LANE_DB),$(SPARES_DIR)/buc_lane.txt,$(SPARES_PATCH_TABLE))
 
 check-spares-top:
 	$(call check_spares,buc,$(TOP_DIR)/final.odb,$(SPARES_DIR)/buc.txt)

@@ -7,7 +7,8 @@
 ECO_SRC        = $(BUILD)/eco/src
 ECO_DIFF       = eco/parity_blank.diff
 ECO_TABLE      = eco/parity_blank_spares.tsv
-ECO_TREE_FILES = $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv sim/*.sv)) design.json designs/buc_lane.json
+ECO_DESIGNS    = design.json designs/buc_lane.json
+ECO_TREE_FILES = $(RTL_FILES) $(sort $(wildcard model/*.sv tb/*.sv sim/*.sv)) $(ECO_DESIGNS)
 ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_APPLIED    = $(ECO_SRC)/applied.txt
 eco_stamp      = $(LANE_DIR)/stamps/$(1)
@@ -20,14 +21,19 @@ eco_stamp      = $(LANE_DIR)/stamps/$(1)
 .PHONY: eco-sources
 eco-sources: $(ECO_APPLIED)
 
-$(ECO_APPLIED): $(ECO_TREE_FILES) $(ECO_DIFF)
+# The 1100 MHz grade's design files are the changed ones at its period.
+$(ECO_APPLIED): $(ECO_TREE_FILES) $(ECO_DIFF) scripts/grade_designs.py
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_TREE_FILES) $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_DIFF)
-	sed -i -E 's#"(rtl|model|tb|sim)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json $(ECO_SRC)/designs/buc_lane.json
+	sed -i -E 's#"(rtl|model|tb|sim)/#"$(ECO_SRC)/\1/#' $(addprefix $(ECO_SRC)/,$(ECO_DESIGNS))
+	python3 scripts/grade_designs.py --tree $(ECO_SRC) --grade 1100 --period-ns 0.909
 	cd $(ECO_SRC) && find . -type f ! -name applied.txt | LC_ALL=C sort | xargs sha256sum > applied.txt.new && mv applied.txt.new applied.txt
 
 $(addprefix $(ECO_SRC)/,$(ECO_TREE_FILES)): $(ECO_APPLIED)
+
+# A speed grade synthesizes the changed sources afresh and takes no metal-only stage.
+ifeq ($(GRADE),)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the changed RTL, and the changed cone against the base netlist
@@ -83,3 +89,5 @@ $(LANE_DIR)/final.gds: $(call eco_stamp,gds)
 $(LANE_DIR)/final.png: $(LANE_DIR)/final.odb flow/buc_lane/eco_picture.tcl $(ECO_TABLE)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_DIR)/final.def PICTURE_PNG=$@ ECO_PATCH=$(ECO_TABLE) \
 	    openroad -no_splash -exit flow/buc_lane/eco_picture.tcl > $(LANE_DIR)/final_picture.log 2>&1
+
+endif

@@ -25,22 +25,30 @@ SRAM_MODEL ?= $(firstword $(wildcard rtl/fakeram_256x64.sv sim/fakeram_256x64.sv
 # ----------------------------------------------------------------------------
 # Synthesis reads every RTL file and takes the level's top from them.
 RTL_FILES    = $(sort $(wildcard rtl/*.sv))
-SOURCES_FILE = $(BUILD)/flow/sources.f
+SOURCES_FILE ?= $(BUILD)/flow/sources.f
+# Synthesis takes the released RTL, or a grade's changed sources.
+SYNTH_RTL    ?= $(RTL_FILES)
+
+# Sign-off configuration of each level, signoff/NAME.toml
+LANE_LEVEL ?= buc_lane
+TOP_LEVEL  ?= buc
+# $(1) buc or buc_lane: that level's configuration
+level_config = signoff/$(if $(filter buc,$(1)),$(TOP_LEVEL),$(LANE_LEVEL)).toml
 
 # The list is rewritten only when it changes.
 $(SOURCES_FILE): FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
+	@printf '%s\n' $(SYNTH_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The lane as released at 1.2, rebuilt, and the lane as delivered: the same routed
 # lane with the parity blanking change made in metal (eco.mk)
-LANE_BASE_DIR = $(BUILD)/buc_lane
-LANE_DIR      = $(BUILD)/buc_lane_eco
-LANE_MODE_SDC = constraints/buc_lane/func.sdc constraints/buc_lane/budgets.sdc
+LANE_BASE_DIR ?= $(BUILD)/buc_lane
+LANE_DIR      ?= $(BUILD)/buc_lane_eco
+LANE_MODE_SDC ?= constraints/buc_lane/func.sdc constraints/buc_lane/budgets.sdc
 # Layout times the functional and BIST modes together.
-LANE_FLOW_SDC = constraints/buc_lane/flow.sdc constraints/buc_lane/budgets.sdc
-LANE_SETTINGS = flow/common.tcl flow/buc_lane/settings.tcl
+LANE_FLOW_SDC ?= constraints/buc_lane/flow.sdc constraints/buc_lane/budgets.sdc
+LANE_SETTINGS ?= flow/common.tcl flow/buc_lane/settings.tcl
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -65,7 +73,7 @@ endef
 # ----------------------------------------------------------------------------
 LANE_NETLIST = $(LANE_BASE_DIR)/synth/buc_lane.v
 
-$(call stamp,synth): $(SOURCES_FILE) $(RTL_FILES) $(LANE_MODE_SDC) tools/synth.tcl FORCE
+$(call stamp,synth): $(SOURCES_FILE) $(SYNTH_RTL) $(LANE_MODE_SDC) tools/synth.tcl FORCE
 	$(update_stamp)
 
 $(LANE_NETLIST): $(call stamp,synth)
@@ -191,15 +199,15 @@ $(LANE_BASE_DIR)/final.png: $(call stamp,final_png)
 # ----------------------------------------------------------------------------
 # Lane equivalence, placed netlist against the RTL
 # ----------------------------------------------------------------------------
-LANE_EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/buc_lane/equivalence
+LANE_EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/$(notdir $(LANE_BASE_DIR))/equivalence
 
-$(call stamp,equivalence): $(LANE_BASE_DIR)/4_place.odb $(SOURCES_FILE) $(RTL_FILES) $(SRAM_MODEL) tools/equivalence.tcl FORCE
+$(call stamp,equivalence): $(LANE_BASE_DIR)/4_place.odb $(SOURCES_FILE) $(SYNTH_RTL) $(SRAM_MODEL) tools/equivalence.tcl FORCE
 	$(update_stamp)
 
 $(LANE_BASE_DIR)/equivalence/report.json: $(call stamp,equivalence)
 	rm -rf $(LANE_EQUIV_DIR) && mkdir -p $(LANE_EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top buc_lane $(addprefix --lib ,$(CELL_LIBS_SS)) --blackbox fakeram_256x64 \
-	    --remove-port scan_out -o $(LANE_EQUIV_DIR)/in/ref.v $(sort $(RTL_FILES) $(SRAM_MODEL)) 2> $(LANE_EQUIV_DIR)/ref.log
+	    --remove-port scan_out -o $(LANE_EQUIV_DIR)/in/ref.v $(sort $(SYNTH_RTL) $(SRAM_MODEL)) 2> $(LANE_EQUIV_DIR)/ref.log
 	tclsh tools/equivalence.tcl buc_lane $(LANE_BASE_DIR)/4_place.v $(LANE_BASE_DIR)/synth/stages \
 	    $(LANE_EQUIV_DIR) "$(CELL_LIBS_SS)"
 	cd $(LANE_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1
@@ -207,14 +215,14 @@ $(LANE_BASE_DIR)/equivalence/report.json: $(call stamp,equivalence)
 # ----------------------------------------------------------------------------
 # Top synthesis, the lane as a black box until its views exist
 # ----------------------------------------------------------------------------
-TOP_DIR      = $(BUILD)/buc
-TOP_MODE_SDC = constraints/buc/func.sdc constraints/buc/budgets.sdc
+TOP_DIR      ?= $(BUILD)/buc
+TOP_MODE_SDC ?= constraints/buc/func.sdc constraints/buc/budgets.sdc
 # Layout times the functional mode with scan_en free.
-TOP_FLOW_SDC = constraints/buc/flow.sdc constraints/buc/budgets.sdc
+TOP_FLOW_SDC ?= constraints/buc/flow.sdc constraints/buc/budgets.sdc
 TOP_NETLIST  = $(TOP_DIR)/synth/buc.v
 LANE_VIEW_SS = $(wildcard $(LANE_BASE_DIR)/views/buc_lane_ss.lib)
 
-$(call stamp,top_synth): $(SOURCES_FILE) $(RTL_FILES) $(TOP_MODE_SDC) tools/synth.tcl FORCE
+$(call stamp,top_synth): $(SOURCES_FILE) $(SYNTH_RTL) $(TOP_MODE_SDC) tools/synth.tcl FORCE
 	$(update_stamp)
 
 $(TOP_NETLIST): $(call stamp,top_synth)

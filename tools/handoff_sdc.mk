@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 # Paths are built from BUILD alone, so that this file reads the same before or after
 # top.mk. Each hand-off file and each check session is one OpenSTA session.
-SDC_HANDOFF  = $(BUILD)/handoff
+SDC_HANDOFF  ?= $(BUILD)/handoff
 SDC_CHECKS   = $(SDC_HANDOFF)/checks
-SDC_SESSIONS = $(BUILD)/checks/handoff_sdc
+SDC_SESSIONS ?= $(BUILD)/checks/handoff_sdc
 SDC_LEVELS   = buc buc_lane
 SDC_MODES    = func shift bist
 SDC_CORNERS  = ss ff
@@ -21,7 +21,7 @@ HANDOFF_SDC_SPLIT ?= ss ff
 # $(1) level, $(2) mode: the constraint files that sign-off reads in that mode, in order
 sdc_mode_files = $(shell $(SDC_PYTHON) -c 'import sys, tomllib; \
     modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
-    print(*[name for mode in modes if mode["name"] == sys.argv[2] for name in mode["sdc"]])' signoff/$(1).toml $(2))
+    print(*[name for mode in modes if mode["name"] == sys.argv[2] for name in mode["sdc"]])' $(call level_config,$(1)) $(2))
 $(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(eval SDC_FILES_$(level)_$(mode) := $(call sdc_mode_files,$(level),$(mode)))))
 
 # The kit's sequential cells, with the when condition taken off the clock gates' clock
@@ -63,7 +63,7 @@ sdc_compare = $(SDC_PYTHON) scripts/compare_handoff_sdc.py --handoff $(1) --proj
 # ----------------------------------------------------------------------------
 # $(1) level, $(2) mode, $(3) file, $(4) corners that the file serves
 define sdc_file_rule
-$(3): $(call sdc_design_files,$(1)) $(SDC_FILES_$(1)_$(2)) signoff/$(1).toml scripts/write_handoff_sdc.tcl
+$(3): $(call sdc_design_files,$(1)) $(SDC_FILES_$(1)_$(2)) $(call level_config,$(1)) scripts/write_handoff_sdc.tcl
 	@mkdir -p $$(@D) $(SDC_SESSIONS)
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(4)" SDC_FILES="$(SDC_FILES_$(1)_$(2))" HANDOFF_SDC=$$@ \
 	    $(call sdc_design,$(1)) $(SDC_TIMER) scripts/write_handoff_sdc.tcl > $(SDC_SESSIONS)/write_$(1)_$$(basename $$(@F)).log 2>&1 \
@@ -85,7 +85,7 @@ $(SDC_SESSIONS)/$(1)_$(2)_$(3)_handoff.txt: $(call sdc_file,$(1),$(2),$(3)) $(ca
 	@mkdir -p $$(@D)
 	$$(call sdc_session,$(1),$(3),$$<,$$@)
 
-$(SDC_SESSIONS)/$(1)_$(2)_$(3)_project.txt: $(SDC_FILES_$(1)_$(2)) signoff/$(1).toml $(call sdc_design_files,$(1)) scripts/check_handoff_sdc.tcl
+$(SDC_SESSIONS)/$(1)_$(2)_$(3)_project.txt: $(SDC_FILES_$(1)_$(2)) $(call level_config,$(1)) $(call sdc_design_files,$(1)) scripts/check_handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	$$(call sdc_session,$(1),$(3),$(SDC_FILES_$(1)_$(2)),$$@)
 
@@ -116,7 +116,7 @@ handoff-sdc: $(HANDOFF_STANDALONE_SDC) $(HANDOFF_SDC_REPORTS)
 # ports without their first input delay in func (their setup paths timed in the
 # project's run only), and the lane's drive ports without their output delays in func
 # (unconstrained endpoints).
-SDC_FAULTS = $(BUILD)/checks/handoff_sdc_faults
+SDC_FAULTS ?= $(BUILD)/checks/handoff_sdc_faults
 
 # $(1) hand-off file, $(2) command, $(3) port name in it, $(4) how many to leave out (0 for
 # all), $(5) the copy; a command goes on over each line that ends in a backslash.

@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------------
 # Paths are built from flow.mk's folders alone, so that this file reads the same before
 # or after top.mk, whose commands the recipes use.
-SHIFT_HANDOFF    = $(BUILD)/handoff
+SHIFT_HANDOFF   ?= $(BUILD)/handoff
 SHIFT_CHECKS     = $(SHIFT_HANDOFF)/checks
 SHIFT_CORNERS    = ss ff
-LANE_SHIFT_SDC   = constraints/buc_lane/shift.sdc constraints/buc_lane/budgets.sdc
-TOP_SHIFT_SDC    = constraints/buc/shift.sdc constraints/buc/budgets.sdc
+LANE_SHIFT_SDC  ?= constraints/buc_lane/shift.sdc constraints/buc_lane/budgets.sdc
+TOP_SHIFT_SDC   ?= constraints/buc/shift.sdc constraints/buc/budgets.sdc
 LANE_SHIFT_VIEWS = $(TOP_DIR)/lane_views/shift
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ BENCH_RTL     ?= $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(
 BENCH_TESTS   := workload ring ring_frames core_reset ring_reset reset_sweep mbist overrun clamp load_stream parity_blank parity_random \
                  loader_errors mbist_defect
 BENCH_SEED    ?= 1
-BENCH_PERIOD  := 1
+BENCH_PERIOD  ?= 1
 BENCH_DEFECT  ?= 4.1,7.0
 BENCH_ARGS     = +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) $(if $(filter mbist_defect,$*),+sram_defect=$(BENCH_DEFECT))
 

@@ -14,7 +14,7 @@ LANE_VIEW_CORNERS     = ss tt ff
 LANE_BASE_VIEWS       = $(TOP_DIR)/lane_views
 LANE_BASE_LIBS        = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_BASE_VIEWS)/buc_lane_$(corner).lib)
 LANE_BASE_LEF         = $(LANE_BASE_VIEWS)/buc_lane.lef
-LANE_VIEWS            = $(TOP_DIR)/lane_eco_views
+LANE_VIEWS           ?= $(TOP_DIR)/lane_eco_views
 LANE_LIBS             = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/buc_lane_$(corner).lib)
 LANE_LEF              = $(LANE_VIEWS)/buc_lane.lef
 
@@ -40,8 +40,11 @@ VIEW_SCRIPTS = flow/common.tcl flow/buc_lane/settings.tcl flow/buc_lane/views.tc
 $(call top_stamp,lane_base_views): $(lane_base_final_if_missing) $(VIEW_SCRIPTS) FORCE
 	$(call update_top_stamp,$(LANE_BASE_FINAL))
 
+# A grade's top takes the views of the lane that it delivers throughout.
+ifneq ($(LANE_VIEWS),$(LANE_BASE_VIEWS))
 $(call top_stamp,lane_views): $(lane_final_if_missing) $(VIEW_SCRIPTS) FORCE
 	$(call update_top_stamp,$(LANE_FINAL))
+endif
 
 # One session a corner, so that no view takes another corner's delays.
 # $(1) lane folder, $(2) views folder
@@ -56,15 +59,19 @@ endef
 $(LANE_BASE_VIEWS)/buc_lane_%.lib: $(call top_stamp,lane_base_views)
 	$(call lane_views,$(LANE_BASE_DIR),$(LANE_BASE_VIEWS))
 
+ifneq ($(LANE_VIEWS),$(LANE_BASE_VIEWS))
 $(LANE_VIEWS)/buc_lane_%.lib: $(call top_stamp,lane_views)
 	$(call lane_views,$(LANE_DIR),$(LANE_VIEWS))
+endif
 
 # The slow corner's session also writes the abstract.
 $(LANE_BASE_LEF): $(LANE_BASE_VIEWS)/buc_lane_ss.lib
 	test -s $@
 
+ifneq ($(LANE_VIEWS),$(LANE_BASE_VIEWS))
 $(LANE_LEF): $(LANE_VIEWS)/buc_lane_ss.lib
 	test -s $@
+endif
 
 # ----------------------------------------------------------------------------
 # Top synthesis against the lane's slow view
@@ -77,7 +84,7 @@ $(TOP_NETLIST): $(LANE_VIEW_SS)
 # ----------------------------------------------------------------------------
 TOP_STAGE = LEVEL=buc LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_FLOW_SDC)" \
             LANE_VIEWS=$(LANE_BASE_VIEWS) $(LAYOUT)
-TOP_SETTINGS = flow/common.tcl flow/buc/settings.tcl
+TOP_SETTINGS ?= flow/common.tcl flow/buc/settings.tcl
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(LANE_BASE_LEF) $(LANE_BASE_LIBS) $(TOP_SETTINGS) flow/buc/floorplan.tcl $(TOP_FLOW_SDC)
 	$(TOP_STAGE) -log $(TOP_DIR)/1_floorplan.log -exit flow/buc/floorplan.tcl
@@ -111,14 +118,14 @@ $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 # The [power] table of signoff/buc.toml is replaced by the one that the grid stage wrote.
 top-power-sources: $(TOP_DIR)/bump_sources.toml
-	tclsh flow/buc/splice_power.tcl signoff/buc.toml $<
+	tclsh flow/buc/splice_power.tcl signoff/$(TOP_LEVEL).toml $<
 
 # ----------------------------------------------------------------------------
 # Floorplan check of the placed top
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/reports/check_floorplan.txt: $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_sources.toml scripts/check_floorplan.tcl
 	LEVEL=buc LEVEL_DIR=$(TOP_DIR) PLACED_DB=$(TOP_DIR)/4_place.odb LANE_VIEWS=$(LANE_BASE_VIEWS) \
-	    SIGNOFF_CONFIG=signoff/buc.toml $(LAYOUT) -exit scripts/check_floorplan.tcl > $@.tmp 2>&1 || { grep -v '^read' $@.tmp; exit 1; }
+	    SIGNOFF_CONFIG=signoff/$(TOP_LEVEL).toml $(LAYOUT) -exit scripts/check_floorplan.tcl > $@.tmp 2>&1 || { grep -v '^read' $@.tmp; exit 1; }
 	grep -v '^read' $@.tmp > $@ && rm $@.tmp
 
 # ----------------------------------------------------------------------------
@@ -137,9 +144,18 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_global_route.odb $(TOP_SETTINGS) flow/route
 	$(TOP_STAGE) -log $(TOP_DIR)/7_route.log -exit flow/route.tcl
 	$(call check_constraints,$(TOP_DIR)/7_route.log)
 
+# A grade trims, on the extracted wires of the routed top, the hold buffers that slow its
+# port paths (flow/timing_eco.tcl), and fills after that.
+TOP_TIMING_ECO ?= 0
+TOP_ROUTED      = $(if $(filter 1,$(TOP_TIMING_ECO)),7_eco,7_route)
+
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_SETTINGS) flow/timing_eco.tcl flow/hold_trim.tcl
+	$(TOP_STAGE) -log $(TOP_DIR)/7_eco.log -exit flow/timing_eco.tcl
+	$(call check_constraints,$(TOP_DIR)/7_eco.log)
+
 # Fill, then final.odb, final.def, final.v and final.spef, with the extracted reports
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_route.odb $(TOP_SETTINGS) flow/finish.tcl flow/buc/finish.tcl flow/buc/clock_arrivals.tcl
-	$(TOP_STAGE) -log $(TOP_DIR)/8_fill.log -exit flow/buc/finish.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/finish.tcl flow/buc/finish.tcl flow/buc/clock_arrivals.tcl
+	$(if $(filter 1,$(TOP_TIMING_ECO)),FINISH_FROM=$(TOP_ROUTED)) $(TOP_STAGE) -log $(TOP_DIR)/8_fill.log -exit flow/buc/finish.tcl
 	$(call check_constraints,$(TOP_DIR)/8_fill.log)
 
 # ----------------------------------------------------------------------------
@@ -210,7 +226,7 @@ $(TOP_DIR)/reports/final_ir_VDD.csv: $(TOP_DIR)/final.odb $(TOP_DIR)/bump_source
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels: GDS, LEF, Liberty a corner, netlists, SPEF, SDC
 # ----------------------------------------------------------------------------
-HANDOFF_DIR       = $(BUILD)/handoff
+HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_CHECKS    = $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS   = ss tt ff
 HANDOFF_LIBS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/buc_$(corner).lib)
@@ -281,17 +297,17 @@ check_liberty = $(HANDOFF_PYTHON) scripts/check_liberty_flat.py --view $(1) --fl
 # that it places, $(5) report; the read-back files go beside the report.
 check_database = DATABASE=$(2) SUMMARY=$(basename $(5))_summary.txt ROUNDTRIP_DEF=$(basename $(5))_roundtrip.def \
     $(LAYOUT) -exit scripts/read_database.tcl > $(basename $(5)).log 2>&1 || { tail -3 $(basename $(5)).log; exit 1; }; \
-    $(HANDOFF_PYTHON) scripts/check_database.py --config signoff/$(1).toml --design $(1) --database $(2) \
+    $(HANDOFF_PYTHON) scripts/check_database.py --config $(call level_config,$(1)) --design $(1) --database $(2) \
     --def $(HANDOFF_DIR)/$(1).def --built $(3) --summary $(basename $(5))_summary.txt \
     --roundtrip $(basename $(5))_roundtrip.def $(addprefix --block-lef ,$(4)) --report $(5)
 
 # Each database against the files that its level's sign-off read, read back alone
 DATABASE_CHECK_INPUTS = scripts/read_database.tcl scripts/check_database.py
-$(HANDOFF_CHECKS)/database_buc.txt: $(addprefix $(HANDOFF_DIR)/,buc.odb buc.def buc_lane.lef) signoff/buc.toml $(DATABASE_CHECK_INPUTS)
+$(HANDOFF_CHECKS)/database_buc.txt: $(addprefix $(HANDOFF_DIR)/,buc.odb buc.def buc_lane.lef) signoff/$(TOP_LEVEL).toml $(DATABASE_CHECK_INPUTS)
 	@mkdir -p $(@D)
 	$(call check_database,buc,$<,$(TOP_DIR)/final.odb,$(HANDOFF_DIR)/buc_lane.lef,$@)
 
-$(HANDOFF_CHECKS)/database_buc_lane.txt: $(addprefix $(HANDOFF_DIR)/,buc_lane.odb buc_lane.def) signoff/buc_lane.toml $(DATABASE_CHECK_INPUTS)
+$(HANDOFF_CHECKS)/database_buc_lane.txt: $(addprefix $(HANDOFF_DIR)/,buc_lane.odb buc_lane.def) signoff/$(LANE_LEVEL).toml $(DATABASE_CHECK_INPUTS)
 	@mkdir -p $(@D)
 	$(call check_database,buc_lane,$<,$(LANE_DIR)/final.odb,$(SRAM_LEF),$@)
 
@@ -301,9 +317,11 @@ $(HANDOFF_CHECKS)/abstract_%.txt: $(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.gds scri
 	$(call check_abstract,$<,$(word 2,$^),$@)
 
 # The netlist and GDS against the files that each level's sign-off names
-$(HANDOFF_CHECKS)/netlist_%.txt: $(HANDOFF_DIR)/%.v $(HANDOFF_DIR)/%.gds signoff/%.toml scripts/check_signoff_netlist.py
+$(HANDOFF_CHECKS)/netlist_buc.txt: signoff/$(TOP_LEVEL).toml
+$(HANDOFF_CHECKS)/netlist_buc_lane.txt: signoff/$(LANE_LEVEL).toml
+$(HANDOFF_CHECKS)/netlist_%.txt: $(HANDOFF_DIR)/%.v $(HANDOFF_DIR)/%.gds scripts/check_signoff_netlist.py
 	@mkdir -p $(@D)
-	$(call check_netlist,signoff/$*.toml,$<,$(word 2,$^),$@)
+	$(call check_netlist,$(call level_config,$*),$<,$(word 2,$^),$@)
 
 # The top's view placed as a cell against the flat top and lanes, port by port
 $(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF_DIR)/buc_%.lib $(addprefix $(HANDOFF_DIR)/,buc.v buc.spef buc_lane.v buc_lane.spef) \
@@ -337,7 +355,7 @@ check-handoff-faults: check-handoff-sdc-fault check-handoff-shift-fault $(HANDOF
 	    > $(HANDOFF_FAULTS)/abstract.log 2>&1
 	grep -E '^FAIL  pin .*: no pin shape' $(HANDOFF_FAULTS)/abstract.txt
 	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx3_ASAP7_75t_R /' $(HANDOFF_DIR)/buc.v > $(HANDOFF_FAULTS)/buc.v
-	@! $(call check_netlist,signoff/buc.toml,$(HANDOFF_FAULTS)/buc.v,$(HANDOFF_DIR)/buc.gds,$(HANDOFF_FAULTS)/netlist.txt) \
+	@! $(call check_netlist,signoff/$(TOP_LEVEL).toml,$(HANDOFF_FAULTS)/buc.v,$(HANDOFF_DIR)/buc.gds,$(HANDOFF_FAULTS)/netlist.txt) \
 	    > $(HANDOFF_FAULTS)/netlist.log 2>&1
 	grep -E '^FAIL  (netlist|cells)' $(HANDOFF_FAULTS)/netlist.txt
 	perl -pe 's/(-?[0-9]+(\.[0-9]+)?)/$$1 + 10/ge if /^ *(values\(|")/' $(HANDOFF_DIR)/buc_ss.lib > $(HANDOFF_FAULTS)/buc_ss.lib
@@ -352,9 +370,9 @@ check-handoff-faults: check-handoff-sdc-fault check-handoff-shift-fault $(HANDOF
 # ----------------------------------------------------------------------------
 # The top's own cells take the power of the top's sign-off run, and the lane's drop
 # that of the lane's run, both on the workload.
-GRID_NOTE_DIR      ?= $(BUILD)/buc/grid_note
-GRID_TOP_SIGNOFF   ?= $(BUILD)/signoff/buc
-GRID_LANE_SIGNOFF  ?= $(BUILD)/signoff/buc_lane
+GRID_NOTE_DIR      ?= $(TOP_DIR)/grid_note
+GRID_TOP_SIGNOFF   ?= $(BUILD)/signoff/$(TOP_LEVEL)
+GRID_LANE_SIGNOFF  ?= $(BUILD)/signoff/$(LANE_LEVEL)
 GRID_TOP_DIR       ?= $(TOP_DIR)
 
 .PHONY: grid-note
@@ -365,7 +383,7 @@ GRID_ACTIVITY_FROM_NS ?= 18131
 $(GRID_NOTE_DIR)/lane_activity.csv: $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv scripts/lane_activity.py
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv > $(@D)/activity_files.f
-	$(POPPY) sim --threads 4 -f $(@D)/activity_files.f --top $(BENCH_TOP) --seed 1 +test=workload +seed=1 +period_ns=1 \
+	$(POPPY) sim --threads 4 -f $(@D)/activity_files.f --top $(BENCH_TOP) --seed 1 +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) \
 	    +activity=$(@D)/workload.vcd +activity_from_ns=$(GRID_ACTIVITY_FROM_NS) > $(@D)/activity.log 2>&1
 	grep -q '^BENCH PASS' $(@D)/activity.log
 	python3 scripts/lane_activity.py $(@D)/workload.vcd > $@

@@ -11,7 +11,7 @@ source $flow_dir/$level/settings.tcl
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { source $flow_dir/$level/grade_$::env(GRADE).tcl }
 
 # Repair options that only a grade sets
-foreach {name value} {setup_repair_options {} hold_repair_options {} repair_effort {} tree_hold_repair 1 trim_setup_target 0 trim_hold_margin {}} {
+foreach {name value} {setup_repair_options {} hold_repair_options {} repair_effort {} tree_hold_repair 1 trim_setup_target 0 trim_hold_margin {} decap_clear_x 3.0 decap_clear_y 0.6} {
     if {![info exists $name]} { set $name $value }
 }
 if {$trim_hold_margin eq ""} { set trim_hold_margin $hold_margin }

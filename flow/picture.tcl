@@ -8,5 +8,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 if {[info exists ::env(BLOCK_LEF)]} { read_lef $::env(BLOCK_LEF) }
 read_def $::env(PICTURE_DEF)
 
-# Supply straps would hide the cells.
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# Supply straps would hide the cells. A record's picture may leave out the signal wires too.
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {[info exists ::env(PICTURE_CELLS_ONLY)]} { lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false} }
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width {*}$options $::env(PICTURE_PNG)

@@ -38,8 +38,36 @@ dict for {name pins} $trimmed {
 }
 
 # Hold padding where the routed clock tree leaves an end under the margin
-# Every placed cell is locked, so only the new buffers move, into the rows that the trim
-# freed. The nets of each new buffer are routed anew.
+# The decap cells beside each such end make room, so that its buffer stands next to it
+# and no long wire breaks the slew limit. Every placed cell is locked, so only the new
+# buffers move. The nets of each new buffer are routed anew.
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round($decap_clear_x * $dbu)}]
+set reach_y [expr {round($decap_clear_y * $dbu)}]
+set hold_ends {}
+foreach scene $route_corners {
+    foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $trim_hold_margin] {
+        set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+        if {[llength $cell]} { dict set hold_ends [get_full_name $cell] 1 }
+    }
+}
+set cleared 0
+foreach name [dict keys $hold_ends] {
+    set end [$block findInst $name]
+    if {$end eq "NULL"} continue
+    lassign [$end getLocation] end_x end_y
+    foreach inst [$block getInsts] {
+        if {![string match DECAP* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $end_x) <= $reach_x && abs($y - $end_y) <= $reach_y} {
+            odb::dbInst_destroy $inst
+            incr cleared
+        }
+    }
+}
+puts "Timing ECO: [dict size $hold_ends] ends under the hold margin, $cleared decap cells cleared beside them"
+
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set locked {}
@@ -59,6 +87,46 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Timing ECO: $padded hold buffers added"
+
+# Decap cells again in the row space that the trim and the clearing left, ahead of the
+# route, as in the routing stage. Where the placer leaves a run of plain filler that a
+# decap would fit, the run is cleared and filled again, the decap then taking it.
+proc filler_runs {block width} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst [string match FILLER* [[$inst getMaster] getName]]]
+    }
+    set runs {}
+    dict for {y cells} $rows {
+        set run {}
+        set run_start 0
+        set run_end 0
+        foreach cell [concat [lsort -integer -index 0 $cells] {{0 0 {} 0}}] {
+            lassign $cell x end inst plain
+            if {$plain && [llength $run] && $x == $run_end} {
+                lappend run $inst
+                set run_end $end
+                continue
+            }
+            if {[llength $run] && $run_end - $run_start >= $width} { lappend runs $run }
+            set run [expr {$plain ? [list $inst] : {}}]
+            set run_start $x
+            set run_end $end
+        }
+    }
+    return $runs
+}
+set decap_width [tcl::mathfunc::min {*}[lmap name $decap_cells { [[ord::get_db] findMaster $name] getWidth }]]
+filler_placement [concat $decap_cells $filler_cells]
+for {set round 1} {$round <= 3} {incr round} {
+    set runs [filler_runs $block $decap_width]
+    puts "Timing ECO: fill round $round, [llength $runs] runs of plain filler that a decap fits"
+    if {![llength $runs]} break
+    foreach run $runs { foreach inst $run { odb::dbInst_destroy $inst } }
+    filler_placement [concat $decap_cells $filler_cells]
+}
+global_connect
 foreach net_name [dict keys $rerouted] {
     set wire [[$block findNet $net_name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

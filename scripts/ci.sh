@@ -9,7 +9,8 @@
 # netlist is then proved equal to the RTL, the placed lane is held to the floorplan
 # and scan targets, and each level's constraints go through the early sign-off on
 # the placed level. The routed lane is held to release 1.2's and takes the parity
-# blanking change in metal.
+# blanking change in metal. The 1100 MHz grade goes through its lane's routing and the
+# early sign-off of its lane and its placed top beside them.
 
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/ci
@@ -46,6 +47,17 @@ lane_pid=$!
 function_checks buc > build/ci/function_buc.out 2>&1 &
 top_pid=$!
 
+# The 1100 MHz grade, in the background: its lane through routing, for the timing views
+# on which its top is placed, and the early sign-off of both its levels.
+grade_early() {
+    for target in lane lane-gds lane-views top early-lane early-top; do
+        echo "=== grade: make GRADE=1100 $target"
+        make GRADE=1100 $target || return 1
+    done
+}
+grade_early > build/ci/grade_early.log 2>&1 &
+grade_pid=$!
+
 # Sign-off's bench takes no bind, so the knot store checkers run in the project's own
 # bench build, in both simulators.
 step "testbench with its checkers" make bench
@@ -69,6 +81,7 @@ wait_step() {
     cat "$2"
     return $status
 }
+step "1100 MHz grade: lane and top through placement, early sign-off of both" wait_step $grade_pid build/ci/grade_early.log
 step "function checks, lane" wait_step $lane_pid build/ci/function_buc_lane.out
 step "function checks, top" wait_step $top_pid build/ci/function_buc.out
 

@@ -2,7 +2,8 @@
 # flat_timing.tcl : top and lanes timed flat, one mode and corner
 # ----------------------------------------------------------------------------
 # Environment: PLATFORM_DIR, FLAT_MODE, FLAT_CORNER, TOP_NETLIST, TOP_PARASITICS,
-# LANE_NETLIST, LANE_PARASITICS, FLAT_REPORT (summary file of this run).
+# LANE_NETLIST, LANE_PARASITICS, FLAT_REPORT (summary file of this run), and FLAT_CONSTRAINTS,
+# the top's constraint folder (constraints/buc by default).
 set platform  $::env(PLATFORM_DIR)
 set mode      $::env(FLAT_MODE)
 set corner    $::env(FLAT_CORNER)
@@ -29,8 +30,9 @@ link_design buc
 # Constraints of the mode, against the built trees
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-read_sdc constraints/buc/$mode.sdc
-read_sdc constraints/buc/budgets.sdc
+set constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints/buc"}]
+read_sdc $constraints/$mode.sdc
+read_sdc $constraints/budgets.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -62,11 +62,13 @@ set_output_delay {*}$core -max 500 $bist_out
 set_output_delay {*}$core -min 0   $bist_out
 
 # Scan chains 0 to 3
+# Chain 0 runs from its north pin to lane 0 at the west end, 278 um, so at 909 ps the scan
+# ports take the shortest budget on clk, 450 ps, in place of release 1.3's 500 ps.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay  {*}$core -max 500 $core_scan_in
+set_input_delay  {*}$core -max 450 $core_scan_in
 set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -max 450 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------

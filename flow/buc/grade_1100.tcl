@@ -17,3 +17,7 @@ set tree_hold_repair   0
 # Hold buffers come off the paths under this setup slack, where the extracted hold slack
 # allows, and ends that the routed clock tree leaves under the hold margin are padded.
 set trim_setup_target  15
+# Decap cells cleared beside an end that needs a hold buffer: 3 um each way in x and a
+# row above and below
+set decap_clear_x      3.0
+set decap_clear_y      0.6

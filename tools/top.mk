@@ -186,7 +186,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 FLAT_DIR      = $(TOP_DIR)/flat_timing
 FLAT_MODES    = func shift bist
 FLAT_CORNERS  = ss ff
-FLAT_INPUTS   = TOP_NETLIST=$(TOP_DIR)/final.v TOP_PARASITICS=$(TOP_DIR)/final.spef \
+FLAT_INPUTS   = FLAT_CONSTRAINTS=constraints/$(TOP_LEVEL) TOP_NETLIST=$(TOP_DIR)/final.v TOP_PARASITICS=$(TOP_DIR)/final.spef \
                 LANE_NETLIST=$(LANE_DIR)/final.v LANE_PARASITICS=$(LANE_DIR)/final.spef
 
 # $(1) folder, $(2) inputs; one shell command, which fails if any run fails
@@ -401,3 +401,46 @@ grid-note: $(GRID_TOP_DIR)/final.odb $(GRID_NOTE_DIR)/lane_activity.csv
 	python3 scripts/grid_note.py tracks $(GRID_TOP_DIR)/final.def > $(GRID_NOTE_DIR)/top_tracks.csv
 	python3 scripts/grid_note.py table --lane-signoff $(GRID_LANE_SIGNOFF) --lane-power $(GRID_NOTE_DIR)/lane_power.csv \
 	    --top-drop $(GRID_NOTE_DIR)/top_drop.csv --csv $(GRID_NOTE_DIR)/grid_note.csv --text $(GRID_NOTE_DIR)/grid_note.txt
+
+# ----------------------------------------------------------------------------
+# Worst slack of each pipeline register group at placement, release 1.3 against the grade
+# ----------------------------------------------------------------------------
+# Each placed level is timed at its own period, and the grade's placements at 1.0 ns
+# too, on ideal clocks and estimated wires. Run from release 1.3's variables, with the
+# grade's placements built.
+STAGE_TABLE_DIR = $(BUILD)/stage_table
+GRADE_LANE_DIR  = $(BUILD)/buc_lane_1100
+GRADE_TOP_DIR   = $(BUILD)/buc_1100
+
+# $(1) level, $(2) placed database, $(3) constraint folder, $(4) report, $(5) grade or empty,
+# $(6) the level's lane views
+stage_slack = GRADE=$(5) LEVEL=$(1) LEVEL_DIR=$(dir $(2)) STAGE_DB=$(2) STAGE_REPORT=$(4) LANE_VIEWS=$(6) \
+    SDC_FILES="constraints/$(3)/flow.sdc constraints/$(3)/budgets.sdc" \
+    laypnr -threads $(THREADS) -no_splash -exit scripts/stage_slack.tcl > $(basename $(4)).log 2>&1 || { tail -3 $(basename $(4)).log; exit 1; }
+
+# $(1) level, $(2) placed DEF, $(3) grade or empty, $(4) report, $(5) utilization target,
+# $(6) the level's lane views
+stage_mix = GRADE=$(3) LEVEL=$(1) LEVEL_DIR=$(dir $(2)) CHECK_DB=$(2) UTILIZATION=$(5) LANE_VIEWS=$(6) \
+    laypnr -threads $(THREADS) -no_splash -exit scripts/check_cell_mix.tcl > $(4) 2>&1 || { grep -E '^(PASS|FAIL)' $(4); exit 1; }
+
+.PHONY: stage-table
+stage-table:
+	@mkdir -p $(STAGE_TABLE_DIR)
+	$(call stage_slack,buc_lane,$(LANE_BASE_DIR)/4_place.odb,buc_lane,$(STAGE_TABLE_DIR)/lane_13.tsv,,)
+	$(call stage_slack,buc_lane,$(GRADE_LANE_DIR)/4_place.odb,buc_lane,$(STAGE_TABLE_DIR)/lane_1100_at_1000.tsv,1100,)
+	$(call stage_slack,buc_lane,$(GRADE_LANE_DIR)/4_place.odb,buc_lane_1100,$(STAGE_TABLE_DIR)/lane_1100.tsv,1100,)
+	$(call stage_slack,buc,$(TOP_DIR)/4_place.odb,buc,$(STAGE_TABLE_DIR)/top_13.tsv,,$(LANE_BASE_VIEWS))
+	$(call stage_slack,buc,$(GRADE_TOP_DIR)/4_place.odb,buc,$(STAGE_TABLE_DIR)/top_1100_at_1000.tsv,1100,$(GRADE_TOP_DIR)/lane_views)
+	$(call stage_slack,buc,$(GRADE_TOP_DIR)/4_place.odb,buc_1100,$(STAGE_TABLE_DIR)/top_1100.tsv,1100,$(GRADE_TOP_DIR)/lane_views)
+	$(call stage_mix,buc_lane,$(LANE_BASE_DIR)/4_place.def,,$(STAGE_TABLE_DIR)/mix_lane_13.txt,52)
+	$(call stage_mix,buc_lane,$(GRADE_LANE_DIR)/4_place.def,1100,$(STAGE_TABLE_DIR)/mix_lane_1100.txt,52)
+	$(call stage_mix,buc,$(TOP_DIR)/4_place.def,,$(STAGE_TABLE_DIR)/mix_top_13.txt,,$(LANE_BASE_VIEWS))
+	$(call stage_mix,buc,$(GRADE_TOP_DIR)/4_place.def,1100,$(STAGE_TABLE_DIR)/mix_top_1100.txt,,$(GRADE_TOP_DIR)/lane_views)
+	python3 scripts/stage_table.py "1.3 at 1.000 ns=$(STAGE_TABLE_DIR)/lane_13.tsv" \
+	    "1100 at 1.000 ns=$(STAGE_TABLE_DIR)/lane_1100_at_1000.tsv" "1100 at 0.909 ns=$(STAGE_TABLE_DIR)/lane_1100.tsv" \
+	    --mix "1.3 at 1.000 ns=$(STAGE_TABLE_DIR)/mix_lane_13.txt" --mix "1100 at 1.000 ns=$(STAGE_TABLE_DIR)/mix_lane_1100.txt" \
+	    --mix "1100 at 0.909 ns=$(STAGE_TABLE_DIR)/mix_lane_1100.txt" --output $(STAGE_TABLE_DIR)/lane.rst
+	python3 scripts/stage_table.py "1.3 at 1.000 ns=$(STAGE_TABLE_DIR)/top_13.tsv" \
+	    "1100 at 1.000 ns=$(STAGE_TABLE_DIR)/top_1100_at_1000.tsv" "1100 at 0.909 ns=$(STAGE_TABLE_DIR)/top_1100.tsv" \
+	    --mix "1.3 at 1.000 ns=$(STAGE_TABLE_DIR)/mix_top_13.txt" --mix "1100 at 1.000 ns=$(STAGE_TABLE_DIR)/mix_top_1100.txt" \
+	    --mix "1100 at 0.909 ns=$(STAGE_TABLE_DIR)/mix_top_1100.txt" --output $(STAGE_TABLE_DIR)/top.rst

@@ -247,3 +247,52 @@ E3   low      The top's excepted endpoints rose from 1,294 The rise is recorded 
                                                            11,415 = 12,709 - 1,294. Each endpoint is
                                                            also timed in full by its own clock in shift
 ==== ======== ============================================ ============================================ ==========================
+
+6 Review of the 1100 MHz Grade
+------------------------------
+
+The 1100 MHz grade changes the architecture, so its plan was reviewed in the same way, and the locked bench was
+read for a hidden assumption of a 1 ns period, of which it has none. Cases G1 to G4 come
+from that review. G5 was found in the sign-off timing of the grade's top. The grade was closed without a split of
+a pipeline stage, so no row covers a split itself. G1 to G3 keep the rules that any later split must follow. The
+faults found and their cover are listed below.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+G1   medium   The plan called the grade a drop-in and      The grade keeps 20 cycles at the ports and   bench ``latency_cycles``
+              still allowed a stage split. At 21 cycles    15 across a lane. A split is the last        of 20 on the grade's final
+              the grade passes the bench and the 25-cycle  resort after three well-founded attempts,    netlist (sign-off
+              limit, but a chip built for release 1.3      and its latency of 20 + n would then be      ``bench`` and
+              expects each code 20 cycles after its        listed in the Interface and Integration      ``gatesim``), compared
+              pulse, finds ``drive_valid`` low there, and  Notes, with the grade a drop-in in outline   with release 1.3's in the
+              fires every pulse one period late            and pins only                                release record;
+                                                                                                        *Amherstia-BUC
+                                                                                                        Interface*, section 7
+                                                                                                        (latency rows)
+G2   medium   The lane is placed at 52.5% in a band of 52  An area budget of about 147 um2 at           ``check-floorplan`` and
+              +/- 2%, leaving about 147 um2. A split of    placement, spent on SLVT swaps (no area)     ``check-cell-mix-lane`` on
+              the interpolation rows adds about 419 scan   first, then sizing, with splits ranked by    the grade's lane; area by
+              flops (153 um2), which takes placement to    the flops they add. If the budget runs out,  measure in run
+              54.07% before any upsizing, and the          the lane grows within its locked goal, the   ``grade_trial`` (37 um2
+              floorplan check fails                        top within 107,000 um2, and the grade is no  spent, no split)
+                                                           drop-in
+G3   medium   A split between the parity register and the  The line's length equals the stage count     no split was made, so
+              product register that leaves ``fault_delay`` between the two registers (*Amherstia-BUC    ``fault_delay`` stays
+              at eight hands the product the flag of the   Specification*, section 2.6)                 eight; ``parity_blank``
+              next pulse. A good pulse ahead of a bad one                                               (back-to-back case) and
+              is blanked, and the bad one leaves                                                        ``parity_random`` on the
+              unblanked, up to twice as bright                                                          grade's RTL and final
+                                                                                                        netlist
+G4   low      The 1 ns bounds on ``rst_n``,                Every such bound is 909 ps in the grade's    sign-off ``slack``,
+              ``ring_rst_n``, ``mbist_en`` and the         constraints, and the Interface gives the     ``sdc``, ``constrained``
+              crossings between ``clk`` and ``ring_clk``   grade's figures                              and ``exceptions`` at
+              equal one core period at 1.0 GHz and exceed                                               ``buc_1100``;
+              it at 0.909 ns                                                                            *Amherstia-BUC
+                                                                                                        Interface*, section 7
+G5   low      At 500 ps, the path from ``scan_in[0]``      The scan ports 0 to 3 take 450 ps, the       sign-off ``slack`` at
+              along the 278 um of chain 0 to lane 0        shortest budget on ``clk``                   ``buc_1100``;
+              missed by 0.8 ps in the functional mode at                                                *Amherstia-BUC
+              0.909 ns, where the lane's timing view times                                              Interface*, section 7
+              its scan input
+==== ======== ============================================ ============================================ ==========================

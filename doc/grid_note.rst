@@ -183,3 +183,37 @@ DRC                  The deck checks their shapes in the windows that it samples
 LVS                  Sign-off traces metal and vias to the cells' pins. A decap has only supply pins, joined by
                      the rails, and no device is extracted.
 ==================== ==========================================================================================
+
+7 The 1100 MHz Grade
+--------------------
+
+The 1100 MHz grade keeps the grid, the feed points and the bump array of sections 1 and 4, and draws more current
+at its shorter period. The table below gives its drop per lane copy in the form of section 2, from the
+``grid-note`` run of the grade (``make GRADE=1100 grid-note``) on the layouts and sign-off runs of the grade's
+sign-off build (``grade_signoff``), with each copy's power from the grade's workload at 0.909 ns.
+
+======= ===== ============ ============= ============= ============ =============
+Copy    Rail  Lane (mW)    Top (mV)      Lane (mV)     Sum, 1.0 x   Sum, 1.25 x
+======= ===== ============ ============= ============= ============ =============
+0       VDD   15.26        1.239         0.466         0.244%       0.304%
+0       VSS   15.26        1.229         0.444         0.239%       0.299%
+1       VDD   15.29        1.175         0.467         0.235%       0.293%
+1       VSS   15.29        1.236         0.445         0.240%       0.300%
+2       VDD   15.33        1.175         0.468         0.235%       0.293%
+2       VSS   15.33        1.257         0.446         0.243%       0.304%
+3       VDD   15.33        1.444         0.468         0.273%       0.341%
+3       VSS   15.33        1.241         0.446         0.241%       0.301%
+4       VDD   15.26        1.315         0.466         0.254%       0.318%
+4       VSS   15.26        1.600         0.444         0.292%       0.365%
+5       VDD   15.29        1.317         0.467         0.255%       0.319%
+5       VSS   15.29        1.427         0.445         0.267%       0.334%
+6       VDD   15.32        1.345         0.468         0.259%       0.324%
+6       VSS   15.32        1.420         0.446         0.267%       0.333%
+7       VDD   15.35        1.331         0.469         0.257%       0.321%
+7       VSS   15.35        2.052         0.447         0.357%       0.446%
+======= ===== ============ ============= ============= ============ =============
+
+The worst sum is 0.45% at 1.25 times the grade's workload power, on VSS at copy 7, against the specification's
+3%. The top's worst drop anywhere in this analysis is 2.76 mV on VDD and 2.53 mV on VSS (0.39% and 0.36% of the
+supply). Sign-off gives the grade's top 131.2 mW on the workload, against 120.2 mW for release 1.3, and drops of
+0.359% (VDD) and 0.294% (VSS) against 1.9%, and the grade's lane 15.26 mW and 0.067% and 0.064% against 0.5%.

@@ -535,3 +535,86 @@ layouts to release 1.2's final DEF checksums (``eco/release_1_2.sha256``). ``mak
 base lane's DEF and ``make check-base-top`` the top's. ``make check-base-faults`` gives each of them a bad input,
 the changed lane's DEF and a copy of the top's DEF with its first component moved one site to the east, and both
 must fail.
+
+12 The 1100 MHz Grade
+---------------------
+
+The 1100 MHz grade is the same block with ``clk`` at 1100 MHz (0.909 ns), the new product of release 1.4. It has
+release 1.3's function, parity blanking included, its ports and registers and its latency. It is built afresh from
+release 1.3's changed sources as the levels ``buc_lane_1100`` and ``buc_1100``, by ``make GRADE=1100 lane-gds
+top-gds`` in ``build/buc_lane_1100`` and ``build/buc_1100``. Release 1.3 is unchanged and is still built from the
+same repository. The grade's timing figures at the ports are given in *Amherstia-BUC Interface*, section 7, and
+its timing plan in *Specification*, section 11.
+
+12.1 Drop-in
+~~~~~~~~~~~~
+
+The grade is a drop-in for release 1.3 in its outline, pins, bumps and latency. The items that it shares with
+release 1.3 are listed below, with the check of the grade's sign-off run that holds each.
+
+============== ================================================= ============================================
+Item           Grade, as release 1.3                             Check
+============== ================================================= ============================================
+outline        559.548 x 185.760 um, lanes 129.546 x 77.220 um   sign-off ``frozen`` (outline) at both levels
+               with a core of 2379 sites by 282 rows
+pins           the same ports, pin shapes, edges and order at    sign-off ``frozen`` (ports, pins, pin order)
+               both levels (section 2.2)                         at both levels
+SRAMs          4 of 4 in each lane in release 1.3's places, R0   ``check-drop-in``
+lanes          8 of 8 in the places and orientations of section  ``check-drop-in``
+               2.1
+die and bumps  the same die and bump array, 4,400 feed points on ``check-drop-in``
+               ``VDD`` and ``VSS``
+latency        20 cycles at the ports and 15 across a lane, on   the bench's ``latency_cycles`` on the final
+               every lane                                        netlists of both levels
+============== ================================================= ============================================
+
+The ``frozen`` tables of the grade's sign-off start from release 1.3's final DEFs, which the same build lays out.
+``make GRADE=1100 check-drop-in`` compares the grade's final DEFs with the same files, and ``check-drop-in-fault``
+gives it a lane DEF with one SRAM moved one site to the east, on which it must fail.
+
+The one difference at the pins is the budget of ``scan_in[3:0]`` and ``scan_out[3:0]``, which is 450 ps in place
+of release 1.3's 500 ps. Every other port keeps its budget in picoseconds, against the shorter period. The grade's
+clock tree is its own, so the chip balances ``clk`` against the insertion delays of the grade's Liberty views and
+not those of release 1.3.
+
+12.2 Hand-off Views
+~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1100 handoff`` builds the grade's views in ``build/handoff_1100/``, with the file names, content and
+checks of section 10, and writes the reports of the checks to ``build/handoff_1100/checks/``. The views keep the
+names ``buc`` and ``buc_lane`` for the block, the lane and their libraries, so a chip reads the views of one
+product only. The SDC files carry the grade's constraints.
+
+12.3 Power
+~~~~~~~~~~
+
+The grade keeps release 1.3's power grid and bump array. Its power and static drop at the peak workload, taken as
+in section 3.2 at the grade's period, are listed below against the limits of the specification.
+
+================================== ========================= ==================================
+Figure                             Grade                     Limit
+================================== ========================= ==================================
+block power                        131.2 mW                  none
+lane drop, ``VDD`` and ``VSS``     0.067%, 0.064%            0.5% at the workload's power
+top drop, ``VDD`` and ``VSS``      0.359%, 0.294%            1.9% at the workload's power
+sum of both levels at 1.25 times   0.45% (VSS, lane copy 7)  3%
+================================== ========================= ==================================
+
+The figures are those of the grade's sign-off build (run ``grade_signoff``), and the sum is that of the
+*Amherstia-BUC Grid Note*, section 7. Each lane copy draws 15.3 mW.
+
+Release 1.3 draws 120.2 mW on the same workload at 1.0 GHz. The SRAMs have only a typical timing view, so every
+SRAM figure in the power is an estimate, as in section 3.2.
+
+12.4 Scan and Spare Cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's ``fault_delay`` registers are ordinary scan flops. Each lane's four chains hold 593 flops each, so all
+2,372 of its flops are on a chain. Each of the top's chains 0 to 3 holds 5,458 flops, and chain 4 holds 941. The
+spare flops stay off the chains, as in section 8.
+
+The spare clusters of the grade follow the rules of release 1.2 (*Specification*, section 13): 14 clusters with
+322 spares in each lane and 18 clusters with 540 spares at the top. The grade carries the parity blanking in its
+synthesized logic, so it uses no spare, and every spare of both levels is free. The cluster positions come from
+the grade's own placement, and ``make GRADE=1100 check-spares-lane`` and ``check-spares-top`` print them. A metal-only change to the grade follows section 11.2 on the grade's own
+databases.

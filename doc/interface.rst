@@ -398,3 +398,42 @@ pulse offered while the collars own the banks    processed with whatever the ban
                                                  undefined
 fifth knot sent before a credit returns          corrupts the write buffer, not allowed
 ================================================ ==================================================================
+
+7 The 1100 MHz Grade
+--------------------
+
+The 1100 MHz grade (levels ``buc_1100`` and ``buc_lane_1100``) has the ports, registers, functions and outcomes
+of sections 1 to 6, with ``clk`` at 0.909 ns. Where those sections give a figure that follows the 1 ns period, the
+grade's figure is the one given here. The top's port budgets are absolute, so every port group keeps its budget
+and less of the cycle is left inside the block. The scan ports 0 to 3 alone take a smaller budget than in
+release 1.3 (*Amherstia-BUC Specification*, section 11).
+
+The grade's timing figures are listed below against those of release 1.3. The last column gives the part of the
+port's clock cycle left inside the block at the grade's periods.
+
+================================================ ============= ============== ============
+Figure                                           Release 1.3   1100 MHz grade Left inside
+================================================ ============= ============== ============
+``clk`` period, func and bist                    1.000 ns      0.909 ns
+``clk`` and ``ring_clk`` period, scan shift      10 ns         10 ns
+``ring_clk`` period, func and bist               10 ns         10 ns
+lane ports, each side of the boundary            500 ps        454.5 ps       454.5 ps
+``rst_n``, ``ring_rst_n`` and ``mbist_en`` bound 1 ns          909 ps
+crossings ``clk`` to ``ring_clk``, both ways     1 ns          909 ps
+``scan_en`` at the other clock's flops, shift    2 ns          2 ns
+``pulse_*``, ``pulse_ready``                     450 ps        450 ps         459 ps
+``drive_*``, ``drive_ready``                     550 ps        550 ps         359 ps
+``grid_*``, ``grid_tready``                      500 ps        500 ps         409 ps
+``mbist_done``, ``mbist_fail``                   500 ps        500 ps         409 ps
+``scan_in[3:0]``, ``scan_out[3:0]``              500 ps        450 ps         459 ps
+``scan_en``, scan shift                          450 ps        450 ps         9.55 ns
+``ring_*``, ``scan_in[4]``, ``scan_out[4]``      4 ns          4 ns           6 ns
+latency at the top's ports                       20 cycles     20 cycles
+latency across a lane                            15 cycles     15 cycles
+throughput per lane                              1 pulse a     1 pulse a
+                                                 cycle         cycle
+================================================ ============= ============== ============
+
+The latency is counted as in section 1. A pulse taken at edge ``t`` leaves with ``drive_valid`` high in the
+cycle that ends with edge ``t + 20``, 18.18 ns later, on every lane. Across a lane the count is 15 edges, as in
+section 2.

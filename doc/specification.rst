@@ -199,6 +199,12 @@ where it stands beside the product. The lane output register then loads zero in 
 ``drive_valid`` follows the valid bit as for every pulse, so the latency is unchanged. The eight registers have no
 reset and no enable. A core reset flushes them, because no valid pulse enters them while it lasts.
 
+The ``fault_delay`` line must hold exactly as many registers as there are stages from the parity register to the
+product register, which is eight in this pipeline. A change that splits a stage between those two registers must
+lengthen the line by the same count. A line left short gives the product the flag of the pulse behind it, so a
+good pulse is blanked and the faulty one leaves unblanked (*Amherstia-BUC Design Review Record*, section 6, case
+G3).
+
 A lane never stalls. The data registers of each stage load only with a valid pulse (clock gating), except the
 lane's output registers and the top's east port registers, which load zero in every cycle without a valid code. The drive code outputs of the lane and of the top are therefore zero in every cycle where their
 ``drive_valid`` is low.
@@ -596,6 +602,38 @@ SLVT is held under 28% of cells.
 
 Every lane input is registered next to its pin and every lane output comes from a register. The lane's own
 constraints give each side of the boundary half the period (500 ps).
+
+The 1100 MHz grade is the same block with ``clk`` at 0.909 ns at SS, 0.63 V and 100 C, with the same 5% OCV,
+30 ps of setup and 8 ps of hold uncertainty, and hold also met at FF. ``ring_clk`` and scan shift stay at
+100 MHz. Its levels are ``buc_lane_1100`` and ``buc_1100``, each with constraints of its own. The grade has
+release 1.3's function, parity blanking included, and is built afresh from release 1.3's changed sources. Its
+``fault_delay`` registers are therefore ordinary scan flops on the lane's chains, and every spare is free. The
+latency stays 20 cycles at the top's ports and 15 across a lane. The grade's figures at the ports are given in
+*Amherstia-BUC Interface*, section 7.
+
+In the grade every bound of one core period is 909 ps. This covers the ``set_max_delay`` from ``rst_n``,
+``ring_rst_n`` and ``mbist_en`` to their synchronizers and the crossings from ``clk`` to ``ring_clk`` and back.
+The two copies of ``scan_en`` that reach the other clock's flops in shift keep their 2 ns, because that bound
+follows the shift period and not the core period.
+
+The grade's lane constraints give each side of the lane boundary half the grade's period, 454.5 ps.
+
+The top's port budgets are absolute and stay as they are at 1.0 GHz, so less of the cycle is left inside the
+block. The pulse ports keep 450 ps (459 ps left inside), the drive ports 550 ps (359 ps left), the loader and the
+BIST status outputs 500 ps (409 ps left) and the ring 4 ns. The scan ports 0 to 3 (``scan_in[3:0]`` and
+``scan_out[3:0]``) take 450 ps in place of 500 ps. Chain 0 runs 278 um from its north pin to lane 0 at the west
+end, and at 500 ps it missed by 0.8 ps in the functional mode, where the lane's timing view times its scan input.
+The requirements give the scan ports no budget, and they are given no less than the shortest budget on ``clk``.
+Chain 4 on ``ring_clk`` keeps 4 ns.
+
+The grade is closed in implementation. No RTL is changed, no pipeline stage is split and none of the five spare
+latency cycles is spent. Synthesis at 0.909 ns closed the lane without further measures, and its placement spent
+37 um2 of the 147 um2 area budget (52.8% against release 1.3's 52.5%). The top needed a timing ECO stage between
+routing and fill, run on the routed and extracted top. It takes a hold buffer off a path under 15 ps of setup
+slack where the hold slack at SS and at FF exceeds the 10 ps margin by the buffer's delay. An end that the routed
+clock tree leaves under the margin gets a hold buffer beside it, and the decap cells within 3 um and one row make
+room for it. Decap cells fill the freed row space again before the changed nets are routed. Sign-off gives the
+lane +23.1 ps of setup and +8.0 ps of hold, and the top +25.7 ps and +11.4 ps (run ``grade_top_trim``).
 
 12 Size
 -------

@@ -444,3 +444,99 @@ because no valid pulse enters them while it lasts.
   and in the RTL alike, so the bench cannot see it.
 * A bad pulse in flight across a core reset is not tested.
 * A parity fault in the same cycle as a ``CLEAR`` of its lane is not tested.
+
+11 The 1100 MHz Grade
+---------------------
+
+11.1 Bench, Coverage and Mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1100 MHz grade is verified with release 1.3's bench, which is locked for the grade, at the grade's period
+(``+period_ns=0.909``). Every run of section 2 is kept with its seeds, length and time limit, and none is dropped
+or shortened. The bench's period comes from ``+period_ns`` alone, and its ring, reset and status constants are
+counted in ring cycles or scale with the period. Sign-off runs the bench on the changed RTL (``bench``) and on the
+synthesized and final netlists of each grade level (``gatesim``), and draws mutants and measures coverage on it.
+The results of the grade's sign-off build are listed below.
+
+=================================== =============================== ===============================
+Check                               ``buc_lane_1100``               ``buc_1100``
+=================================== =============================== ===============================
+bench, RTL and netlists             passed                          passed
+``latency_cycles``                  20 at 0.909 ns                  20 at 0.909 ns
+``pulses_per_lane_cycle``           1.0000                          1.0000
+coverage                            passed                          passed
+mutants                             passed, survivor 110 as in      passed, survivors 95, 104 and
+                                    release 1.3                     107 as in release 1.3
+=================================== =============================== ===============================
+
+The ``parity_blank`` run, with its good and bad pulses back to back in both orders, and ``parity_random`` pass on
+the grade's RTL and final netlists, so the eight ``fault_delay`` registers bring each flag to the product of its
+own pulse.
+
+11.2 Netlist Checks
+~~~~~~~~~~~~~~~~~~~
+
+The project's own checks run on the grade's final databases and netlists, each with its fault run where it has
+one. The results of the grade's sign-off build are listed below.
+
+======================== ============================================ ==========================================
+Command                  Input                                        Result
+======================== ============================================ ==========================================
+``check-scan-lane``      final lane netlist                           passes: 4 chains of 593 flops, all 2,372
+                                                                      flops on a chain, ``fault_delay`` among
+                                                                      them, and 28 spare flops idle off the
+                                                                      chains
+``check-scan-top``       final top and lane netlists                  passes: chains 0 to 3 of 5,458 flops and
+                                                                      chain 4 of 941, 278 spare flops idle
+``check-reset-rtl``,     changed RTL and final netlists, lane and top passes: no control output unknown after
+``check-reset-gates``                                                 reset
+``check-bist``           final top and lane netlists, good SRAMs      passes: ``mbist_done`` 2,643 cycles after
+                                                                      ``mbist_en``, ``mbist_fail`` low, MBIST
+                                                                      0x00000000
+``check-bist-fault``     ``+sram_defect=6.3``                         fails as required: ``mbist_fail`` high
+                                                                      from cycle 509, MBIST 0x08000000
+``check-drop-in``        final DEFs of both levels against release    passes: die, 4 of 4 SRAMs, 8 of 8 lanes,
+                         1.3's                                        4,400 feed points on ``VDD`` and ``VSS``
+``check-drop-in-fault``  lane DEF with one SRAM one site to the east  fails as required: 3 of 4 SRAMs placed as
+                                                                      released
+``check-cell-mix-lane``  placed and final lane                        passes: SLVT 12.4% placed, 13.8% final
+``check-cell-mix-top``   placed and final top                         passes: SLVT 4.2% placed, 14.7% final
+``check-floorplan``,     placed lane and top                          passes: lane at 52.8% placed
+``check-floorplan-top``
+``check-spares-lane``,   final databases                              passes: every spare free, 322 a lane and
+``check-spares-top``                                                  540 at the top
+``check-decap-lane``,    final databases                              passes
+``check-decap-top``
+======================== ============================================ ==========================================
+
+The drop-in check compares the grade's final DEFs with release 1.3's, which the same build lays out. It fails on
+a moved SRAM through the SRAM places alone, since the lane's die stays the same.
+
+11.3 Flat Timing
+~~~~~~~~~~~~~~~~
+
+Flat timing across the hierarchy reads both final netlists, with each lane copy and its own parasitics. Its worst
+slacks in the grade are listed below. The ``bist`` mode gives the figures of ``func``.
+
+====== ====== =========== ===========
+Mode   Corner Setup (ps)  Hold (ps)
+====== ====== =========== ===========
+func   SS     +17.0       +18.4
+func   FF     +172.2      +8.0
+shift  SS     +470.9      +18.4
+shift  FF     +698.3      +8.0
+====== ====== =========== ===========
+
+11.4 Not Checked
+~~~~~~~~~~~~~~~~
+
+* The weaknesses of section 10.4 carry over to the grade, since its bench and function are release 1.3's.
+* The scan shift simulation and the netlist BIST run are zero-delay, so they do not exercise the 0.909 ns period.
+  The period is checked by static timing, at sign-off and in flat timing.
+* The knot credit checker of section 1 is not built by sign-off, so it runs in ``make bench`` only, as for release
+  1.3.
+* ``check-blank-fault`` and the checks of the base layouts (section 10.3) belong to release 1.3 and are not run for
+  the grade.
+
+The gap of section 10.2 does not apply to the grade. Its ``fault_delay`` registers are on the chains, so scan
+loads and captures them like every other register.

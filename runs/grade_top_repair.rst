@@ -1,6 +1,6 @@
-==========================================
+============================================
 1100 MHz Grade, Top Attempt 1: Repair Effort
-==========================================
+============================================
 
 1 Cause and Try
 ---------------

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 1100 MHz Grade, Top Attempt 3: Timing ECO on Wires
-=================================================
+==================================================
 
 1 Cause and Fix
 ---------------

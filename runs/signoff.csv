@@ -16,6 +16,23 @@ buc,setup_slack_ns,0.052467
 buc,synth_cells,12826
 buc,timed_endpoints,31941
 buc,wire_length_um,406513
+buc_1100,bench_latency_cycles,20
+buc_1100,bench_pulses_per_lane_cycle,1
+buc_1100,bench_steady_end_ns,20481.4
+buc_1100,bench_steady_start_ns,16841.4
+buc_1100,cell_area_um2,3527.06
+buc_1100,core_area_um2,103639
+buc_1100,die_area_um2,103942
+buc_1100,excepted_endpoints,12709
+buc_1100,exceptions,20
+buc_1100,hold_slack_ns,0.011435
+buc_1100,max_delays_ns,2.909
+buc_1100,period_ns,0.909
+buc_1100,power_mw,131.224
+buc_1100,setup_slack_ns,0.025667
+buc_1100,synth_cells,12876
+buc_1100,timed_endpoints,31941
+buc_1100,wire_length_um,403660
 buc_lane,bench_latency_cycles,20
 buc_lane,bench_pulses_per_lane_cycle,1
 buc_lane,bench_steady_end_ns,22131
@@ -32,3 +49,19 @@ buc_lane,setup_slack_ns,0.026066
 buc_lane,synth_cells,13199
 buc_lane,timed_endpoints,17655
 buc_lane,wire_length_um,97771.2
+buc_lane_1100,bench_latency_cycles,20
+buc_lane_1100,bench_pulses_per_lane_cycle,1
+buc_lane_1100,bench_steady_end_ns,20481.4
+buc_lane_1100,bench_steady_start_ns,16841.4
+buc_lane_1100,cell_area_um2,2415.22
+buc_lane_1100,core_area_um2,9781.4
+buc_lane_1100,die_area_um2,10003.5
+buc_lane_1100,excepted_endpoints,0
+buc_lane_1100,exceptions,7
+buc_lane_1100,hold_slack_ns,0.008016
+buc_lane_1100,period_ns,0.909
+buc_lane_1100,power_mw,15.2598
+buc_lane_1100,setup_slack_ns,0.023134
+buc_lane_1100,synth_cells,13801
+buc_lane_1100,timed_endpoints,17711
+buc_lane_1100,wire_length_um,99417.3

@@ -34,6 +34,13 @@ eco_parity_blank     final        +52.5      0         +3.6      0        0     
   (top)
 release_1_3 (lane)   ECO          +26.5      0         +9.6      0        0     5251 (54%)
 release_1_3 (top)    final        +52.5      0         +3.6      0        0     83665 (81%)
+grade_trial (lane)   final        +17.0      0         +8.0      0        0     5254 (54%)
+grade_trial (top)    final        -36.2      -472.0    +4.3      0        0     83714 (81%)
+grade_top_repair     final        -33.1      -271.8    +2.1      0        0     83619 (81%)
+grade_top_route_hold final        -12.1      -68.6     -1.8      0        0     83632 (81%)
+grade_top_trim       timing ECO   +15.1      0         +11.1     0        0     83664 (81%)
+grade_signoff (lane) final        +23.1      0         +8.0      0        0     5254 (54%)
+grade_signoff (top)  final        +25.7      0         +11.4     0        0     83664 (81%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -43,7 +50,9 @@ their layouts are equal. The rows of ``spares_and_decap`` and ``release_1_2`` ar
 figures of the layouts with spares and decap, which are equal; their area counts the spares
 and not the decap. The rows of ``eco_parity_blank`` are sign-off's figures of the lane changed
 in metal on those spares and of the top laid out as in release 1.2, whose area is unchanged
-since no cell was added. Those of ``release_1_3`` are the release run's, on equal layouts.
+since no cell was added. Those of ``release_1_3`` are the release run's, on equal layouts. The ``grade_`` rows
+are the 1100 MHz grade's at 0.909 ns: the flow's figures on extracted wires for the trial and the top's three
+attempts (the last on the sign-off build's top), and sign-off's for ``grade_signoff``.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

@@ -41,6 +41,12 @@ grade_top_route_hold final        -12.1      -68.6     -1.8      0        0     
 grade_top_trim       timing ECO   +15.1      0         +11.1     0        0     83664 (81%)
 grade_signoff (lane) final        +23.1      0         +8.0      0        0     5254 (54%)
 grade_signoff (top)  final        +25.7      0         +11.4     0        0     83664 (81%)
+release_1_4 (lane)   ECO          +26.5      0         +9.6      0        0     5251 (54%)
+release_1_4 (top)    final        +52.5      0         +3.6      0        0     83665 (81%)
+release_1_4          final        +23.1      0         +8.0      0        0     5254 (54%)
+  (grade lane)
+release_1_4          final        +25.7      0         +11.4     0        0     83664 (81%)
+  (grade top)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -52,7 +58,7 @@ and not the decap. The rows of ``eco_parity_blank`` are sign-off's figures of th
 in metal on those spares and of the top laid out as in release 1.2, whose area is unchanged
 since no cell was added. Those of ``release_1_3`` are the release run's, on equal layouts. The ``grade_`` rows
 are the 1100 MHz grade's at 0.909 ns: the flow's figures on extracted wires for the trial and the top's three
-attempts (the last on the sign-off build's top), and sign-off's for ``grade_signoff``.
+attempts (the last on the sign-off build's top), and sign-off's for ``grade_signoff`` and ``release_1_4``, whose layouts are equal.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

@@ -251,9 +251,8 @@ E3   low      The top's excepted endpoints rose from 1,294 The rise is recorded 
 6 Review of the 1100 MHz Grade
 ------------------------------
 
-The 1100 MHz grade changes the architecture, so its plan was reviewed in the same way, and the locked bench was
-read for a hidden assumption of a 1 ns period, of which it has none. Cases G1 to G4 come
-from that review. G5 was found in the sign-off timing of the grade's top. The grade was closed without a split of
+The 1100 MHz grade changes the architecture, and the review of its plan gave cases G1 to G4. The bench takes its
+period from ``+period_ns`` alone, and every run passes at 0.909 ns. G5 was found in the sign-off timing of the grade's top. The grade was closed without a split of
 a pipeline stage, so no row covers a split itself. G1 to G3 keep the rules that any later split must follow. The
 faults found and their cover are listed below.
 

@@ -131,5 +131,6 @@ times the grade's workload power, on VSS at lane copy 7, as in the grid note.
 ----
 
 CI on the release commit ``a5c274f``, in a fresh clone with an empty HOME, gave 15 passed and 0 failed in 22
-minutes, with the release run beside it. The grade's lane and top through placement and the early sign-off of
-both grade levels are among its steps.
+minutes, with the release run beside it. On commit ``65d3d24``, which adds only this record and README text, CI
+in a fresh clone with an empty HOME and nothing beside it gave 15 passed and 0 failed in 9.4 minutes. The grade's
+lane and top through placement and the early sign-off of both grade levels are among its steps.

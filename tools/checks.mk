@@ -17,6 +17,7 @@ LANE_DEF   ?= $(LANE_BASE_DIR)/4_place.def $(wildcard $(LANE_DIR)/final.def)
 TOP_DEF    ?= $(TOP_DIR)/4_place.def $(wildcard $(TOP_DIR)/final.def)
 
 CHECK_RTL_DIR    ?= $(ECO_SRC)/rtl
+CHECK_SOURCES    ?= $(ECO_APPLIED)
 CHECK_SRAM_MODEL ?= sim/fakeram_256x64.sv
 CHECK_RTL         = $(addprefix $(CHECK_RTL_DIR)/,$(notdir $(RTL_FILES)))
 CHECK_RTL_NO_LANE = $(filter-out %/buc_lane.sv,$(CHECK_RTL))
@@ -26,7 +27,8 @@ CHECK_RTL_NO_LANE = $(filter-out %/buc_lane.sv,$(CHECK_RTL))
 # ----------------------------------------------------------------------------
 # The kit ships RVT models alone. Each flavour's copy renames the cells, and the
 # LVT clock gate comes from sim/, whose model the RTL uses too.
-SIMULATE    = $(CHECK_LIMIT) poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --seed $(CHECK_SEED) +incdir+scripts
+SIMULATE    = $(CHECK_LIMIT) poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --seed $(CHECK_SEED) +incdir+scripts \
+              $(addprefix +define+,$(RTL_DEFINES))
 CELL_DIR    = $(CHECKS_DIR)/cells
 CELL_MODELS = $(CELL_DIR)/cells_L.v $(CELL_DIR)/cells_R.v $(CELL_DIR)/cells_SL.v
 KIT_MODELS  = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -94,7 +96,7 @@ check-scan-faults: $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 RESET_DIR ?= $(CHECKS_DIR)/reset
 
-check-reset-rtl: $(ECO_APPLIED)
+check-reset-rtl: $(CHECK_SOURCES)
 	$(call simulate,$(RESET_DIR)/rtl_top,$(SIMULATE) $(CHECK_RTL) sim/*.sv scripts/reset_known_top_tb.sv --top reset_known_top_tb)
 	$(call simulate,$(RESET_DIR)/rtl_lane,$(SIMULATE) $(CHECK_RTL) sim/*.sv scripts/reset_known_lane_tb.sv --top reset_known_lane_tb)
 

@@ -28,6 +28,8 @@ RTL_FILES    = $(sort $(wildcard rtl/*.sv))
 SOURCES_FILE ?= $(BUILD)/flow/sources.f
 # Synthesis takes the released RTL, or a grade's changed sources.
 SYNTH_RTL    ?= $(RTL_FILES)
+# Macros of the top's design file, such as a derivative's lane count
+RTL_DEFINES  ?=
 
 # Sign-off configuration of each level, signoff/NAME.toml
 LANE_LEVEL ?= buc_lane
@@ -222,16 +224,20 @@ TOP_FLOW_SDC ?= constraints/buc/flow.sdc constraints/buc/budgets.sdc
 TOP_NETLIST  = $(TOP_DIR)/synth/buc.v
 LANE_VIEW_SS = $(wildcard $(LANE_BASE_DIR)/views/buc_lane_ss.lib)
 
-$(call stamp,top_synth): $(SOURCES_FILE) $(SYNTH_RTL) $(TOP_MODE_SDC) tools/synth.tcl FORCE
+# A derivative keeps its stamp beside its top, with its design file among the inputs.
+TOP_SYNTH_STAMP ?= $(call stamp,top_synth)
+TOP_SYNTH_EXTRA ?=
+
+$(TOP_SYNTH_STAMP): $(SOURCES_FILE) $(SYNTH_RTL) $(TOP_MODE_SDC) tools/synth.tcl $(TOP_SYNTH_EXTRA) FORCE
 	$(update_stamp)
 
-$(TOP_NETLIST): $(call stamp,top_synth)
+$(TOP_NETLIST): $(TOP_SYNTH_STAMP)
 	@mkdir -p $(TOP_DIR)/synth
 	$(SYNTHESIS) --run-record $(TOP_DIR)/synth/run.json tools/synth.tcl \
 	    top buc out $(TOP_DIR)/synth sources $(SOURCES_FILE) \
 	    sdc "$(TOP_MODE_SDC)" blackbox "fakeram_256x64 buc_lane" \
 	    macro_libs "$(SRAM_LIB) $(LANE_VIEW_SS)" macro_lefs $(SRAM_LEF) threads $(THREADS) \
-	    2> $(TOP_DIR)/synth/synth.log
+	    $(if $(RTL_DEFINES),defines "$(RTL_DEFINES)") 2> $(TOP_DIR)/synth/synth.log
 	$(call check_synthesis_constraints,$(TOP_DIR)/synth/synth.log)
 
 # ----------------------------------------------------------------------------

@@ -10,9 +10,13 @@ BENCH_DIR     ?= build/bench
 BENCH_TOP     := buc_tb
 # The bound checker is left out of the sign-off's bench, which may not look inside the design.
 # The bench runs the changed sources, the copy that the parity blanking patch makes.
-BENCH_SOURCES := $(addprefix $(ECO_SRC)/,model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv)
+# A derivative runs the same bench on its own copy, with its design file's macros.
+BENCH_SRC     ?= $(ECO_SRC)
+BENCH_DESIGN  ?= design.json
+BENCH_DEFINES ?= $(RTL_DEFINES)
+BENCH_SOURCES := $(addprefix $(BENCH_SRC)/,model/buc_model_pkg.sv tb/buc_bench_pkg.sv tb/buc_knot_credit_check.sv tb/buc_tb.sv)
 BENCH_MODELS  ?= $(sort $(wildcard sim/*.sv))
-BENCH_RTL     ?= $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+BENCH_RTL     ?= $(addprefix $(BENCH_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))'))
 BENCH_TESTS   := workload ring ring_frames core_reset ring_reset reset_sweep mbist overrun clamp load_stream parity_blank parity_random \
                  loader_errors mbist_defect
 BENCH_SEED    ?= 1
@@ -35,7 +39,7 @@ bench_verdict = status=0; for log in $(1); do \
 # ============================================================================
 
 VERILATOR       ?= verilator
-VERILATOR_FLAGS := --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j 8
+VERILATOR_FLAGS := --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j 8 $(addprefix +define+,$(BENCH_DEFINES))
 BENCH_BINARY    := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
@@ -58,7 +62,7 @@ POPPY_LIST := $(BENCH_DIR)/poppy/files.f
 
 $(POPPY_LIST): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
 	@mkdir -p $(@D)
-	printf '%s\n' $^ > $@
+	printf '%s\n' $(addprefix +define+,$(BENCH_DEFINES)) $^ > $@
 
 $(BENCH_DIR)/poppy/%.log: $(POPPY_LIST)
 	-$(POPPY) sim -f $(POPPY_LIST) --top $(BENCH_TOP) --seed $(BENCH_SEED) +test=$* $(BENCH_ARGS) > $@ 2>&1

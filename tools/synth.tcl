@@ -2,9 +2,9 @@
 # synth.tcl : gatesyn synthesis of one level at the slow corner
 # ----------------------------------------------------------------------------
 # Words: top NAME out DIR sources FILE sdc {FILES} threads N
-#        [blackbox {NAMES}] [macro_libs {FILES}] [macro_lefs {FILES}]
+#        [blackbox {NAMES}] [macro_libs {FILES}] [macro_lefs {FILES}] [defines {NAME=VALUE ...}]
 
-set options [dict merge {blackbox "" macro_libs "" macro_lefs "" threads 8} $argv]
+set options [dict merge {blackbox "" macro_libs "" macro_lefs "" threads 8 defines ""} $argv]
 foreach key {top out sources sdc} {
     if {![dict exists $options $key]} { error "synth.tcl: missing word $key" }
 }
@@ -51,6 +51,7 @@ close $list_file
 
 set rtl_options [list -top $top]
 foreach box [dict get $options blackbox] { lappend rtl_options -blackbox $box }
+foreach define [dict get $options defines] { lappend rtl_options -define $define }
 read_rtl {*}$rtl_options {*}$source_files
 
 # Registers keep their names and polarity for the equivalence check and the scan swap.

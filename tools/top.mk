@@ -23,10 +23,12 @@ LANE_LEF              = $(LANE_VIEWS)/buc_lane.lef
 # that a top build never reruns lane stages while the lane is being worked on.
 TOP_STAMP_DIR = $(TOP_DIR)/stamps
 top_stamp     = $(TOP_STAMP_DIR)/$(1)
-LANE_BASE_FINAL = $(LANE_BASE_DIR)/final.odb $(LANE_BASE_DIR)/final.spef
+# A derivative lays its top out on the delivered lane, which is then the base one.
+TOP_LANE_DIR   ?= $(LANE_BASE_DIR)
+LANE_BASE_FINAL = $(TOP_LANE_DIR)/final.odb $(TOP_LANE_DIR)/final.spef
 LANE_FINAL      = $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef
 lane_final_if_missing = $(if $(wildcard $(LANE_FINAL)),,$(LANE_DIR)/final.odb)
-lane_base_final_if_missing = $(if $(wildcard $(LANE_BASE_FINAL)),,$(LANE_BASE_DIR)/final.odb)
+lane_base_final_if_missing = $(if $(wildcard $(LANE_BASE_FINAL)),,$(TOP_LANE_DIR)/final.odb)
 
 # $(1) files checksummed beside the prerequisites
 define update_top_stamp
@@ -57,7 +59,7 @@ define lane_views
 endef
 
 $(LANE_BASE_VIEWS)/buc_lane_%.lib: $(call top_stamp,lane_base_views)
-	$(call lane_views,$(LANE_BASE_DIR),$(LANE_BASE_VIEWS))
+	$(call lane_views,$(TOP_LANE_DIR),$(LANE_BASE_VIEWS))
 
 ifneq ($(LANE_VIEWS),$(LANE_BASE_VIEWS))
 $(LANE_VIEWS)/buc_lane_%.lib: $(call top_stamp,lane_views)
@@ -186,7 +188,8 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 FLAT_DIR      = $(TOP_DIR)/flat_timing
 FLAT_MODES    = func shift bist
 FLAT_CORNERS  = ss ff
-FLAT_INPUTS   = FLAT_CONSTRAINTS=constraints/$(TOP_LEVEL) TOP_NETLIST=$(TOP_DIR)/final.v TOP_PARASITICS=$(TOP_DIR)/final.spef \
+TOP_CONSTRAINTS ?= constraints/$(TOP_LEVEL)
+FLAT_INPUTS   = FLAT_CONSTRAINTS=$(TOP_CONSTRAINTS) TOP_NETLIST=$(TOP_DIR)/final.v TOP_PARASITICS=$(TOP_DIR)/final.spef \
                 LANE_NETLIST=$(LANE_DIR)/final.v LANE_PARASITICS=$(LANE_DIR)/final.spef
 
 # $(1) folder, $(2) inputs; one shell command, which fails if any run fails
@@ -382,7 +385,7 @@ GRID_ACTIVITY_FROM_NS ?= 18131
 
 $(GRID_NOTE_DIR)/lane_activity.csv: $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv scripts/lane_activity.py
 	@mkdir -p $(@D)
-	printf '%s\n' $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv > $(@D)/activity_files.f
+	printf '%s\n' $(addprefix +define+,$(BENCH_DEFINES)) $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv > $(@D)/activity_files.f
 	$(POPPY) sim --threads 4 -f $(@D)/activity_files.f --top $(BENCH_TOP) --seed 1 +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) \
 	    +activity=$(@D)/workload.vcd +activity_from_ns=$(GRID_ACTIVITY_FROM_NS) > $(@D)/activity.log 2>&1
 	grep -q '^BENCH PASS' $(@D)/activity.log

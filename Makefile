@@ -10,6 +10,13 @@ ifneq ($(GRADE),)
 include grades/$(GRADE).mk
 endif
 
+# The six-lane derivative (DERIVATIVE=buc6) takes release 1.3's delivered lane and builds
+# a top of its own, from a patched copy of the changed sources.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+include derivatives/$(DERIVATIVE).mk
+endif
+
 include tools/flow.mk
 include tools/eco.mk
 include tools/checks.mk

@@ -5,7 +5,12 @@
 
 module bist_run_tb;
 
+  // A derivative's lane count comes from its design file's macro.
+`ifdef BUC_LANES
+  localparam int  LANES        = `BUC_LANES;
+`else
   localparam int  LANES        = 8;
+`endif
   localparam real RESET_NS     = 100.0;
   localparam int  SETTLE       = 200;
   // Specification limit from mbist_en rising to mbist_done

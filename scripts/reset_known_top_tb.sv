@@ -5,7 +5,12 @@
 
 module reset_known_top_tb;
 
+  // A derivative's lane count comes from its design file's macro.
+`ifdef BUC_LANES
+  localparam int  LANES       = `BUC_LANES;
+`else
   localparam int  LANES       = 8;
+`endif
   localparam real RESET_NS    = 100.0;
   localparam real CHECK_NS    = 60.0;
   localparam int  AFTER_CYCLES = 2000;

@@ -380,7 +380,9 @@ GRID_TOP_DIR       ?= $(TOP_DIR)
 
 .PHONY: grid-note
 # Each copy's activity comes from the workload on the RTL, dumped from the start of its
-# steady window (the bench's FIGURE steady_start_ns).
+# steady window (the bench's FIGURE steady_start_ns). The lattice load before the window
+# is shorter with fewer lanes, so each top has its own start, and the run fails where the
+# dump misses the window by a period or more.
 GRID_ACTIVITY_FROM_NS ?= 18131
 
 $(GRID_NOTE_DIR)/lane_activity.csv: $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) scripts/lane_activity.sv scripts/lane_activity.py
@@ -389,6 +391,8 @@ $(GRID_NOTE_DIR)/lane_activity.csv: $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL
 	$(POPPY) sim --threads 4 -f $(@D)/activity_files.f --top $(BENCH_TOP) --seed 1 +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) \
 	    +activity=$(@D)/workload.vcd +activity_from_ns=$(GRID_ACTIVITY_FROM_NS) > $(@D)/activity.log 2>&1
 	grep -q '^BENCH PASS' $(@D)/activity.log
+	awk -v from=$(GRID_ACTIVITY_FROM_NS) '$$2 == "steady_start_ns" { found = 1; late = $$3 - from } \
+	    END { exit !(found && late >= 0 && late < $(BENCH_PERIOD)) }' $(@D)/activity.log || { echo "grid note: the dump starts at $(GRID_ACTIVITY_FROM_NS) ns, not at the steady window"; exit 1; }
 	python3 scripts/lane_activity.py $(@D)/workload.vcd > $@
 	rm $(@D)/workload.vcd
 
@@ -404,6 +408,8 @@ grid-note: $(GRID_TOP_DIR)/final.odb $(GRID_NOTE_DIR)/lane_activity.csv
 	python3 scripts/grid_note.py tracks $(GRID_TOP_DIR)/final.def > $(GRID_NOTE_DIR)/top_tracks.csv
 	python3 scripts/grid_note.py table --lane-signoff $(GRID_LANE_SIGNOFF) --lane-power $(GRID_NOTE_DIR)/lane_power.csv \
 	    --top-drop $(GRID_NOTE_DIR)/top_drop.csv --csv $(GRID_NOTE_DIR)/grid_note.csv --text $(GRID_NOTE_DIR)/grid_note.txt
+	python3 scripts/grid_note.py regions --def $(GRID_TOP_DIR)/final.def --vdd $(GRID_NOTE_DIR)/top_VDD.csv \
+	    --vss $(GRID_NOTE_DIR)/top_VSS.csv --csv $(GRID_NOTE_DIR)/grid_note_regions.csv --text $(GRID_NOTE_DIR)/grid_note_regions.txt
 
 # ----------------------------------------------------------------------------
 # Worst slack of each pipeline register group at placement, release 1.3 against the grade

@@ -139,7 +139,9 @@ SIGNOFF_FLAGS  = $(if $(filter 1,$(RELEASE)),--release)
 # The hand-off's timing sessions are single-threaded, so that step runs several at once.
 HANDOFF_JOBS  ?= 4
 
-signoff: lane-gds top-gds
+# A derivative's lane is release 1.3's, which that product's steps build and check, so its
+# steps leave the lane's stamps alone while those run beside them.
+signoff: $(if $(DERIVATIVE),,lane-gds) top-gds
 	@rm -f $(SIGNOFF_LOG)
 	@for step in $(SIGNOFF_STEPS); do \
 	    jobs=1; [ $$step = handoff ] && jobs=$(HANDOFF_JOBS); \
@@ -152,25 +154,48 @@ signoff: lane-gds top-gds
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
 
 .PHONY: release release-layouts release-products signoff-lane-whole signoff-top-whole
-# Both products from one build folder: release 1.3 and the 1100 MHz grade. Their layouts
-# are built side by side first, since the grade's sign-off and drop-in check read release
-# 1.3's final DEFs, and then each product's steps run beside the other's.
+# Three products from one build folder: release 1.3, the 1100 MHz grade and the six-lane
+# derivative. Release 1.3's lane is laid out first, since the derivative's top takes it
+# as released; the tops and the grade then go side by side, because the grade's sign-off
+# and drop-in check read release 1.3's final DEFs. Each product's steps then run beside
+# the others'. The derivative's top reads release 1.3's lane run, which goes first.
 release:
 	$(MAKE) eco-sources
-	$(MAKE) -j2 release-layouts
-	$(MAKE) -j2 release-products
+	$(MAKE) DERIVATIVE=buc6 buc6-sources
+	$(MAKE) -j3 release-layouts
+	$(MAKE) -j3 release-products
 
-release-layouts: release-layouts-1.3 release-layouts-1100
-release-layouts-1.3:
-	$(MAKE) lane-gds top-gds
+release-layouts: release-layouts-1.3 release-layouts-1100 release-layouts-buc6
+release-lane-1.3:
+	$(MAKE) lane-gds
+release-layouts-1.3: release-lane-1.3
+	$(MAKE) top-gds
 release-layouts-1100:
 	$(MAKE) GRADE=1100 lane-gds top-gds
+release-layouts-buc6: release-lane-1.3
+	$(MAKE) DERIVATIVE=buc6 top-gds
 
-release-products: release-1.3 release-1100
-release-1.3:
-	$(MAKE) signoff RELEASE=1 > $(BUILD)/release_1.3.log 2>&1; status=$$?; tail -30 $(BUILD)/release_1.3.log; exit $$status
+# $(1) make variables, $(2) steps, $(3) summary, $(4) log
+release_steps = $(MAKE) signoff $(1) RELEASE=1 SIGNOFF_STEPS="$(2)" SIGNOFF_LOG=$(3) > $(4) 2>&1; status=$$?; tail -30 $(4); exit $$status
+
+RELEASE_13_STEPS = $(filter-out signoff-lane-whole,$(SIGNOFF_STEPS))
+BUC6_STEPS       = $(shell $(MAKE) --no-print-directory -s DERIVATIVE=buc6 print-signoff-steps)
+
+release-products: release-1.3 release-1100 release-buc6
+release-lane-signoff-1.3:
+	$(call release_steps,,signoff-lane-whole,$(BUILD)/signoff_summary_lane.txt,$(BUILD)/release_1.3_lane.log)
+release-1.3: release-lane-signoff-1.3
+	$(call release_steps,,$(RELEASE_13_STEPS),$(BUILD)/signoff_summary.txt,$(BUILD)/release_1.3.log)
 release-1100:
 	$(MAKE) signoff GRADE=1100 RELEASE=1 > $(BUILD)/release_1100.log 2>&1; status=$$?; tail -30 $(BUILD)/release_1100.log; exit $$status
+release-buc6-steps:
+	$(call release_steps,DERIVATIVE=buc6,$(filter-out signoff-top-whole,$(BUC6_STEPS)),$(BUILD)/signoff_summary_buc6.txt,$(BUILD)/release_buc6.log)
+release-buc6: release-buc6-steps release-lane-signoff-1.3
+	$(call release_steps,DERIVATIVE=buc6,signoff-top-whole,$(BUILD)/signoff_summary_buc6_top.txt,$(BUILD)/release_buc6_top.log)
+
+.PHONY: print-signoff-steps
+print-signoff-steps:
+	@echo $(SIGNOFF_STEPS)
 
 signoff-lane-whole:
 	signoff run signoff/$(LANE_LEVEL).toml $(SIGNOFF_FLAGS)

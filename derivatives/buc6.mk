@@ -62,3 +62,53 @@ BENCH_DEFECT  = 2.1,3.0
 BIST_DEFECT   = 4.2
 CHECK_RTL_DIR = $(BUC6_SRC)/rtl
 CHECK_SOURCES = $(BUC6_APPLIED)
+
+# ----------------------------------------------------------------------------
+# Release 1.3's lane, reused as released
+# ----------------------------------------------------------------------------
+# The lane's DEF must be release 1.3's, and the views on which the top is laid out and
+# signed off must equal those of release 1.3's top, byte for byte.
+RELEASED_LANE_SUM   = derivatives/release_1_3_lane.sha256
+RELEASED_LANE_VIEWS = $(BUILD)/buc/lane_eco_views
+REUSE_VIEWS         = buc_lane.lef buc_lane_ss.lib buc_lane_tt.lib buc_lane_ff.lib
+REUSE_DIR           = $(CHECKS_DIR)/lane_reuse
+
+# $(1) lane DEF, $(2) views folder
+define check_lane_reuse
+	@expected=$$(awk '$$2 == "buc_lane" { print $$1 }' $(RELEASED_LANE_SUM)); actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "PASS  lane DEF $(1) is release 1.3's, $$actual"; \
+	else echo "FAIL  lane DEF $(1) is $$actual, release 1.3's is $${expected:-missing}"; exit 1; fi
+	@status=0; for view in $(REUSE_VIEWS); do \
+	    if cmp -s $(2)/$$view $(RELEASED_LANE_VIEWS)/$$view; then echo "PASS  $(2)/$$view equals release 1.3's"; \
+	    else echo "FAIL  $(2)/$$view differs from $(RELEASED_LANE_VIEWS)/$$view or is missing"; status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: check-lane-reuse check-lane-reuse-fault
+check-lane-reuse: $(LANE_LEF) $(LANE_LIBS)
+	$(call check_lane_reuse,$(LANE_DIR)/final.def,$(LANE_VIEWS))
+
+# A lane DEF with one component moved a site, and a slow view with one figure changed,
+# must each fail.
+check-lane-reuse-fault: $(LANE_LEF) $(LANE_LIBS)
+	@rm -rf $(REUSE_DIR) && mkdir -p $(REUSE_DIR)/views
+	awk '/^COMPONENTS / { inside = 1 } inside && !moved && match($$0, /\( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3) + 54; $$0 = substr($$0, 1, RSTART - 1) "( " x " " substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	    $(LANE_DIR)/final.def > $(REUSE_DIR)/final.def
+	cp $(addprefix $(LANE_VIEWS)/,$(REUSE_VIEWS)) $(REUSE_DIR)/views/
+	sed -i '0,/values("/s/values("\([0-9.]*\)/values("1\1/' $(REUSE_DIR)/views/buc_lane_ss.lib
+	@if $(MAKE) --no-print-directory check-lane-reuse LANE_DIR=$(REUSE_DIR) > $(REUSE_DIR)/def.log 2>&1; then \
+	    echo "FAIL  the reuse check passed a moved lane component"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-lane-reuse LANE_VIEWS=$(REUSE_DIR)/views > $(REUSE_DIR)/views.log 2>&1; then \
+	    echo "FAIL  the reuse check passed a changed slow view"; exit 1; fi
+	@grep -h '^FAIL  lane DEF' $(REUSE_DIR)/def.log && grep -h '^FAIL .*buc_lane_ss.lib' $(REUSE_DIR)/views.log
+	@echo "the reuse check fails on both bad inputs"
+
+# ----------------------------------------------------------------------------
+# Sign-off steps
+# ----------------------------------------------------------------------------
+# Release 1.3's lane-level steps and their fault runs belong to that product. The
+# derivative's top reads release 1.3's lane run, so its whole run comes last.
+SIGNOFF_STEPS = check-lane-reuse check-lane-reuse-fault handoff check-handoff-faults bench bench-directed bench-directed-fault \
+                check-reset-rtl check-reset-gates check-bist check-bist-fault check-scan-top check-cell-mix-top \
+                check-spares-top check-decap-top flat-timing check-floorplan-top signoff-top-whole

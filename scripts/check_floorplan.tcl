@@ -36,7 +36,21 @@ if {$level eq "buc"} {
     }
     set lanes [lsort -integer -index 0 $lanes]
     set columns [expr {[llength $lanes] / 2}]
-    rule lane_count [expr {[llength $lanes] == 8}] "[llength $lanes] lanes"
+
+    # Release 1.3 and its grade carry eight lanes. A derivative sets its own count with the
+    # BUC_LANES macro of the design file that its sign-off settings name.
+    set expected_lanes 8
+    set config [open $::env(SIGNOFF_CONFIG)]
+    set config_text [read $config]
+    close $config
+    if {[regexp -line {^design\s*=\s*"([^"]+)"} $config_text -> design_file]} {
+        set design [open $design_file]
+        regexp {"BUC_LANES=(\d+)"} [read $design] -> expected_lanes
+        close $design
+    }
+    set valid_bits [llength [get_ports pulse_valid*]]
+    set count_ok [expr {[llength $lanes] == $expected_lanes && $valid_bits == $expected_lanes}]
+    rule lane_count $count_ok [expr {$count_ok ? "[llength $lanes] lanes" : "[llength $lanes] lanes, pulse_valid $valid_bits bits, $expected_lanes expected"}]
 
     set misplaced {}
     foreach entry $lanes {
@@ -49,14 +63,17 @@ if {$level eq "buc"} {
         }
         if {!$ok} { lappend misplaced "$index [$inst getOrient]" }
     }
-    rule lane_rows [expr {![llength $misplaced]}] "north row R0 (lanes 0 to 3), south row MX (4 to 7); wrong: [join $misplaced {, }]"
+    set last [expr {[llength $lanes] - 1}]
+    rule lane_rows [expr {![llength $misplaced]}] \
+        "north row R0 (lanes 0 to [expr {$columns - 1}]), south row MX ($columns to $last); wrong: [join $misplaced {, }]"
 
     # Columns, channels and pitch, each row west to east
     set wrong_columns {}
     set channels {}
     set pitches {}
     foreach row {0 1} {
-        set members [lsearch -all -inline -regexp $lanes [expr {$row ? {^[4-7] } : {^[0-3] }}]]
+        set members {}
+        foreach entry $lanes { if {[lindex $entry 0] / $columns == $row} { lappend members $entry } }
         set by_x [lsort -integer -index 1 [lmap entry $members { list [lindex $entry 0] [[[lindex $entry 1] getBBox] xMin] [[[lindex $entry 1] getBBox] xMax] }]]
         set column 0
         set previous ""
@@ -75,7 +92,7 @@ if {$level eq "buc"} {
             set east_column [expr {$die_width - [um [lindex $by_x end 2]]}]
         }
     }
-    rule lane_columns [expr {![llength $wrong_columns]}] "lane l in column l mod 4 from the west; wrong: $wrong_columns"
+    rule lane_columns [expr {![llength $wrong_columns]}] "lane l in column l mod $columns from the west; wrong: $wrong_columns"
     set widest [tcl::mathfunc::max {*}$channels]
     set narrowest [tcl::mathfunc::min {*}$channels]
     rule lane_channels [expr {$narrowest > 0 && $widest <= 10.0}] "channels [lsort -unique $channels] um (at most 10)"
@@ -102,11 +119,49 @@ if {$level eq "buc"} {
     rule channels_plain [expr {$in_channel == 0}] "$in_channel cells between lanes of a row"
 
     # ----------------------------------------------------------------------------
+    # Top: outline of a derivative
+    # ----------------------------------------------------------------------------
+    # A derivative keeps release 1.3's height, stays within its own locked area, and has a
+    # width that leaves every bump pad whose centre lies on the die whole on it. Release
+    # 1.3's eight-lane outline is released as it stands, so these rules apply below eight
+    # lanes only.
+    if {$expected_lanes < 8} {
+        set release_height 185.76
+        rule die_height [expr {abs($die_height - $release_height) < 0.001}] \
+            [format "height %.3f um (release 1.3: %.3f)" $die_height $release_height]
+
+        regexp -line {^include\s*=\s*"([^"]+)"} $config_text -> limits_file
+        set limits [open $limits_file]
+        set area_goal ""
+        regexp {figure\s*=\s*"die_area_um2"\s+max\s*=\s*([0-9.]+)} [read $limits] -> area_goal
+        close $limits
+        set die_area [expr {$die_width * $die_height}]
+        rule die_area [expr {$area_goal ne "" && $die_area <= $area_goal}] \
+            [format "%.0f um2 (%.3f x %.3f um), goal at most %s um2" $die_area $die_width $die_height $area_goal]
+
+        # A die edge from a bump centre to half a pad beyond it would cut that bump's pad,
+        # as from 425 to 435 um for the ninth column.
+        set half_pad [expr {$bump_pad / 2}]
+        set cut {}
+        foreach {extent name} [list $die_width width $die_height height] {
+            set centre [expr {$bump_offset + $bump_pitch * floor(($extent - $bump_offset) / $bump_pitch)}]
+            if {$extent < $centre + $half_pad} { lappend cut [format "%s %.0f to %.0f um" $name $centre [expr {$centre + $half_pad}]] }
+            set whole($name) [expr {int(floor(($extent - $bump_offset - $half_pad) / $bump_pitch)) + 1}]
+        }
+        set next_centre [expr {$bump_offset + $bump_pitch * ceil(($die_width - $bump_offset) / $bump_pitch)}]
+        set band [expr {[llength $cut] ? "edge in the pad band of [join $cut {, }]" : [format "clear of %.0f to %.0f um" $next_centre [expr {$next_centre + $half_pad}]]}]
+        rule die_width [expr {![llength $cut]}] [format "width %.3f um, %d x %d bumps with whole pads, %s" $die_width $whole(width) $whole(height) $band]
+    }
+
+    # ----------------------------------------------------------------------------
     # Top: pins
     # ----------------------------------------------------------------------------
     set west_lane [lindex [lsearch -inline -integer -index 0 $lanes [expr {$columns / 2 - 1}]] 1]
     set east_lane [lindex [lsearch -inline -integer -index 0 $lanes [expr {$columns / 2}]] 1]
     set mouth [expr {([um [[$west_lane getBBox] xMax]] + [um [[$east_lane getBBox] xMin]]) / 2}]
+    # An odd column count has no centre channel, and the north pins take the one west of the
+    # middle column.
+    set mouth_name [expr {$columns % 2 ? "channel of columns [expr {$columns / 2 - 1}] and [expr {$columns / 2}]" : "centre channel"}]
 
     set wrong_side {}
     set far_north {}
@@ -138,7 +193,7 @@ if {$level eq "buc"} {
         }
     }
     rule top_pin_sides [expr {![llength $wrong_side]}] "pulse west, drive east, the rest north; wrong: [llength $wrong_side] [lrange $wrong_side 0 4]"
-    rule north_pins_mouth [expr {![llength $far_north]}] [format "%d north pins over 15 um from the centre channel at %.2f um %s" [llength $far_north] $mouth [lrange $far_north 0 4]]
+    rule north_pins_mouth [expr {![llength $far_north]}] [format "%d north pins over 15 um from the %s at %.2f um %s" [llength $far_north] $mouth_name $mouth [lrange $far_north 0 4]]
     rule clock_pin_mouth [expr {[info exists clk_x] && abs($clk_x - $mouth) <= 1.0}] [format "clk at %.2f um, channel centre %.2f um" [expr {[info exists clk_x] ? $clk_x : -1}] $mouth]
     rule top_pin_layers [expr {![llength $high_layers]}] "[llength $high_layers] pins off M2 to M7"
 
@@ -230,18 +285,17 @@ if {$level eq "buc"} {
     # Top: bump sources of the sign-off settings
     # ----------------------------------------------------------------------------
     # Points of each rail: on an M9 strap of that rail, inside the 20 um pad of a bump of
-    # that rail on the checkerboard (VDD where i + j is even), and every bump fed.
+    # that rail on the checkerboard (VDD where i + j is even), and every bump fed. A bump
+    # stands only where its whole pad lies on the die.
     set sources {VDD {} VSS {}}
     set current ""
-    set config [open $::env(SIGNOFF_CONFIG)]
-    foreach line [split [read $config] \n] {
+    foreach line [split $config_text \n] {
         if {[regexp {^sources\.(VDD|VSS)\s*=} $line -> current]} continue
         if {[regexp {^\]} $line]} { set current ""; continue }
         if {$current ne "" && [regexp {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line -> layer x y]} {
             dict lappend sources $current [list $layer $x $y]
         }
     }
-    close $config
 
     set bad_points {}
     set fed_bumps {}
@@ -250,7 +304,8 @@ if {$level eq "buc"} {
             lassign $point layer x y
             set i [expr {int(floor($x / 50.0))}]
             set j [expr {int(floor($y / 50.0))}]
-            set on_pad [expr {abs($x - (25.0 + 50 * $i)) <= 10.0 && abs($y - (25.0 + 50 * $j)) <= 10.0}]
+            set on_pad [expr {abs($x - (25.0 + 50 * $i)) <= 10.0 && abs($y - (25.0 + 50 * $j)) <= 10.0 &&
+                              25.0 + 50 * $i + 10.0 <= $die_width && 25.0 + 50 * $j + 10.0 <= $die_height}]
             set own_rail [expr {(($i + $j) % 2 == 0) == ($net_name eq "VDD")}]
             set on_strap 0
             foreach strap [dict get $straps $net_name M9] {

@@ -6,12 +6,16 @@ import argparse
 import bisect
 import csv
 import json
+import math
 import re
 import sys
 from pathlib import Path
 
 SUPPLY_VOLTS = 0.70
-COPIES = range(8)
+# Bump array of the power grid settings: pitch, first centre and pad (um)
+BUMP_PITCH = 50.0
+BUMP_OFFSET = 25.0
+BUMP_PAD = 20.0
 
 
 def lane_power(args):
@@ -26,7 +30,7 @@ def lane_power(args):
     ratio = {int(row["copy"]): float(row["ratio"]) for row in csv.DictReader(open(args.activity))}
     writer = csv.writer(sys.stdout, lineterminator="\n")
     writer.writerow(["copy", "lane_mw", "sram_mw", "toggle_ratio"])
-    for copy in COPIES:
+    for copy in sorted(ratio):
         writer.writerow([copy, f"{sram_mw + (lane_mw - sram_mw) * ratio[copy]:.3f}", f"{sram_mw:.3f}", f"{ratio[copy]:.4f}"])
 
 
@@ -46,7 +50,7 @@ def table(args):
     lane = lane_drop(args.lane_signoff)
 
     rows = []
-    for copy in COPIES:
+    for copy in sorted(power):
         for net in ("VDD", "VSS"):
             run_mw, run_mv = lane[net]
             # Static drop is linear in current, so the lane's run scales to the copy's power.
@@ -70,6 +74,60 @@ def table(args):
         top_worst = top[("top", net)]
         lines.append(f"{net}: worst sum {worst:.3f}% at 1.0x, {1.25 * worst:.3f}% at 1.25x; "
                      f"top worst anywhere {top_worst:.3f} mV")
+    Path(args.text).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+def die_width(path):
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                values = [int(value) for value in re.findall(r"-?\d+", line)]
+                return (values[2] - values[0]) / units
+    sys.exit(f"grid_note: no DIEAREA in {path}")
+
+
+def regions(args):
+    """Worst drop of the top's own cells west of the first bump column, between the columns
+    and east of the last one, and the worst lane M6 pin anywhere."""
+    width = die_width(args.defs)
+    # The last column is the last whose whole pad lies on the die.
+    last = BUMP_OFFSET + BUMP_PITCH * math.floor((width - BUMP_OFFSET - BUMP_PAD / 2) / BUMP_PITCH)
+    bounds = {"west_strip": (0.0, BUMP_OFFSET), "rest": (BUMP_OFFSET, last), "east_strip": (last, width)}
+    rows = []
+    for net, path in (("VDD", args.vdd), ("VSS", args.vss)):
+        source_volts = SUPPLY_VOLTS if net == "VDD" else 0.0
+        worst = {}
+        for row in csv.DictReader(open(path)):
+            x = float(row["X location"])
+            drop = abs(float(row["Voltage"]) - source_volts)
+            if re.search(r"g_lane\\?\[\d+\\?\]\.u_lane$", row["Instance"]):
+                region = "lane_pins"
+            else:
+                region = "west_strip" if x < BUMP_OFFSET else "east_strip" if x > last else "rest"
+            if region not in worst or drop > worst[region][0]:
+                worst[region] = (drop, row["Instance"], x, float(row["Y location"]))
+        for region in ("west_strip", "rest", "east_strip", "lane_pins"):
+            drop, instance, x, y = worst[region]
+            low, high = bounds.get(region, (0.0, width))
+            percent = 100 * drop / SUPPLY_VOLTS
+            rows.append([region, net, f"{low:.3f}", f"{high:.3f}", f"{1e3 * drop:.3f}", f"{percent:.3f}",
+                         f"{1.25 * percent:.3f}", instance.replace("\\", ""), f"{x:.3f}", f"{y:.3f}"])
+
+    header = ["region", "net", "x_from_um", "x_to_um", "drop_mv", "drop_pct", "drop_pct_125", "instance", "x_um", "y_um"]
+    with open(args.csv, "w", newline="") as file:
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(header)
+        writer.writerows(rows)
+
+    lines = [f"die width {width:.3f} um, bump columns at {BUMP_OFFSET:.0f} to {last:.0f} um",
+             f"{'region':<10}  {'net':<4}  {'x (um)':^17}  {'drop_mv':>8}  {'pct':>7}  {'pct_125':>7}  worst at"]
+    for region, net, low, high, drop_mv, percent, percent_125, instance, x, y in rows:
+        lines.append(f"{region:<10}  {net:<4}  {low:>8}-{high:<8}  {drop_mv:>8}  {percent:>7}  {percent_125:>7}  "
+                     f"{instance} ({x}, {y})")
+    lines.append("A lane copy's figure is the worst over its M6 pins and is placed at the copy's centre.")
     Path(args.text).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
@@ -133,5 +191,11 @@ step.add_argument("--csv", required=True)
 step.add_argument("--text", required=True)
 step = steps.add_parser("tracks")
 step.add_argument("defs")
+step = steps.add_parser("regions")
+step.add_argument("--def", dest="defs", required=True)
+step.add_argument("--vdd", required=True)
+step.add_argument("--vss", required=True)
+step.add_argument("--csv", required=True)
+step.add_argument("--text", required=True)
 args = parser.parse_args()
-{"power": lane_power, "table": table, "tracks": tracks}[args.step](args)
+{"power": lane_power, "table": table, "tracks": tracks, "regions": regions}[args.step](args)

@@ -76,3 +76,69 @@ bench-poppy: $(BENCH_TESTS:%=$(BENCH_DIR)/poppy/%.log)
 
 bench-random: $(BENCH_TESTS:%=$(BENCH_DIR)/poppy/%.random.log)
 	@$(call bench_verdict,$^)
+
+# ============================================================================
+# Directed test of the six-lane derivative
+# ============================================================================
+# The test covers what the locked bench does not reach at six lanes: the
+# identity, the bits of lanes 6 and 7 and headers naming them. Both
+# simulators run it on the derivative's copy of the changed sources.
+
+DIRECTED_TOP      := buc6_directed_tb
+DIRECTED_TEST     := tests/buc6_directed_tb.sv
+DIRECTED_DIR      ?= $(BENCH_DIR)/directed
+DIRECTED_RTL_DIR  ?= $(BUC6_SRC)/rtl
+DIRECTED_RTL       = $(addprefix $(DIRECTED_RTL_DIR)/,$(notdir $(RTL_FILES)))
+DIRECTED_SOURCES   = $(BUC6_SRC)/model/buc_model_pkg.sv $(DIRECTED_TEST) $(addprefix $(BUC6_SRC)/,$(BENCH_MODELS)) \
+                     $(DIRECTED_RTL)
+DIRECTED_ARGS     := +sram_defect=0.0,4.1,5.3 +period_ns=1
+DIRECTED_BINARY    = $(DIRECTED_DIR)/verilator/V$(DIRECTED_TOP)
+DIRECTED_LOGS      = $(DIRECTED_DIR)/verilator.log $(DIRECTED_DIR)/poppy.log
+
+# The patched copy takes an eight-bit CLEAR lane mask, so bit 6 clears the loader error.
+DIRECTED_FAULT_DIR    = $(CHECKS_DIR)/lane_mask_fault
+DIRECTED_FAULT_PATCH  = tests/cases/buc6_lane_mask.patch
+DIRECTED_FAULT_REASON = loader error after a CLEAR of lanes 6 and 7
+DIRECTED_FAULT_LOGS   = $(DIRECTED_FAULT_DIR)/verilator.log $(DIRECTED_FAULT_DIR)/poppy.log
+
+.PHONY: bench-directed bench-directed-fault
+
+ifeq ($(DERIVATIVE),buc6)
+
+$(DIRECTED_BINARY): $(BUC6_APPLIED) $(DIRECTED_TEST) $(DIRECTED_RTL)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --top-module $(DIRECTED_TOP) -j 8 $(addprefix +define+,$(BENCH_DEFINES)) \
+	  -Mdir $(@D) $(DIRECTED_SOURCES) > $(DIRECTED_DIR)/verilator_build.log 2>&1
+
+$(DIRECTED_DIR)/verilator.log: $(DIRECTED_BINARY)
+	-$(DIRECTED_BINARY) $(DIRECTED_ARGS) > $@ 2>&1
+
+$(DIRECTED_DIR)/poppy.log: $(BUC6_APPLIED) $(DIRECTED_TEST) $(DIRECTED_RTL)
+	@mkdir -p $(@D)
+	-$(POPPY) sim --threads 4 $(addprefix +define+,$(BENCH_DEFINES)) $(DIRECTED_SOURCES) --top $(DIRECTED_TOP) \
+	  --seed $(BENCH_SEED) $(DIRECTED_ARGS) > $@ 2>&1
+
+bench-directed: $(DIRECTED_LOGS)
+	@$(call bench_verdict,$^)
+
+bench-directed-fault: $(BUC6_APPLIED)
+	rm -rf $(DIRECTED_FAULT_DIR) && mkdir -p $(DIRECTED_FAULT_DIR)
+	cp -r $(BUC6_SRC)/rtl $(DIRECTED_FAULT_DIR)/rtl
+	patch -s -p1 -d $(DIRECTED_FAULT_DIR) < $(DIRECTED_FAULT_PATCH)
+	@if $(MAKE) --no-print-directory bench-directed DIRECTED_RTL_DIR=$(DIRECTED_FAULT_DIR)/rtl \
+	        DIRECTED_DIR=$(DIRECTED_FAULT_DIR) > $(DIRECTED_FAULT_DIR)/check.log 2>&1; then \
+	    echo "FAIL  the directed test passed with an eight-bit CLEAR lane mask"; exit 1; \
+	fi
+	@for log in $(DIRECTED_FAULT_LOGS); do \
+	    if grep -q '^BENCH PASS' $$log || ! grep -q '$(DIRECTED_FAULT_REASON)' $$log; then \
+	        echo "FAIL  the eight-bit lane mask failed for another reason, see $$log"; exit 1; \
+	    fi; \
+	done
+	@echo "caught the eight-bit CLEAR lane mask:"; grep -h '$(DIRECTED_FAULT_REASON)' $(DIRECTED_FAULT_LOGS)
+
+else
+
+bench-directed bench-directed-fault:
+	@echo "FAIL  $@ runs on the six-lane derivative alone: make DERIVATIVE=buc6 $@"; exit 1
+
+endif

@@ -54,6 +54,39 @@ $(BUC6_APPLIED): $(ECO_APPLIED) $(BUC6_DIFF)
 $(SYNTH_RTL) $(BUC6_DESIGN): $(BUC6_APPLIED)
 
 # ----------------------------------------------------------------------------
+# Stand-in for the locked bench
+# ----------------------------------------------------------------------------
+# The locked bench does not build at six lanes (derivatives/bench_six_lanes.diff says
+# why), so sign-off's bench checks of buc6 stay open. A second copy takes the smallest
+# change that runs it there, for the project's own runs and for sign-off's bench checks
+# with -D source=buc6_standin. Sign-off's own run keeps the locked bench.
+STANDIN_SRC     = $(BUILD)/buc6_standin
+STANDIN_DIFF    = derivatives/bench_six_lanes.diff
+STANDIN_APPLIED = $(STANDIN_SRC)/applied.txt
+STANDIN_BENCH   = $(BUILD)/bench_buc6_standin
+
+.PHONY: buc6-standin bench-standin
+buc6-standin: $(STANDIN_APPLIED)
+
+$(STANDIN_APPLIED): $(BUC6_APPLIED) $(STANDIN_DIFF)
+	rm -rf $(STANDIN_SRC) && mkdir -p $(STANDIN_SRC)
+	cp -r $(addprefix $(BUC6_SRC)/,rtl model tb sim designs) $(STANDIN_SRC)/
+	patch -s -p1 -d $(STANDIN_SRC) < $(STANDIN_DIFF)
+	sed -i 's#"$(BUC6_SRC)/#"$(STANDIN_SRC)/#' $(STANDIN_SRC)/designs/buc6.json
+	cd $(STANDIN_SRC) && find . -type f ! -name applied.txt | LC_ALL=C sort | xargs sha256sum > applied.txt.new && mv applied.txt.new applied.txt
+
+# Every run of the design file in both simulators, with the latency of 20 cycles and one
+# pulse a lane each cycle from the workload
+bench-standin: $(STANDIN_APPLIED)
+	$(MAKE) --no-print-directory bench BENCH_SRC=$(STANDIN_SRC) BENCH_DIR=$(STANDIN_BENCH)
+	@for simulator in verilator poppy; do \
+	    log=$(STANDIN_BENCH)/$$simulator/workload.log; \
+	    grep -q '^FIGURE latency_cycles 20$$' $$log && grep -q '^FIGURE pulses_per_lane_cycle 1\.0*$$' $$log \
+	        || { echo "FAIL  $$log: latency or throughput off"; grep '^FIGURE \(latency\|pulses\)' $$log; exit 1; }; \
+	    echo "PASS  $$simulator workload: $$(grep -h '^FIGURE \(latency_cycles\|pulses_per_lane_cycle\)' $$log | tr '\n' ' ')"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Bench and checks
 # ----------------------------------------------------------------------------
 BENCH_SRC     = $(BUC6_SRC)

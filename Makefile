@@ -176,26 +176,27 @@ release-layouts-buc6: release-lane-1.3
 	$(MAKE) DERIVATIVE=buc6 top-gds
 
 # $(1) make variables, $(2) steps, $(3) summary, $(4) log
-release_steps = $(MAKE) signoff $(1) RELEASE=1 SIGNOFF_STEPS="$(2)" SIGNOFF_LOG=$(3) > $(4) 2>&1; status=$$?; tail -30 $(4); exit $$status
+release_steps = $(MAKE) signoff $(1) RELEASE=1 $(if $(2),SIGNOFF_STEPS="$(2)") SIGNOFF_LOG=$(3) > $(4) 2>&1; status=$$?; tail -30 $(4); exit $$status
 
-RELEASE_13_STEPS = $(filter-out signoff-lane-whole,$(SIGNOFF_STEPS))
-BUC6_STEPS       = $(shell $(MAKE) --no-print-directory -s DERIVATIVE=buc6 print-signoff-steps)
+# Release 1.3's steps go in two parts: the base checks and the whole runs of both levels
+# first, the rest after. The derivative's whole run reads release 1.3's lane run, and it
+# waits for release 1.3's whole runs, so that no more than two top-level runs share the
+# machine's memory.
+RELEASE_13_FIRST = check-base-lane check-base-top check-base-faults signoff-lane-whole signoff-top-whole
+RELEASE_13_REST  = $(filter-out $(RELEASE_13_FIRST),$(SIGNOFF_STEPS))
 
+.PHONY: release-1.3-first release-1.3 release-1100 release-buc6-steps release-buc6
 release-products: release-1.3 release-1100 release-buc6
-release-lane-signoff-1.3:
-	$(call release_steps,,signoff-lane-whole,$(BUILD)/signoff_summary_lane.txt,$(BUILD)/release_1.3_lane.log)
-release-1.3: release-lane-signoff-1.3
-	$(call release_steps,,$(RELEASE_13_STEPS),$(BUILD)/signoff_summary.txt,$(BUILD)/release_1.3.log)
+release-1.3-first:
+	$(call release_steps,,$(RELEASE_13_FIRST),$(BUILD)/signoff_summary_first.txt,$(BUILD)/release_1.3_first.log)
+release-1.3: release-1.3-first
+	$(call release_steps,,$(RELEASE_13_REST),$(BUILD)/signoff_summary.txt,$(BUILD)/release_1.3.log)
 release-1100:
 	$(MAKE) signoff GRADE=1100 RELEASE=1 > $(BUILD)/release_1100.log 2>&1; status=$$?; tail -30 $(BUILD)/release_1100.log; exit $$status
 release-buc6-steps:
-	$(call release_steps,DERIVATIVE=buc6,$(filter-out signoff-top-whole,$(BUC6_STEPS)),$(BUILD)/signoff_summary_buc6.txt,$(BUILD)/release_buc6.log)
-release-buc6: release-buc6-steps release-lane-signoff-1.3
-	$(call release_steps,DERIVATIVE=buc6,signoff-top-whole,$(BUILD)/signoff_summary_buc6_top.txt,$(BUILD)/release_buc6_top.log)
-
-.PHONY: print-signoff-steps
-print-signoff-steps:
-	@echo $(SIGNOFF_STEPS)
+	$(call release_steps,DERIVATIVE=buc6 SIGNOFF_PART=steps,,$(BUILD)/signoff_summary_buc6.txt,$(BUILD)/release_buc6.log)
+release-buc6: release-buc6-steps release-1.3-first
+	$(call release_steps,DERIVATIVE=buc6 SIGNOFF_PART=top,,$(BUILD)/signoff_summary_buc6_top.txt,$(BUILD)/release_buc6_top.log)
 
 signoff-lane-whole:
 	signoff run signoff/$(LANE_LEVEL).toml $(SIGNOFF_FLAGS)

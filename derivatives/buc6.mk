@@ -75,6 +75,18 @@ $(STANDIN_APPLIED): $(BUC6_APPLIED) $(STANDIN_DIFF)
 	sed -i 's#"$(BUC6_SRC)/#"$(STANDIN_SRC)/#' $(STANDIN_SRC)/designs/buc6.json
 	cd $(STANDIN_SRC) && find . -type f ! -name applied.txt | LC_ALL=C sort | xargs sha256sum > applied.txt.new && mv applied.txt.new applied.txt
 
+# Sign-off's checks that run the bench, on the stand-in. The only failing items may be
+# the locked bench's pending rows, under which nothing fails here.
+STANDIN_CHECKS = design,bench,gatesim,coverage,mutants,power,ir,placement,goals
+
+.PHONY: signoff-standin
+signoff-standin: $(STANDIN_APPLIED)
+	-signoff run signoff/$(TOP_LEVEL).toml -D source=buc6_standin --only $(STANDIN_CHECKS) \
+	    --out $(BUILD)/signoff/buc6_standin > $(BUILD)/signoff_buc6_standin.log 2>&1
+	@grep -E '^(PASS|FAIL|OPEN|ERROR) |^figures' $(BUILD)/signoff_buc6_standin.log
+	@grep -qE '^(PASS|FAIL) +(bench|gatesim|coverage|mutants|power|ir|goals) ' $(BUILD)/signoff_buc6_standin.log
+	@! grep -E '^ +(fail|error) ' $(BUILD)/signoff_buc6_standin.log | grep -v 'pending/\*: nothing fails under the pending row'
+
 # Every run of the design file in both simulators, with the latency of 20 cycles and one
 # pulse a lane each cycle from the workload
 bench-standin: $(STANDIN_APPLIED)
@@ -141,7 +153,23 @@ check-lane-reuse-fault: $(LANE_LEF) $(LANE_LIBS)
 # Sign-off steps
 # ----------------------------------------------------------------------------
 # Release 1.3's lane-level steps and their fault runs belong to that product. The
-# derivative's top reads release 1.3's lane run, so its whole run comes last.
-SIGNOFF_STEPS = check-lane-reuse check-lane-reuse-fault handoff check-handoff-faults bench bench-directed bench-directed-fault \
-                check-reset-rtl check-reset-gates check-bist check-bist-fault check-scan-top check-cell-mix-top \
-                check-spares-top check-decap-top flat-timing check-floorplan-top signoff-top-whole
+# derivative's top reads release 1.3's lane run, so its whole run comes last, and a
+# release runs it apart (SIGNOFF_PART=top) once that run is done.
+BUC6_STEPS    = check-lane-reuse check-lane-reuse-fault handoff check-handoff-faults bench bench-standin signoff-standin bench-directed \
+                bench-directed-fault check-reset-rtl check-reset-gates check-bist check-bist-fault check-scan-top \
+                check-cell-mix-top check-spares-top check-decap-top flat-timing check-floorplan-top
+SIGNOFF_PART ?= all
+SIGNOFF_STEPS = $(if $(filter steps,$(SIGNOFF_PART)),$(BUC6_STEPS),$(if $(filter top,$(SIGNOFF_PART)),,$(BUC6_STEPS)) signoff-top-whole)
+
+# ----------------------------------------------------------------------------
+# Grid note
+# ----------------------------------------------------------------------------
+# The workload's power comes from the stand-in bench, in sign-off's run with
+# -D source=buc6_standin, and the activity from the same bench, whose steady window
+# starts earlier than at eight lanes, since the lattice load is shorter.
+GRID_TOP_SIGNOFF      = $(BUILD)/signoff/buc6_standin
+GRID_ACTIVITY_FROM_NS = 13711
+
+.PHONY: grid-note-standin
+grid-note-standin: $(STANDIN_APPLIED)
+	$(MAKE) --no-print-directory grid-note BENCH_SRC=$(STANDIN_SRC)

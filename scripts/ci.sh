@@ -10,7 +10,10 @@
 # and scan targets, and each level's constraints go through the early sign-off on
 # the placed level. The routed lane is held to release 1.2's and takes the parity
 # blanking change in metal. The 1100 MHz grade goes through its lane's routing and the
-# early sign-off of its lane and its placed top beside them.
+# early sign-off of its lane and its placed top beside them. The six-lane derivative's
+# function checks run beside them too, on the locked bench, whose open items the pending
+# list gives, and on its stand-in. Its directed test runs in both simulators, and its top
+# is placed on the delivered lane's views and goes through the early sign-off.
 
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/ci
@@ -32,6 +35,7 @@ step() {
 
 # The sign-off configurations name the changed sources, which the patch writes first.
 step "changed sources" make eco-sources
+step "derivative's sources" make DERIVATIVE=buc6 buc6-sources buc6-standin
 
 # Function checks of each level, in the background
 function_checks() {
@@ -46,6 +50,19 @@ function_checks buc_lane > build/ci/function_buc_lane.out 2>&1 &
 lane_pid=$!
 function_checks buc > build/ci/function_buc.out 2>&1 &
 top_pid=$!
+function_checks buc6 > build/ci/function_buc6.out 2>&1 &
+buc6_pid=$!
+# On the stand-in, the only failing items may be the pending rows of the locked bench,
+# under which nothing fails there.
+standin_checks() {
+    signoff run signoff/buc6.toml -D source=buc6_standin --only design,bench,mutants,coverage -j 4 \
+        --out build/ci/function_buc6_standin > build/ci/function_buc6_standin.log 2>&1
+    tail -n 30 build/ci/function_buc6_standin.log
+    grep -qE '^(PASS|FAIL) +mutants ' build/ci/function_buc6_standin.log &&
+        ! grep -E '^ +(fail|error) ' build/ci/function_buc6_standin.log | grep -v 'pending/\*: nothing fails under the pending row'
+}
+standin_checks > build/ci/function_buc6_standin.out 2>&1 &
+standin_pid=$!
 
 # The 1100 MHz grade, in the background: its lane through routing, for the timing views
 # on which its top is placed, and the early sign-off of both its levels.
@@ -74,6 +91,9 @@ step "base lane against release 1.2" make check-base-lane
 step "metal-only change" make lane-gds
 step "top through placement" make top
 step "early sign-off, top" make early-top
+step "derivative: directed test" make DERIVATIVE=buc6 bench-directed
+step "derivative: top through placement" make DERIVATIVE=buc6 top
+step "derivative: early sign-off, top" make DERIVATIVE=buc6 early-top
 
 wait_step() {
     wait "$1"
@@ -84,6 +104,8 @@ wait_step() {
 step "1100 MHz grade: lane and top through placement, early sign-off of both" wait_step $grade_pid build/ci/grade_early.log
 step "function checks, lane" wait_step $lane_pid build/ci/function_buc_lane.out
 step "function checks, top" wait_step $top_pid build/ci/function_buc.out
+step "function checks, derivative" wait_step $buc6_pid build/ci/function_buc6.out
+step "function checks, derivative's stand-in bench" wait_step $standin_pid build/ci/function_buc6_standin.out
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

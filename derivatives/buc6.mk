@@ -85,7 +85,7 @@ signoff-standin: $(STANDIN_APPLIED)
 	    --out $(BUILD)/signoff/buc6_standin > $(BUILD)/signoff_buc6_standin.log 2>&1
 	@grep -E '^(PASS|FAIL|OPEN|ERROR) |^figures' $(BUILD)/signoff_buc6_standin.log
 	@grep -qE '^(PASS|FAIL) +(bench|gatesim|coverage|mutants|power|ir|goals) ' $(BUILD)/signoff_buc6_standin.log
-	@! grep -E '^ +(fail|error) ' $(BUILD)/signoff_buc6_standin.log | grep -v 'pending/\*: nothing fails under the pending row'
+	@! grep -E '^ +(fail|error) ' $(BUILD)/signoff_buc6_standin.log | grep -v 'pending/[^:]*: nothing fails under the pending row'
 
 # Every run of the design file in both simulators, with the latency of 20 cycles and one
 # pulse a lane each cycle from the workload

@@ -59,7 +59,7 @@ standin_checks() {
         --out build/ci/function_buc6_standin > build/ci/function_buc6_standin.log 2>&1
     tail -n 30 build/ci/function_buc6_standin.log
     grep -qE '^(PASS|FAIL) +mutants ' build/ci/function_buc6_standin.log &&
-        ! grep -E '^ +(fail|error) ' build/ci/function_buc6_standin.log | grep -v 'pending/\*: nothing fails under the pending row'
+        ! grep -E '^ +(fail|error) ' build/ci/function_buc6_standin.log | grep -v 'pending/[^:]*: nothing fails under the pending row'
 }
 standin_checks > build/ci/function_buc6_standin.out 2>&1 &
 standin_pid=$!

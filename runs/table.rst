@@ -47,6 +47,8 @@ release_1_4          final        +23.1      0         +8.0      0        0     
   (grade lane)
 release_1_4          final        +25.7      0         +11.4     0        0     83664 (81%)
   (grade top)
+buc6_trial           placement    +76.8      0         +30.5     11       n/a   62314 (79%)
+buc6_signoff         final        +47.2      0         +9.9      11       0     62670 (80%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -59,6 +61,9 @@ in metal on those spares and of the top laid out as in release 1.2, whose area i
 since no cell was added. Those of ``release_1_3`` are the release run's, on equal layouts. The ``grade_`` rows
 are the 1100 MHz grade's at 0.909 ns: the flow's figures on extracted wires for the trial and the top's three
 attempts (the last on the sign-off build's top), and sign-off's for ``grade_signoff`` and ``release_1_4``, whose layouts are equal.
+The ``buc6_`` rows are the six-lane derivative's top: the flow's figures at placement, and sign-off's on the
+routed top. Their overflow is the count of gcell edges short of tracks that global routing left (release 1.3's
+top: 75), all of which the router cleared.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

@@ -295,3 +295,70 @@ G5   low      At 500 ps, the path from ``scan_in[0]``      The scan ports 0 to 3
               0.909 ns, where the lane's timing view times                                              Interface*, section 7
               its scan input
 ==== ======== ============================================ ============================================ ==========================
+
+7 Review of the Six-Lane Derivative
+-----------------------------------
+
+The six-lane derivative changes the architecture, and the review of its plan gave cases D1 to D5. Their fixes are
+part of *Amherstia-BUC Specification*, section 14. D6 was found when release 1.3's locked bench was first built at
+six lanes, and it stays open. Until the locked bench builds at six lanes, the bench's checks of ``buc6`` rest on a
+stand-in copy. The faults found and their cover are listed below.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+D1   medium   At 424.6 um the die holds bump columns from  Bumps only where the whole pad lies on the   static IR at the floorplan
+              25 to 375 um only. The strip east of the     die, and no width from 425 to 435 um.        (run ``buc6_trial``, 1.33
+              last column is then 49.6 um wide, against    Release 1.3's top drop of 0.497% against     times);
+              34.6 um at eight lanes, and a sheet estimate 1.9% leaves room for the rise. The drop is   ``check-floorplan-top``;
+              puts the worst drop at the south-east corner run at the floorplan before routing and      sign-off ``ir`` on the
+              about 1.34 times release 1.3's (1.61 times   given by region in the grid note.            stand-in; *Amherstia-BUC
+              at 433.7 um). At widths from 425 to 435 um a                                              Grid Note*, section 8
+              ninth column's pad would overhang the die
+              edge.
+D2   high     The plan's sizing sentence made the sum of   Three spine stages in all at both counts     the bench's exact-latency
+              spine stages 2 at six lanes, while its       (``c`` and ``3 - c``, with 3 a constant).    check against the model on
+              section on the derivative kept 3. With 2,    The model's latency stays 20, and the sizing the stand-in
+              lane 3 (column 0) gets 0 + 2 spine stages    sentence is corrected.                       (``bench-standin``,
+              and a latency of 19 cycles. That is equal on                                              sign-off ``bench`` and
+              every lane and under 25, so it passes the                                                 ``gatesim``); the directed
+              latency goal, and yet every laser fires one                                               test; ``latency_cycles``
+              cycle early against a 20-cycle interface.                                                 of 20 in run
+                                                                                                        ``buc6_signoff``
+D3   low      Six lanes give about 145,000 placed cells    The derivative is stated as a product of its sign-off ``size`` and
+              and 24 SRAMs, about 30% under the eight-lane own (six pulses per cycle, 24 SRAMs).        ``levels``; synthesized
+              size, and the derivative could be taken for  Nothing is added to reach a size.            and placed counts of run
+              the sizing choice of the requirements.                                                    ``buc6_signoff`` in
+                                                                                                        *Amherstia-BUC
+                                                                                                        Specification*, section
+                                                                                                        14.4
+D4   medium   The locked bench of release 1.3 was not      The design file's defect run names one bank  ``bench-directed``;
+              written for the six-lane cases (identity     in each row. A directed test of the          ``bench-directed-fault``
+              0x42554306, the bits of lanes 6 and 7 in     derivative, beside the locked bench, covers  (an eight-bit ``CLEAR``
+              ``ARM``, ``DISARM``, ``CLEAR``, ``STATUS``   what the locked runs do not reach, and a     mask, caught); coverage
+              and ``MBIST``, a header naming lane 6 or 7). survivor on those cases goes to it.          and mutants of ``buc6`` on
+              A mutant that widens a lane mask to eight                                                 the stand-in, where the
+              bits may then survive.                                                                    directed test catches
+                                                                                                        survivor 107
+D5   low      Editing the column mapping in the shared     Release 1.3's sources stay byte-identical,   ``check-base-lane``,
+              pulse distribution and drive collection RTL  and the derivative's RTL and model changes   ``check-base-top`` and
+              would change release 1.3's sources. A DEF    are a patch applied to a copy. A flow script ``check-lane-reuse`` in
+              checksum shows the layout unchanged but not  shared by the products changes only where    the release run
+              the sources, and the parity blanking patch   the change is the identity at eight lanes.   (``release_1_5``);
+              might no longer apply.                                                                    sign-off ``lock``;
+                                                                                                        ``eco-sources`` and
+                                                                                                        ``buc6-sources``, which
+                                                                                                        apply the patches
+D6   high     Release 1.3's locked bench does not build at Listed in the pending list, and a stand-in   the stand-in runs:
+              six lanes. ``test_parity_blank`` gives its   copy of the bench                            ``bench-standin`` in both
+              four per-lane tables eight initializers,     (``derivatives/bench_six_lanes.diff``) runs  simulators and
+              which Verilator refuses, so no run starts,   it. The finding stays open, since the locked ``signoff-standin``
+              and sign-off's ``bench``, ``gatesim``,       bench is unchanged.                          (sign-off's bench,
+              ``coverage``, ``mutants``, ``power`` and                                                  gatesim, coverage,
+              ``ir`` checks and both bench goals of                                                     mutants, power and ir on
+              ``buc6`` end in error. Past that, Verilator                                               the stand-in)
+              5.046 gathers the pushes to an array of six
+              queues into one queue, and ``push_history``
+              leaves bits 6 and 7 of its locals unknown in
+              four-state simulation.
+==== ======== ============================================ ============================================ ==========================

@@ -217,3 +217,73 @@ The worst sum is 0.45% at 1.25 times the grade's workload power, on VSS at copy 
 3%. The top's worst drop anywhere in this analysis is 2.76 mV on VDD and 2.53 mV on VSS (0.39% and 0.36% of the
 supply). Sign-off gives the grade's top 131.2 mW on the workload, against 120.2 mW for release 1.3, and drops of
 0.359% (VDD) and 0.294% (VSS) against 1.9%, and the grade's lane 15.26 mW and 0.067% and 0.064% against 0.5%.
+
+8 The Six-Lane Derivative
+-------------------------
+
+The six-lane derivative (level ``buc6``) keeps the grid of section 1 on its own die of 424.548 x 185.760 um. The
+top's grid is built by release 1.3's rules, and its supply wires take the same shares of M7, M8 and M9 as in
+section 5 (25.1%, 99.4% and 99.7%). The bump array holds 8 x 4 bumps, 16 of each rail, with the last column at 375
+um, and feeds 3,200 points. Each lane copy is release 1.3's lane, fed at the same M7 crossings (section 4), so the
+lane's drop scales with the copy's power as in section 2. The shares of 0.5% in a lane and 1.9% at the top hold at
+the derivative's own peak workload, with six lanes taking one pulse per cycle.
+
+The figures below come from ``make DERIVATIVE=buc6 grid-note-standin`` on the layouts of run ``buc6_signoff``.
+Their power comes from the stand-in bench's workload, because release 1.3's locked bench does not build at six
+lanes (*Amherstia-BUC Verification*, section 12). The top's own cells take their per-instance power from the top
+sign-off on the stand-in (6.20 mW in all), and each copy takes its power from its own activity in the workload's
+steady window, which starts at 13,711 ns since a six-lane lattice load is shorter. The copies' toggle counts lie
+between 0.990 and 1.020 times copy 0's, and copy 0 draws the lane's 13.97 mW, of which 11.34 mW is its SRAMs.
+
+The table below gives the drop per lane copy in the form of section 2, at 1.0 and 1.25 times the derivative's own
+peak power (supply 0.70 V).
+
+======== ===== ============ ============= ============= ============ =============
+Copy     Rail  Lane (mW)    Top (mV)      Lane (mV)     Sum, 1.0 x   Sum, 1.25 x
+======== ===== ============ ============= ============= ============ =============
+0        VDD   13.97        1.111         0.493         0.229%       0.286%
+0        VSS   13.97        1.128         0.452         0.226%       0.282%
+1        VDD   14.00        1.071         0.494         0.224%       0.279%
+1        VSS   14.00        1.127         0.453         0.226%       0.282%
+2        VDD   14.03        1.505         0.495         0.286%       0.357%
+2        VSS   14.03        2.017         0.454         0.353%       0.441%
+3        VDD   13.95        1.205         0.492         0.242%       0.303%
+3        VSS   13.95        1.463         0.451         0.273%       0.342%
+4        VDD   14.00        1.214         0.494         0.244%       0.305%
+4        VSS   14.00        1.301         0.453         0.251%       0.313%
+5        VDD   14.03        2.327         0.495         0.403%       0.504%
+5        VSS   14.03        1.421         0.454         0.268%       0.335%
+======== ===== ============ ============= ============= ============ =============
+
+The worst sum is 0.50% at 1.25 times the workload's power, on ``VDD`` at copy 5, and 0.44% on ``VSS`` at copy 2,
+against the specification's 3%. Copies 2 and 5 stand in the east column, next to the strip beyond the last bump
+column.
+
+The top's drop by region is listed below, from the same analysis. The west strip lies west of the first bump column
+at 25 um and takes in the west port column. The east strip lies beyond the last bump column at 375 um and takes in
+the east port column and the east ends of copies 2 and 5. The rest lies between them. A lane copy's figure is the
+worst over its M6 pins.
+
+============ ===== ================= ========== ======= ======== ================================
+Region       Rail  x (um)            Drop (mV)  1.0 x   1.25 x   Worst at
+============ ===== ================= ========== ======= ======== ================================
+west strip   VDD   0 to 25           1.691      0.242%  0.302%   clock buffer at (5.94, 119.34)
+rest         VDD   25 to 375         2.084      0.298%  0.372%   clock buffer at (133.33, 96.12)
+east strip   VDD   375 to 424.548    2.803      0.400%  0.501%   clock buffer at (417.69, 42.12)
+lane pins    VDD   lane copies       2.327      0.332%  0.416%   M6 pins of copy 5
+west strip   VSS   0 to 25           2.054      0.293%  0.367%   clock buffer at (5.94, 119.61)
+rest         VSS   25 to 375         2.100      0.300%  0.375%   clock buffer at (154.33, 90.99)
+east strip   VSS   375 to 424.548    2.655      0.379%  0.474%   clock buffer at (409.32, 80.19)
+lane pins    VSS   lane copies       2.017      0.288%  0.360%   M6 pins of copy 2
+============ ===== ================= ========== ======= ======== ================================
+
+The east strip holds the top's worst drop on both rails, 2.803 mV on ``VDD`` (0.40% of the supply) and 2.655 mV on
+``VSS`` (0.38%), against the top's share of 1.9%. This is the rise that the plan expected from the wider strip
+(*Amherstia-BUC Design Review Record*, section 7, case D1). At the floorplan, at the trial power of 44 mW a lane,
+the same regions gave 6.910 mV on ``VDD`` in the east strip and 7.154 mV at the lane pins (run ``buc6_trial``).
+
+As in section 2, the analysis takes the flow's M8 and M9 resistances. Sign-off's own drop of the derivative's top
+on the same workload is 0.352% on ``VDD`` (2.46 mV, at the same clock buffer in the east strip) and 0.269% on
+``VSS`` (1.88 mV, at (5.94, 119.61) um in the west strip), against release 1.3's 0.497% and 0.288%. The lane's own
+drop is release 1.3's, 0.071% on ``VDD`` and 0.065% on ``VSS``. Sign-off gives the derivative 90.04 mW on the
+workload, with each lane copy at copy 0's power, against 120.2 mW for release 1.3.

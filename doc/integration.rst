@@ -618,3 +618,131 @@ The spare clusters of the grade follow the rules of release 1.2 (*Specification*
 synthesized logic, so it uses no spare, and every spare of both levels is free. The cluster positions come from
 the grade's own placement, and ``make GRADE=1100 check-spares-lane`` and ``check-spares-top`` print them. A metal-only change to the grade follows section 11.2 on the grade's own
 databases.
+
+13 The Six-Lane Derivative
+--------------------------
+
+The six-lane derivative is a product of its own beside release 1.3, delivered as one hard block (``buc``) that
+contains six copies of release 1.3's delivered lane (``buc_lane``). It has release 1.3's function, parity blanking
+included, and its clocks, modes, port prefixes, port budgets and latency of 20 cycles. Its sign-off level is
+``buc6``, and ``make DERIVATIVE=buc6 top-gds`` builds its top in ``build/buc6`` on the lane in
+``build/buc_lane_eco``, which release 1.3's own build lays out. Its ports and registers are given in *Amherstia-BUC
+Interface*, section 8, and its function, floorplan and size in *Amherstia-BUC Specification*, section 14.
+
+The derivative is not a drop-in for release 1.3. Its port vectors carry six lanes, and its outline, the position of
+its north pins and its bump count differ, as the sections below give.
+
+13.1 Outline and Pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 424.548 x 185.760 um (78,864 um2), with its origin at the south-west corner. Release
+1.3's block is 559.548 x 185.760 um. The outline is derived in *Amherstia-BUC Specification*, section 14.3. The
+lanes stand in two rows of three about the spine, lane ``l`` in column ``l mod 3`` from the west. The lane origins
+are listed below.
+
+====== ========== ============ ========================================
+Row    Lanes      Orientation  Origin (um)
+====== ========== ============ ========================================
+north  0, 1, 2    R0           x 12.528, 147.504, 282.528 at y 108.270
+south  3, 4, 5    MX           same x at y 0.270
+====== ========== ============ ========================================
+
+Every signal pin lies on the west, east or north edge. Each side is listed below, with the pin positions that the
+floorplan derives from the outline. The layers of section 2.3 hold for the derivative.
+
+====== ====== ===== ======================================================================================
+Side   Layer  Pins  Ports and order
+====== ====== ===== ======================================================================================
+west   M4     420   ``pulse_valid``, ``pulse_ready``, ``pulse_x``, ``pulse_y``, ``pulse_red``,
+                    ``pulse_green``, ``pulse_blue``, one lane's slice after another from lane 0 at the
+                    north end to lane 5 at the south end, spread over the whole edge at about 0.44 um
+east   M4     228   ``drive_valid``, ``drive_ready``, ``drive_red``, ``drive_green``, ``drive_blue``, in
+                    the same lane order, at about 0.81 um
+north  M7     123   all remaining ports, from x 133.520 to 155.920 um at the mouth of the channel between
+                    columns 0 and 1 (centre 144.789 um), with ``clk`` at x 144.528 um and the rest in name
+                    order at a pitch of 0.128 um, clear of the M7 power straps
+south  none   0
+====== ====== ===== ======================================================================================
+
+13.2 Clocks
+~~~~~~~~~~~
+
+The ``clk`` tree of the derivative is its own. It balances every top-level ``clk`` register, the port registers
+included, to one target arrival, as in section 4, so the chip balances ``clk`` against the insertion delays of the
+derivative's Liberty views and not against those of release 1.3. The arrivals that the layout flow reports on the
+extracted top (run ``buc6_signoff``) are listed below, as offsets from the mean over all top-level ``clk``
+registers.
+
+====== ============ ================= ================= ===================
+Corner Mean arrival Every register    Port registers    Lane targets
+====== ============ ================= ================= ===================
+SS     344.4 ps     -9.7 to +4.6 ps   -9.7 to +4.2 ps   +5.3 to +16.6 ps
+TT     255.7 ps     -6.0 to +3.6 ps   -6.0 to +3.4 ps   +4.7 to +8.8 ps
+FF     205.0 ps     -4.1 to +3.5 ps   -4.1 to +3.2 ps   +4.7 to +5.5 ps
+====== ============ ================= ================= ===================
+
+13.3 Power
+~~~~~~~~~~
+
+The bumps keep release 1.3's pitch of 50 um and origin, centred at (25 + 50 i, 25 + 50 j) um for i from 0 to 7 and
+j from 0 to 3, with ``VDD`` where i + j is even. The block therefore has 16 bumps of each rail, 32 in all, where
+release 1.3 has 44. A bump is placed only where its whole pad of 20 um square lies on the die, so the last column
+stands at 375 um and leaves a strip of 49.548 um to the east edge. Die widths from 425 to 435 um are avoided,
+because there the centre of a ninth column at 425 um lies on the die while its pad reaches past the edge. The drop
+analysis feeds each bump at five points 4 um apart on each of the 20 M9 straps of its rail under the pad, 1,600
+points per rail and 3,200 in all, against release 1.3's 4,400.
+
+The power of the peak workload is listed below, with six lanes taking one pulse per cycle in the functional mode at
+the TT corner. The workload comes from the stand-in bench, because release 1.3's locked bench does not build at six
+lanes (*Amherstia-BUC Verification*, section 12.1).
+
+======================== ========== ======================================================================
+Part                     Power      Source
+======================== ========== ======================================================================
+block                    90.04 mW   top sign-off of ``buc6_signoff`` on the stand-in bench's workload
+six lanes                83.85 mW   each at the 13.97 mW of release 1.3's lane sign-off
+top's own cells          6.20 mW    top sign-off of ``buc6_signoff``
+======================== ========== ======================================================================
+
+Release 1.3 draws 120.2 mW on its own workload. The 24 SRAMs draw 2.84 mW each, and rest on the macro's
+typical-only view, so every SRAM figure is an estimate. The static drop at the workload's power is listed below
+against the specification's limits. The top's figures are those of sign-off, and the sum is the worst lane copy of
+*Amherstia-BUC Grid Note*, section 8.
+
+================================== ========================== ========================== ============================
+Figure                             Derivative                 Release 1.3                Limit
+================================== ========================== ========================== ============================
+lane drop, ``VDD`` and ``VSS``     0.071%, 0.065%             0.071%, 0.065%             0.5% at the workload's power
+top drop, ``VDD`` and ``VSS``      0.352%, 0.269%             0.497%, 0.288%             1.9% at the workload's power
+sum of both levels at 1.25 times   0.50% (``VDD``, copy 5)    0.41% (``VSS``, copy 7)    3%
+================================== ========================== ========================== ============================
+
+The worst ``VDD`` point of the top lies at a clock buffer at (417.69, 42.12) um in the east strip, and the worst
+``VSS`` point at (5.94, 119.61) um in the west port column.
+
+13.4 Hand-off Views
+~~~~~~~~~~~~~~~~~~~
+
+``make DERIVATIVE=buc6 handoff`` builds the derivative's views in ``build/handoff_buc6/``, with the content and
+checks of section 10, and writes the reports of the checks to ``build/handoff_buc6/checks/``. The top module is
+``buc``, so the files are named ``buc.*`` as in release 1.3, and the top's database holds six ``buc_lane`` blocks,
+lanes 0 to 2 in R0 and 3 to 5 in MX. The lane's files (``buc_lane.*``) are release 1.3's lane views. The
+derivative's GDS top cell is named ``buc``, like release 1.3's, and so are its LEF macro and netlist module, so a
+chip cannot hold both products under that name.
+
+13.5 Lane, Scan and Spare Cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is reused as released. Its final DEF is release 1.3's (checksum ``56982e91…``, kept in
+``derivatives/release_1_3_lane.sha256``), and the LEF and Liberty views on which the derivative's top is laid out
+and signed off equal those of release 1.3's top byte for byte. ``make DERIVATIVE=buc6 check-lane-reuse`` checks
+both, and ``check-lane-reuse-fault`` gives it a lane DEF with one component moved a site and a slow view with one
+figure changed, on each of which it must fail. The lane's spare map of section 11.1, parity blanking change
+included, holds in every copy, placed with the origins of section 13.1.
+
+Chains 0 to 3 pass the lane chain of the same number in lanes 0, 1, 2, 5, 4 and 3 (591 flops each) and then 528 or
+529 top-level ``clk`` flops, 4,074 or 4,075 flops in all. Chain 4 holds the 749 ``ring_clk`` flops. The scan check
+counts 48 spare flops in use as ``fault_delay`` registers and 165 idle, all off the chains, as section 8 gives for
+release 1.3. The top holds 450 spares in 15 clusters on the rules of release 1.2 (*Amherstia-BUC Specification*,
+section 13), all of them free, and ``make DERIVATIVE=buc6 check-spares-top`` prints their positions. A metal-only
+change to the derivative's top follows section 11.2 on the derivative's own database.

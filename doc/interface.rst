@@ -437,3 +437,83 @@ throughput per lane                              1 pulse a     1 pulse a
 The latency is counted as in section 1. A pulse taken at edge ``t`` leaves with ``drive_valid`` high in the
 cycle that ends with edge ``t + 20``, 18.18 ns later, on every lane. Across a lane the count is 15 edges, as in
 section 2.
+
+8 The Six-Lane Derivative
+-------------------------
+
+The six-lane derivative (sign-off level ``buc6``) has the ports, registers, functions and outcomes of sections 1 to
+6, with ``L`` (``LANES``) at 6. Its top module is ``buc``, and its clocks, modes and port prefixes are those of
+release 1.3. Where those sections give a figure that follows the lane count, the derivative's figure is the one
+given here. The derivative is not a drop-in for release 1.3.
+
+The port vectors that follow the lane count are listed below with their widths. Lane ``l`` uses the same bit slices
+as in section 1, and every other port keeps its width and function. ``mbist_fail`` is the OR of the 24 bank fail
+bits.
+
+================================================ ============ ============
+Port                                             Release 1.3  Derivative
+================================================ ============ ============
+``pulse_valid``, ``pulse_ready``                 8            6
+``pulse_x``, ``pulse_y``                         128          96
+``pulse_red``, ``pulse_green``, ``pulse_blue``   96           72
+``drive_valid``, ``drive_ready``                 8            6
+``drive_red``, ``drive_green``, ``drive_blue``   96           72
+================================================ ============ ============
+
+Every port keeps its budget of section 1, measured in the same way from the mean clock arrival at the block's port
+registers. The latency at the ports is 20 cycles on every lane and the latency across a lane is 15, as in sections
+1 and 2, and each lane takes up to one pulse per cycle.
+
+The block differs from release 1.3 at its pins as listed below. The north pins carry the same ports in the same
+order, and they now stand at the mouth of the channel between lane columns 0 and 1, since a row of three lanes has
+no centre channel. The pin edges and layers are given in *Amherstia-BUC Integration Notes*, section 13.
+
+====================== ================================== ========================================
+Item                   Release 1.3                        Derivative
+====================== ================================== ========================================
+outline                559.548 x 185.760 um               424.548 x 185.760 um
+lanes                  8 in two rows of four              6 in two rows of three
+west pins              560                                420
+east pins              304                                228
+north pins             123, from x 268.624 to 290.896 um, 123, from x 133.520 to 155.920 um,
+                       ``clk`` at 279.504 um              ``clk`` at 144.528 um
+bumps                  44 (22 ``VDD``, 22 ``VSS``)        32 (16 ``VDD``, 16 ``VSS``)
+====================== ================================== ========================================
+
+The registers whose content follows the lane count are listed below. Bits and addresses named zero or unmapped read
+as zero and ignore writes, as section 3 gives for unmapped addresses, and every other register is as in section 3.
+
+============= =============== ============================== ==============================================
+Address       Name            Release 1.3                    Derivative
+============= =============== ============================== ==============================================
+0x000         ID              0x42554308                     0x42554306
+0x004         ARM             [7:0] lanes to arm             [5:0] lanes to arm
+0x005         DISARM          [7:0] lanes to disarm          [5:0] lanes to disarm
+0x006         CLEAR           [7:0] lanes, [8] loader error  [5:0] lanes, [8] loader error
+0x008         STATUS          armed [15:8], overrun [23:16], armed [13:8], overrun [21:16], parity_error
+                              parity_error [31:24]           [29:24], and [15:14], [23:22] and [31:30] zero
+0x009         MBIST           fail bits [31:0]               fail bits [23:0], and [31:24] zero
+0x010 + l     DROPS           l from 0 to 7                  l from 0 to 5, and 0x016 and 0x017 unmapped
+0x100 + 16 l  lane registers  l from 0 to 7, unmapped from   l from 0 to 5, unmapped from 0x160 up
+                              0x180 up
+============= =============== ============================== ==============================================
+
+The identity keeps the rule of section 3, with the lane count in its low byte. The header rule of *Amherstia-BUC
+Specification*, section 3.1, takes a lane below ``LANES``, so a header naming lane 6 or 7 is a bad header. A full
+register copy completes within 254 ``ring_clk`` cycles (2.54 us) in place of 334.
+
+The outcomes that the derivative adds to section 6 are listed below.
+
+================================================ ==================================================================
+Case                                             Outcome
+================================================ ==================================================================
+command with bit 6 or 7 set                      bits 6 and 7 are ignored, and the lanes named by bits 0 to 5 are
+                                                 served as in section 6.2
+``ARM`` or ``DISARM`` of lanes 6 and 7 alone     no lane changes its arm state, and ``pulse_ready`` stays as it was
+``CLEAR`` of lanes 6 and 7 alone                 no flag or counter clears, and the loader error stays set unless
+                                                 bit 8 is also set
+header naming lane 6 or 7                        a bad header, which sets the loader error, writes no knot and
+                                                 discards the rest of the packet up to ``grid_tlast``
+access to a register of lane 6 or 7              served (done is set), a write changes nothing and a read returns
+                                                 zero
+================================================ ==================================================================

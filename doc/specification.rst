@@ -786,3 +786,122 @@ total    18   8 SDFHx1, 7 INVx2, 3 AO21x1    304  20 SDFHx1, 21 INVx2, 25 AO21x1
 
 A later change in a lane can draw on 304 of its 322 spares, and the block holds 8 x 304 + 540 = 2,972 unused
 spares of 3,116. The map of used and left spares is printed by ``make check-spares-lane``.
+
+14 Six-Lane Derivative
+----------------------
+
+The six-lane derivative serves a display of two projectors of three emitter clusters each. It is a product in its
+own right beside the eight-lane block, with six lanes that take six pulses per cycle in all, and 24 SRAMs. Its
+sign-off level is ``buc6``. The top module is still ``buc``, and ``LANES`` is set to 6 by the macro ``BUC_LANES=6``
+of the derivative's design file. The derivative has release 1.3's function, parity blanking included, and keeps its
+clocks, modes, port prefixes and port budgets. The latency at the ports stays 20 cycles, so the scan-timing
+generator fires against mirror position with the same offset on both products.
+
+The lane partition is reused as released. The derivative's top is laid out on release 1.3's changed lane, with that
+lane's DEF (checksum ``56982e91…``), abstract, timing views and sign-off, and the lane is not laid out again. Only
+the top is built afresh. Its sources are a copy of release 1.3's changed sources, to which make applies the patch
+``derivatives/buc6.diff`` (``make DERIVATIVE=buc6 buc6-sources``). The patch takes the lane count from the macro
+and changes the column mapping of section 14.1, so release 1.3's own sources stay byte-identical.
+
+14.1 Lanes and Latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lanes 0 to 2 form the north row (R0) and lanes 3 to 5 the south row (MX), so every lane's ports face the spine.
+Lane ``l`` stands in column ``c = l mod 3``, counted from the west. The pulse distribution gives the lane in column
+``c`` exactly ``c`` spine stages and the drive collection gives it ``3 - c``. The 3 is a constant at both lane
+counts, so every lane keeps three spine stages in all, and the pipeline of section 2.6 is unchanged. The stages of
+each lane are listed below.
+
+====== ====== =========== ======= ============ ============ ==============
+Lane   Row    Orientation Column  Distribution Collection   Port to port
+====== ====== =========== ======= ============ ============ ==============
+0      north  R0          0       0            3            20 cycles
+1      north  R0          1       1            2            20 cycles
+2      north  R0          2       2            1            20 cycles
+3      south  MX          0       0            3            20 cycles
+4      south  MX          1       1            2            20 cycles
+5      south  MX          2       2            1            20 cycles
+====== ====== =========== ======= ============ ============ ==============
+
+A mapping whose stages summed to 2 at six lanes would give 19 cycles. That latency is still equal on every lane and
+under the limit of 25, but a chip built for 20 cycles would fire every pulse one cycle early (*Amherstia-BUC Design
+Review Record*, section 7, case D2). The model's latency therefore stays 20, and the testbench checks every drive
+code against it (*Amherstia-BUC Verification*, section 12).
+
+14.2 Registers and Grid Stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register ring, the commands and the grid loader of sections 3 and 4 work as described there with ``LANES`` at
+6. The identity register reads 0x42554306, whose low byte is the lane count. ``ARM``, ``DISARM``, ``CLEAR``,
+``STATUS`` and ``MBIST`` keep their widths and fields, and the bits of lanes 6 and 7 in them read as zero and
+ignore writes. The ``DROPS`` registers and the lane registers of lanes 6 and 7 are unmapped. A grid header that
+names lane 6 or 7 breaks the rule that the lane lies below ``LANES``, so it is a bad header. The values at the
+ports and registers are given in *Amherstia-BUC Interface*, section 8.
+
+With six lanes the full copy of section 4.2 completes within 8 x 5 x 6 + 14 = 254 ``ring_clk`` cycles (2.54 us).
+Memory BIST runs the march of section 5 through 24 collars with the same timing, and ``mbist_fail`` is the OR of 24
+bank fail bits. Scan chains 0 to 3 pass chain 0 to 3 of lanes 0, 1 and 2 from west to east and then of lanes 5, 4
+and 3 back, as the RTL wires them, and end in a strip of the top's ``clk`` registers. Chain 4 holds the ring
+domain.
+
+14.3 Floorplan
+~~~~~~~~~~~~~~
+
+The top outline is derived as for release 1.3 (*Amherstia-BUC Integration Notes*, section 2.1), with three lane
+widths in a row in place of four and release 1.3's height:
+
+.. code-block:: text
+
+   lane pitch   5 um x ceil((129.546 + 4) / 5)            =  135.000 um, channel 5.454 um
+   width        12.5 + 2 x 135 + 129.546 + 12.5           =  424.546 um, up to a whole site 424.548 um
+   height       as release 1.3                            =  185.760 um, spine 30.78 um
+   area         424.548 x 185.760 um                      =  78,864 um2, against a goal of 81,000 um2
+
+The end columns of the spine are 12.528 um (west) and 12.474 um (east) wide. With three columns there is no centre
+channel, so the north pins (grid, ring, clock, reset and test) enter at the mouth of the channel between columns 0
+and 1, whose centre lies at 144.789 um. The ``clk`` tree is still balanced to one target arrival at every port
+register and lane pin (section 11).
+
+The bump array keeps its 50 um pitch and its origin at 25 um, and a bump is placed only where its whole 20 um pad
+lies on the die. The die therefore holds 8 x 4 bumps, with the last column at 375 um. Widths from 425 to 435 um are
+avoided, because there the centre of a ninth column at 425 um lies on the die while its pad reaches past the edge.
+The strip east of the last bump column is 49.548 um wide, against 34.548 um in release 1.3, and a sheet estimate
+put the worst drop there about a third above release 1.3's.
+
+Release 1.3's top drop of 0.497% leaves room for that rise under the top's share of 1.9%, so the grid is built as
+in section 10, and the shares of 0.5% in a lane and 1.9% at the top stay. Both are taken at the derivative's own
+peak workload, with six lanes taking one pulse per cycle. The drop was run on the placed top before routing, at the
+trial power of 44 mW a lane, and read by region (run ``buc6_trial``). The worst of the east strip was 6.910 mV on
+``VDD`` at the south-east corner, 1.33 times release 1.3's worst in the same corner (5.182 mV on ``VSS``), as the
+sheet estimate gave. The worst of the die, at lane 5's pins, was 1.02% of the supply, or 1.28% at 1.25 times the
+trial power, so the grid was routed as built. The drop at the workload's power is given by region in *Amherstia-BUC
+Grid Note*, section 8.
+
+14.4 Size
+~~~~~~~~~
+
+The top's own estimate of about 11,000 cells took release 1.3's 12,826 synthesized cells less a quarter of the part
+that scales with the lanes (port registers, spine stages, ring registers and drop counters, about 8,000 cells at
+eight lanes). The counts of the derivative's layouts (run ``buc6_signoff``) are listed below against the plan and
+release 1.3. The lane row counts 1,834 taps and 322 spares, and the placed totals leave out decap and filler cells.
+
+======================================== ================== ============ ============
+Figure                                   Plan               Derivative   Release 1.3
+======================================== ================== ============ ============
+top, synthesized cells (lanes left out)  about 11,000       9,737        12,826
+top, registers                                              2,863        3,797
+top, placed cells and taps                                  23,464       32,082
+of which taps and end caps                                  3,450        3,720
+of which spares                                             450          540
+lane, placed cells and taps, each                           17,481       17,481
+SRAMs                                    24                 24           32
+all levels, synthesized, sign-off count                     88,937       118,428
+all levels, placed cells and taps        about 145,000      128,350      171,930
+die area                                 at most 81,000 um2 78,864 um2   103,942 um2
+======================================== ================== ============ ============
+
+The top came out 1,263 cells under its estimate, because synthesis also sheds the logic that selects and decodes
+among eight lanes. The placed total is 20,014 + 3,450 + 6 x 17,481 = 128,350 cells. The derivative stands as a
+product of six pulses per cycle at that size, and no logic is added to reach the eight-lane size or the plan's
+figure (*Amherstia-BUC Design Review Record*, section 7, case D3). The placed top fills 79.7% of its core with the
+lanes counted as macros, and 5.6% of its cells are SLVT against the limit of 28%.

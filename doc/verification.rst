@@ -540,3 +540,210 @@ shift  FF     +698.3      +8.0
 
 The gap of section 10.2 does not apply to the grade. Its ``fault_delay`` registers are on the chains, so scan
 loads and captures them like every other register.
+
+12 The Six-Lane Derivative
+--------------------------
+
+12.1 Locked Bench
+~~~~~~~~~~~~~~~~~
+
+The six-lane derivative (level ``buc6``) is to be verified with release 1.3's bench, locked, at six lanes. The
+bench takes its lane count from the model, which reads it from the macro ``BUC_LANES`` of the derivative's design
+file, and its runs are the twelve of section 2. The defective banks of ``mbist_defect`` are named in the design
+file as 2.1 and 3.0, one in each row.
+
+The locked bench does not build at six lanes. The task ``test_parity_blank`` declares four per-lane tables with
+``LANES`` entries and gives each of them eight initializers, which Verilator refuses, so no run starts:
+
+.. code-block:: text
+
+   %Error: build/buc6_src/tb/buc_tb.sv:3317:41: Assignment pattern with too many elements
+
+Sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power`` and ``ir`` checks of ``buc6`` therefore end
+in error, and so do its two bench goals (``bench_pulses_per_lane_cycle`` and ``bench_latency_cycles``). Each is
+listed in the pending list (``tb/pending``) with that cause, and each stays open. The derivative is not signed off
+while they stand.
+
+Two more faults lie behind the first, and were found once it was passed. Verilator 5.046 stores a ``push_back`` on
+an element of an array of queues that is indexed by a variable into one shared temporary when the array's size is
+not a power of two. With six lanes every lane's queue (``pending``, ``expected`` and ``pulse_list``) then collects
+every push. The function ``push_history`` leaves bits 6 and 7 of its four 8-bit locals unknown, which fails every
+``STATUS`` comparison in four-state simulation.
+
+12.2 Stand-in Bench
+~~~~~~~~~~~~~~~~~~~
+
+The bench is locked, so it is not changed. A second copy of it takes the smallest change that runs it at six lanes,
+the patch ``derivatives/bench_six_lanes.diff``, which make applies to a copy of the derivative's sources (``make
+DERIVATIVE=buc6 buc6-standin``). It sizes the four tables and the three queue arrays at eight and starts the locals
+at zero, and changes nothing else.
+
+``make DERIVATIVE=buc6 bench-standin`` runs every test alone in both simulators and requires 20 cycles of latency
+and one pulse a lane each cycle from the workload. ``make DERIVATIVE=buc6 signoff-standin`` runs sign-off's
+``design``, ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power``, ``ir``, ``placement`` and ``goals``
+checks on the stand-in (``-D source=buc6_standin``). CI runs the ``design``, ``bench``, ``coverage`` and
+``mutants`` checks on the stand-in at every landing. Sign-off's own run keeps the locked bench, so these results
+are the project's evidence beside the open checks and not their verdict. On the stand-in, sign-off reports each
+pending row as one under which nothing fails, and the target accepts that item alone. The results of run
+``buc6_signoff`` are listed below.
+
+======================================== ==================================================================
+Check                                    Result
+======================================== ==================================================================
+bench, RTL                               passed: the twelve runs of sign-off's list in Verilator, and the
+                                         14 runs of ``make bench`` in both simulators
+``latency_cycles``                       20, the minimum and maximum over the runs alike
+``pulses_per_lane_cycle``                1.0000
+gatesim, synthesized and final netlists  passed, every run from three random start states and from all ones
+coverage                                 lines 99.7%, branches 99.4%
+mutants, all modules                     30 of 30 caught (100%)
+mutants, control                         16 of 20 caught (80%) by the bench alone, 17 of 20 (85%) with the
+                                         directed test
+power                                    90.04 mW on the workload at TT
+ir                                       0.352% (``VDD``) and 0.269% (``VSS``) against 1.9%
+======================================== ==================================================================
+
+Coverage and mutants are counted on the derivative's top as at release 1.3. The power of the workload and the
+activity of the grid note come from the stand-in's workload run (*Amherstia-BUC Grid Note*, section 8).
+
+12.3 Directed Test
+~~~~~~~~~~~~~~~~~~
+
+The locked runs do not reach the cases that exist only at six lanes: the identity value, the bits of lanes 6 and 7,
+and headers that name them. The directed test ``tests/buc6_directed_tb.sv`` (module ``buc6_directed_tb``) covers
+them through the ports of ``buc``, against the model's drive codes, with its own ring, grid and pulse drivers. It
+runs with ``+sram_defect=0.0,4.1,5.3`` in both simulators (``make DERIVATIVE=buc6 bench-directed``, which CI also
+runs), and sign-off's mutant runs use it beside the bench. Its steps are listed below, in order.
+
+================================== ========================================================================
+Step                               Checked
+================================== ========================================================================
+identity                           ``ID`` reads 0x42554306, also after a write of ones
+registers of lanes 6 and 7         after writes of ones, the five lane registers and ``DROPS`` of lanes 6
+                                   and 7 read zero, while ``ENABLE`` of lanes 0 to 5 reads 1
+headers naming lanes 6 and 7       each sets the loader error. A ``CLEAR`` of lanes 6 and 7 alone leaves it
+                                   set, and a ``CLEAR`` of bit 8 clears it
+``ARM``                            an ``ARM`` of lanes 6 and 7 alone arms no lane and leaves
+                                   ``pulse_ready`` low, and an ``ARM`` of every bit arms lanes 0 to 5
+                                   (``STATUS.armed`` 0x3F). ``ARM``, ``DISARM`` and ``CLEAR`` read zero
+pulses                             one pulse on every lane gives each lane's own drive code, 20 cycles
+                                   after its pulse, so no lane took the knots of the bad headers
+flags and ``CLEAR``                blanked pulses with ``drive_ready`` low set the overrun, drop and parity
+                                   flags of lanes 0 to 5 and count one drop on each, and none on lanes 6
+                                   and 7. A ``CLEAR`` of lanes 6 and 7 alone changes no flag or counter,
+                                   and a ``CLEAR`` of every bit clears them all
+``DISARM``                         a ``DISARM`` of lanes 6 and 7 alone leaves lanes 0 to 5 armed, and a
+                                   ``DISARM`` of every bit disarms them
+BIST                               with stuck bits in lane 0 bank 0, lane 4 bank 1 and lane 5 bank 3,
+                                   ``mbist_fail`` rises and ``MBIST`` reads 0x00820001 (bits 0, 17 and 23),
+                                   also after writes of ones to ``MBIST`` and ``STATUS``, whose bits of
+                                   lanes 6 and 7 stay zero
+================================== ========================================================================
+
+The test was seen to fail once on a mutated lane mask. ``make DERIVATIVE=buc6 bench-directed-fault`` applies
+``tests/cases/buc6_lane_mask.patch`` to a copy of the RTL. The patch builds the ``CLEAR`` command from bits [7:0]
+of the written word in place of bits [5:0], so bit 6 lands on the loader error's clear, and a ``CLEAR`` of lanes 6
+and 7 clears the loader error. The target passes only when the test fails in both simulators on the check ``loader
+error after a CLEAR of lanes 6 and 7``. Both simulators fail with the lines below.
+
+.. code-block:: text
+
+   BENCH FAIL 5280.3 ns: loader error after a CLEAR of lanes 6 and 7: STATUS 00000002, expected 00000010 in mask 00000010
+   BENCH FAIL 8160.3 ns: flags after a CLEAR of lanes 6 and 7: STATUS 3f3f3f02, expected 3f3f3f10 in mask ffffff10
+
+12.4 Mutants
+~~~~~~~~~~~~
+
+The draw on the derivative's top, with the stand-in's twelve runs and the directed test, caught all 30 mutants of
+all modules and 17 of the 20 control mutants. Mutant 107 (lane 4 knot store, the write bit of the BIST command
+stuck at 1) survives the bench alone, because the design file's defect run has no stuck bit in lane 4. It is
+release 1.3's mutant 112 in kind, and the directed test catches it, since its stuck bit in lane 4 bank 1 then
+leaves ``MBIST`` bit 17 clear. Mutant 100 (grid loader, the knot data register loaded in every cycle) was set aside
+by sign-off's rule for a RAM's idle pins, and one mutant of all modules and three control mutants were proved to
+change no output. All of these were replaced in the draw. The survivors are listed below with their counterparts in
+release 1.3's draw.
+
+======== ==================================================== ==============
+Mutant   Change                                               Release 1.3
+======== ==================================================== ==============
+95       lane configuration: the registered configuration     95
+         write resets to 1
+103      lane gain: the valid bit of the density stage loses  104
+         its reset
+109      BIST controller: bit 1 of the step count's reset     107
+         value inverted, so the count resets to 2
+======== ==================================================== ==============
+
+Each survives for the reason that section 7 gives for its counterpart.
+
+12.5 Netlist and Layout Checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks run on the derivative's final databases and netlists, each with its fault run where it has
+one. The lane is release 1.3's, so its lane-level checks are release 1.3's and are not repeated, and the reuse
+check holds the lane to release 1.3's layout and views. The results of run ``buc6_signoff`` are listed below.
+
+========================== ====================================== ==============================================
+Command                    Input                                  Result
+========================== ====================================== ==============================================
+``check-lane-reuse``       the lane's final DEF and the views     passes: the DEF's checksum is release 1.3's
+                           that the top reads                     (``56982e91…``), and the LEF and the three
+                                                                  Liberty views equal release 1.3's
+``check-lane-reuse-fault`` a lane DEF with one component moved a  fails as required on each
+                           site, and a slow view with one figure
+                           changed
+``check-scan-top``         final top and lane netlists            passes: chains 0 to 3 of 4,074 or 4,075 flops
+                                                                  (six lane chains and 528 or 529 top flops
+                                                                  each) and chain 4 of 749, with 48 spare flops
+                                                                  in use and 165 idle off the chains
+``check-reset-rtl``,       derivative's RTL and final netlists,   passes: no control output unknown after reset,
+                           lane and top                           7 at the top and 4 in the lane
+``check-reset-gates``
+``check-bist``             final top and lane netlists, good      passes: ``mbist_done`` 2,643 cycles after
+                           SRAMs                                  ``mbist_en`` (limit 2,700) through 24 collars,
+                                                                  ``mbist_fail`` low, ``MBIST`` 0x00000000
+``check-bist-fault``       ``+sram_defect=4.2``                   fails as required: ``mbist_fail`` high from
+                                                                  cycle 509, ``MBIST`` 0x00040000 (bit 18, lane
+                                                                  4 bank 2 alone)
+``check-cell-mix-top``     placed and final top                   passes: SLVT 0.2% placed, 5.6% final
+``check-spares-top``       final top database                     passes: 15 clusters, 450 spares (2.30% of
+                                                                  19,564 logic cells), the farthest logic cell
+                                                                  34.7 um from the nearest (reach 40 um)
+``check-decap-top``        final top database                     passes: 44,553 decap cells, no free row space
+                                                                  that fits one
+``check-floorplan-top``    placed top                             passes: six lanes in their rows and columns,
+                                                                  channels of 5.430 and 5.478 um, end columns of
+                                                                  12.53 and 12.47 um, 78,864 um2, 8 x 4 bumps
+                                                                  clear of 425 to 435 um, 3,200 feed points
+``handoff``,               final databases and hand-off views     the views pass their checks, and each check
+                                                                  failed on its bad input
+``check-handoff-faults``
+========================== ====================================== ==============================================
+
+Sign-off's other checks of the top pass on the layout, among them ``equiv``, ``rtl``, ``crossings``, ``routing``,
+``drc``, ``lvs`` and ``slack``. Its worst setup slack is +47.2 ps at SS and its worst hold slack +9.9 ps at FF,
+against release 1.3's +52.5 ps and +3.6 ps.
+
+Flat timing across the hierarchy reads the final top netlist and the six lane copies with their own parasitics. Its
+worst slacks are listed below, and the ``bist`` mode gives the figures of ``func``. Release 1.3's flat timing gave
++21.3 ps of setup and +5.0 ps of hold (run ``release_1_3``).
+
+====== ====== ============ ============
+Mode   Corner Setup (ps)   Hold (ps)
+====== ====== ============ ============
+func   SS     +21.3        +19.6
+func   FF     +220.6       +9.0
+shift  SS     +520.7       +19.6
+shift  FF     +870.2       +9.0
+====== ====== ============ ============
+
+12.6 Not Checked
+~~~~~~~~~~~~~~~~
+
+* The locked bench has not run at six lanes. The open checks of section 12.1 rest on the stand-in alone.
+* The directed test runs on RTL only, and sign-off's gate-level runs do not include it.
+* The weaknesses of section 10.4 carry over, since the bench and the function are release 1.3's.
+* The knot credit checker of section 1 is not built by sign-off, as for release 1.3.
+* ``check-blank-fault``, the checks of the base layouts (section 10.3) and the lane-level checks belong to release
+  1.3 and are not run for the derivative.
+* The scan shift simulation and the netlist BIST run are zero-delay, and the period is checked by static timing.

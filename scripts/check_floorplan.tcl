@@ -43,7 +43,15 @@ if {$level eq "buc"} {
     set config [open $::env(SIGNOFF_CONFIG)]
     set config_text [read $config]
     close $config
+    # The settings' paths may name entries of their [vars] table, at their defaults.
+    set vars {}
+    set in_vars 0
+    foreach line [split $config_text \n] {
+        if {[regexp {^\[} $line]} { set in_vars [expr {[string trim $line] eq {[vars]}}]; continue }
+        if {$in_vars && [regexp {^(\w+)\s*=\s*"([^"]*)"} $line -> name value]} { lappend vars "\$$name" $value }
+    }
     if {[regexp -line {^design\s*=\s*"([^"]+)"} $config_text -> design_file]} {
+        set design_file [string map $vars $design_file]
         set design [open $design_file]
         regexp {"BUC_LANES=(\d+)"} [read $design] -> expected_lanes
         close $design

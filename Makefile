@@ -164,6 +164,8 @@ release:
 	$(MAKE) DERIVATIVE=buc6 buc6-sources
 	$(MAKE) -j3 release-layouts
 	$(MAKE) -j3 release-products
+	@cat $(RELEASE_SUMMARIES)
+	@! grep -q '^FAIL' $(RELEASE_SUMMARIES)
 
 release-layouts: release-layouts-1.3 release-layouts-1100 release-layouts-buc6
 release-lane-1.3:
@@ -176,7 +178,11 @@ release-layouts-buc6: release-lane-1.3
 	$(MAKE) DERIVATIVE=buc6 top-gds
 
 # $(1) make variables, $(2) steps, $(3) summary, $(4) log
-release_steps = $(MAKE) signoff $(1) RELEASE=1 $(if $(2),SIGNOFF_STEPS="$(2)") SIGNOFF_LOG=$(3) > $(4) 2>&1; status=$$?; tail -30 $(4); exit $$status
+# A part's failing step fails it only in its summary, so that every other part still runs;
+# the release fails at its end if any summary holds a failing step.
+release_steps = $(MAKE) signoff $(1) RELEASE=1 $(if $(2),SIGNOFF_STEPS="$(2)") SIGNOFF_LOG=$(3) > $(4) 2>&1; tail -30 $(4)
+RELEASE_SUMMARIES = $(addprefix $(BUILD)/,signoff_summary_first.txt signoff_summary.txt signoff_summary_1100.txt \
+                    signoff_summary_buc6.txt signoff_summary_buc6_top.txt)
 
 # Release 1.3's steps go in two parts: the base checks and the whole runs of both levels
 # first, the rest after. The derivative's whole run reads release 1.3's lane run, and it
@@ -192,7 +198,7 @@ release-1.3-first:
 release-1.3: release-1.3-first
 	$(call release_steps,,$(RELEASE_13_REST),$(BUILD)/signoff_summary.txt,$(BUILD)/release_1.3.log)
 release-1100:
-	$(MAKE) signoff GRADE=1100 RELEASE=1 > $(BUILD)/release_1100.log 2>&1; status=$$?; tail -30 $(BUILD)/release_1100.log; exit $$status
+	$(call release_steps,GRADE=1100,,$(BUILD)/signoff_summary_1100.txt,$(BUILD)/release_1100.log)
 release-buc6-steps:
 	$(call release_steps,DERIVATIVE=buc6 SIGNOFF_PART=steps,,$(BUILD)/signoff_summary_buc6.txt,$(BUILD)/release_buc6.log)
 release-buc6: release-buc6-steps release-1.3-first

@@ -130,7 +130,11 @@ grade's and the derivative's were compared after it with ``sha256sum``.
 4 CI
 ----
 
-CI_LINES
+CI ran in fresh clones with an empty ``HOME``. On the release commit ``105aa50``, beside the release run, it gave
+21 steps passed and none failed in 23 minutes. On ``5d10997``, with nothing beside it, it gave 21 passed and none
+failed in 12.0 minutes (717 s). The derivative's steps are its sources and stand-in copy, its function checks on
+the locked bench (the open items, with every other item passing) and on the stand-in, its directed test, its
+placed top and its early sign-off.
 
 5 Not Checked
 -------------

@@ -25,6 +25,11 @@ include tools/handoff_sdc.mk
 include tools/handoff_shift.mk
 include tools/top.mk
 
+# A derivative's rules name folders and files that tools/ defines, so they come last.
+ifneq ($(DERIVATIVE),)
+include derivatives/$(DERIVATIVE)_rules.mk
+endif
+
 .PHONY: all synth lane top-synth check-floorplan equivalence early early-lane early-top ci clean
 .PHONY: lane-gds signoff-lane-timing signoff-lane lane-power-sources
 
@@ -241,3 +246,4 @@ check-drop-in-fault: $(LANE_DIR)/final.odb
 	fi
 	@grep '^FAIL  macros' $(DROP_IN_DIR)/fault.log
 	@echo "the drop-in check fails on a moved SRAM"
+

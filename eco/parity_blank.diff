@@ -597,10 +597,10 @@ index e64c2e4..0755f38 100644
 +  endtask
 +
 +  task automatic test_parity_blank();
-+    int          inner_row    [LANES] = '{4, 7, 12, 15, 20, 23, 26, 9};
-+    int          inner_column [LANES] = '{6, 10, 13, 17, 24, 28, 3, 15};
-+    int          edge_row     [LANES] = '{0, 31, 14, 19, 0, 0, 31, 31};
-+    int          edge_column  [LANES] = '{11, 22, 0, 31, 0, 31, 0, 31};
++    int          inner_row    [8]     = '{4, 7, 12, 15, 20, 23, 26, 9};
++    int          inner_column [8]     = '{6, 10, 13, 17, 24, 28, 3, 15};
++    int          edge_row     [8]     = '{0, 31, 14, 19, 0, 0, 31, 31};
++    int          edge_column  [8]     = '{11, 22, 0, 31, 0, 31, 0, 31};
 +    logic [63:0] good_knot    [LANES];
 +    logic [63:0] words[$];
 +    logic [63:0] pattern;

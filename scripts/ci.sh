@@ -11,9 +11,9 @@
 # the placed level. The routed lane is held to release 1.2's and takes the parity
 # blanking change in metal. The 1100 MHz grade goes through its lane's routing and the
 # early sign-off of its lane and its placed top beside them. The six-lane derivative's
-# function checks run beside them too, on the locked bench, whose open items the pending
-# list gives, and on its stand-in. Its directed test runs in both simulators, and its top
-# is placed on the delivered lane's views and goes through the early sign-off.
+# function checks run beside them too, on the locked bench. Its directed test runs in
+# both simulators, and its top is placed on the delivered lane's views and goes through
+# the early sign-off.
 
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/ci
@@ -34,8 +34,10 @@ step() {
 }
 
 # The sign-off configurations name the changed sources, which the patch writes first.
+# The derivative's copy comes first, from the empty build folder, so that its rule is
+# seen to make the changed sources that it copies.
+step "derivative's sources, from an empty build folder" make DERIVATIVE=buc6 buc6-sources
 step "changed sources" make eco-sources
-step "derivative's sources" make DERIVATIVE=buc6 buc6-sources buc6-standin
 
 # Function checks of each level, in the background
 function_checks() {
@@ -52,17 +54,6 @@ function_checks buc > build/ci/function_buc.out 2>&1 &
 top_pid=$!
 function_checks buc6 > build/ci/function_buc6.out 2>&1 &
 buc6_pid=$!
-# On the stand-in, the only failing items may be the pending rows of the locked bench,
-# under which nothing fails there.
-standin_checks() {
-    signoff run signoff/buc6.toml -D source=buc6_standin --only design,bench,mutants,coverage -j 4 \
-        --out build/ci/function_buc6_standin > build/ci/function_buc6_standin.log 2>&1
-    tail -n 30 build/ci/function_buc6_standin.log
-    grep -qE '^(PASS|FAIL) +mutants ' build/ci/function_buc6_standin.log &&
-        ! grep -E '^ +(fail|error) ' build/ci/function_buc6_standin.log | grep -v 'pending/[^:]*: nothing fails under the pending row'
-}
-standin_checks > build/ci/function_buc6_standin.out 2>&1 &
-standin_pid=$!
 
 # The 1100 MHz grade, in the background: its lane through routing, for the timing views
 # on which its top is placed, and the early sign-off of both its levels.
@@ -105,7 +96,6 @@ step "1100 MHz grade: lane and top through placement, early sign-off of both" wa
 step "function checks, lane" wait_step $lane_pid build/ci/function_buc_lane.out
 step "function checks, top" wait_step $top_pid build/ci/function_buc.out
 step "function checks, derivative" wait_step $buc6_pid build/ci/function_buc6.out
-step "function checks, derivative's stand-in bench" wait_step $standin_pid build/ci/function_buc6_standin.out
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -223,7 +223,7 @@ module buc_tb;
   bit           known         [LANES][KNOTS];
   int           pending_count [LANES][KNOTS];
   int           alternate_count [LANES][KNOTS];
-  knot_write_t  pending       [LANES][$];
+  knot_write_t  pending       [8][$];
   alternate_t   alternates    [$];
   int           queue_bound   [LANES];
   int           queue_bound_peak = 0;
@@ -293,7 +293,7 @@ module buc_tb;
     bit          optional;
   } expect_t;
 
-  expect_t      expected [LANES][$];
+  expect_t      expected [8][$];
   longint       drives_checked = 0;
   longint       drives_dropped = 0;
   int           latency_seen = 0;
@@ -321,7 +321,7 @@ module buc_tb;
   logic [15:0]  x_high        [LANES];
   logic [15:0]  y_low         [LANES];
   logic [15:0]  y_high        [LANES];
-  pulse_t       pulse_list    [LANES][$];
+  pulse_t       pulse_list    [8][$];
   bit           from_list     [LANES];
   int           drive_ready_rate [LANES];
 
@@ -706,10 +706,10 @@ module buc_tb;
   bit bist_active_model = 0;
 
   function automatic void push_history(real now_time);
-    logic [7:0]  armed;
-    logic [7:0]  overrun_bits;
-    logic [7:0]  parity_bits_now;
-    logic [7:0]  maybe_bits;
+    logic [7:0]  armed = '0;
+    logic [7:0]  overrun_bits = '0;
+    logic [7:0]  parity_bits_now = '0;
+    logic [7:0]  maybe_bits = '0;
     for (int lane = 0; lane < lane_count; lane++) begin
       armed[lane]           = (pulse_ready[lane] === 1'b1);
       overrun_bits[lane]    = overrun[lane];

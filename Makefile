@@ -169,6 +169,11 @@ release:
 	$(MAKE) DERIVATIVE=buc6 buc6-sources
 	$(MAKE) -j3 release-layouts
 	$(MAKE) -j3 release-products
+	@rm -f $(RELEASE_DEFS_LOG)
+	@for step in check-released-defs check-released-defs-fault; do \
+	    if $(MAKE) --no-print-directory $$step >> $(BUILD)/release_defs.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict  $$step" >> $(RELEASE_DEFS_LOG); \
+	done
 	@cat $(RELEASE_SUMMARIES)
 	@! grep -q '^FAIL' $(RELEASE_SUMMARIES)
 
@@ -186,8 +191,9 @@ release-layouts-buc6: release-lane-1.3
 # A part's failing step fails it only in its summary, so that every other part still runs;
 # the release fails at its end if any summary holds a failing step.
 release_steps = $(MAKE) signoff $(1) RELEASE=1 $(if $(2),SIGNOFF_STEPS="$(2)") SIGNOFF_LOG=$(3) > $(4) 2>&1; tail -30 $(4)
+RELEASE_DEFS_LOG  = $(BUILD)/signoff_summary_defs.txt
 RELEASE_SUMMARIES = $(addprefix $(BUILD)/,signoff_summary_first.txt signoff_summary.txt signoff_summary_1100.txt \
-                    signoff_summary_buc6.txt signoff_summary_buc6_top.txt)
+                    signoff_summary_buc6.txt signoff_summary_buc6_top.txt) $(RELEASE_DEFS_LOG)
 
 # Release 1.3's steps go in two parts: the base checks and the whole runs of both levels
 # first, the rest after. The derivative's whole run reads release 1.3's lane run, and it
@@ -247,3 +253,36 @@ check-drop-in-fault: $(LANE_DIR)/final.odb
 	@grep '^FAIL  macros' $(DROP_IN_DIR)/fault.log
 	@echo "the drop-in check fails on a moved SRAM"
 
+# ----------------------------------------------------------------------------
+# Released layouts: every final DEF of the build against its released checksum
+# ----------------------------------------------------------------------------
+.PHONY: check-released-defs check-released-defs-fault
+RELEASED_DEFS     = release.sha256
+RELEASED_DEFS_DIR = $(BUILD)/checks/released_defs
+
+# $(1) checksum file: each line names a DEF under the build folder
+check_released_defs = status=0; count=0; \
+	while read -r sum file; do \
+	    case "$$sum" in ''|'\#'*) continue ;; esac; count=$$((count + 1)); \
+	    actual=$$(sha256sum < $(BUILD)/$$file 2>/dev/null | cut -d' ' -f1); \
+	    if [ -n "$$actual" ] && [ "$$actual" = "$$sum" ]; then echo "PASS  $(BUILD)/$$file $$sum"; \
+	    else echo "FAIL  $(BUILD)/$$file is $${actual:-missing}, released $$sum"; status=1; fi; \
+	done < $(1); \
+	[ $$count -gt 0 ] || { echo "FAIL  $(1) names no DEF"; status=1; }; exit $$status
+
+check-released-defs:
+	@$(call check_released_defs,$(RELEASED_DEFS))
+
+# A list with one checksum changed in its last digit, and an empty list, must each fail.
+check-released-defs-fault:
+	@rm -rf $(RELEASED_DEFS_DIR) && mkdir -p $(RELEASED_DEFS_DIR)
+	awk '!/^#/ && NF == 2 && !done { last = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (last == "0" ? "1" : "0"); done = 1 } { print }' \
+	    $(RELEASED_DEFS) > $(RELEASED_DEFS_DIR)/changed.sha256
+	grep '^#' $(RELEASED_DEFS) > $(RELEASED_DEFS_DIR)/empty.sha256
+	@for list in changed empty; do \
+	    if $(MAKE) --no-print-directory check-released-defs RELEASED_DEFS=$(RELEASED_DEFS_DIR)/$$list.sha256 \
+	            > $(RELEASED_DEFS_DIR)/$$list.log 2>&1; then \
+	        echo "FAIL  the released-DEF check passed the $$list list"; exit 1; fi; \
+	    grep -m1 '^FAIL' $(RELEASED_DEFS_DIR)/$$list.log; \
+	done
+	@echo "the released-DEF check fails on a changed checksum and on an empty list"

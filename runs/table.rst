@@ -22,30 +22,30 @@ release_1_0 (lane)   final        +32.6      0         +9.2      0        0     
 release_1_0 (top)    final        +49.0      0         +3.5      0        0     83504 (81%)
 release_1_1 (lane)   final        +32.6      0         +9.2      0        0     5195 (53%)
 release_1_1 (top)    final        +49.0      0         +3.5      0        0     83504 (81%)
-spares_and_decap     final        +26.1      0         +9.6      0        0     5251 (54%)
+spares_and_decap     final        +26.1      0         +9.6      6        0     5251 (54%)
   (lane)
-spares_and_decap     final        +52.5      0         +3.6      0        0     83665 (81%)
+spares_and_decap     final        +52.5      0         +3.6      75       0     83665 (81%)
   (top)
-release_1_2 (lane)   final        +26.1      0         +9.6      0        0     5251 (54%)
-release_1_2 (top)    final        +52.5      0         +3.6      0        0     83665 (81%)
-eco_parity_blank     ECO          +26.5      0         +9.6      0        0     5251 (54%)
+release_1_2 (lane)   final        +26.1      0         +9.6      6        0     5251 (54%)
+release_1_2 (top)    final        +52.5      0         +3.6      75       0     83665 (81%)
+eco_parity_blank     ECO          +26.5      0         +9.6      6        0     5251 (54%)
   (lane)
-eco_parity_blank     final        +52.5      0         +3.6      0        0     83665 (81%)
+eco_parity_blank     final        +52.5      0         +3.6      75       0     83665 (81%)
   (top)
-release_1_3 (lane)   ECO          +26.5      0         +9.6      0        0     5251 (54%)
-release_1_3 (top)    final        +52.5      0         +3.6      0        0     83665 (81%)
+release_1_3 (lane)   ECO          +26.5      0         +9.6      6        0     5251 (54%)
+release_1_3 (top)    final        +52.5      0         +3.6      75       0     83665 (81%)
 grade_trial (lane)   final        +17.0      0         +8.0      0        0     5254 (54%)
 grade_trial (top)    final        -36.2      -472.0    +4.3      0        0     83714 (81%)
 grade_top_repair     final        -33.1      -271.8    +2.1      0        0     83619 (81%)
 grade_top_route_hold final        -12.1      -68.6     -1.8      0        0     83632 (81%)
 grade_top_trim       timing ECO   +15.1      0         +11.1     0        0     83664 (81%)
-grade_signoff (lane) final        +23.1      0         +8.0      0        0     5254 (54%)
-grade_signoff (top)  final        +25.7      0         +11.4     0        0     83664 (81%)
-release_1_4 (lane)   ECO          +26.5      0         +9.6      0        0     5251 (54%)
-release_1_4 (top)    final        +52.5      0         +3.6      0        0     83665 (81%)
-release_1_4          final        +23.1      0         +8.0      0        0     5254 (54%)
+grade_signoff (lane) final        +23.1      0         +8.0      1        0     5254 (54%)
+grade_signoff (top)  final        +25.7      0         +11.4     4        0     83664 (81%)
+release_1_4 (lane)   ECO          +26.5      0         +9.6      6        0     5251 (54%)
+release_1_4 (top)    final        +52.5      0         +3.6      75       0     83665 (81%)
+release_1_4          final        +23.1      0         +8.0      1        0     5254 (54%)
   (grade lane)
-release_1_4          final        +25.7      0         +11.4     0        0     83664 (81%)
+release_1_4          final        +25.7      0         +11.4     4        0     83664 (81%)
   (grade top)
 buc6_trial           placement    +76.8      0         +30.5     11       n/a   62314 (79%)
 buc6_signoff         final        +47.2      0         +9.9      11       0     62670 (80%)
@@ -62,8 +62,15 @@ since no cell was added. Those of ``release_1_3`` are the release run's, on equa
 are the 1100 MHz grade's at 0.909 ns: the flow's figures on extracted wires for the trial and the top's three
 attempts (the last on the sign-off build's top), and sign-off's for ``grade_signoff`` and ``release_1_4``, whose layouts are equal.
 The ``buc6_`` rows are the six-lane derivative's top: the flow's figures at placement, and sign-off's on the
-routed top. Their overflow is the count of gcell edges short of tracks that global routing left (release 1.3's
-top: 75), all of which the router cleared.
+routed top.
+
+On a final or ECO row, the overflow is the count of gcell edges short of tracks that the global route stage left,
+all of which the detailed router cleared (DRC 0). The rows of the layouts that the release 1.5 run rebuilt give
+the figure of that run's global route logs: release 1.2's and 1.3's lane 6 and top 75 (the ECO rows take the
+global route of the base lane, which the change in metal keeps), the grade's lane 1 and top 4, and the
+derivative's top 11 (also on ``buc6_trial``, whose layout is the same). Those rows gave 0 until release 1.5.1.
+The earlier rows give the figure that each run recorded; their layouts are not rebuilt, so those figures were not
+read again.
 
 The static drop of each run is listed below, at the trial power of 44 mW and the feed
 points of the top's M7 straps, against the lane's limit of 0.5%.

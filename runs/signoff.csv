@@ -16,6 +16,10 @@ buc,setup_slack_ns,0.052467
 buc,synth_cells,12826
 buc,timed_endpoints,31941
 buc,wire_length_um,406513
+buc6,bench_latency_cycles,20
+buc6,bench_pulses_per_lane_cycle,1
+buc6,bench_steady_end_ns,17711
+buc6,bench_steady_start_ns,13711
 buc6,cell_area_um2,2548.26
 buc6,core_area_um2,78634.8
 buc6,die_area_um2,78864
@@ -24,6 +28,7 @@ buc6,exceptions,20
 buc6,hold_slack_ns,0.009883
 buc6,max_delays_ns,3
 buc6,period_ns,1
+buc6,power_mw,90.0441
 buc6,setup_slack_ns,0.04722
 buc6,synth_cells,9737
 buc6,timed_endpoints,24081

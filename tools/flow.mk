@@ -30,6 +30,10 @@ SOURCES_FILE ?= $(BUILD)/flow/sources.f
 SYNTH_RTL    ?= $(RTL_FILES)
 # Macros of the top's design file, such as a derivative's lane count
 RTL_DEFINES  ?=
+# The lane's own synthesis input: the top's, except in a derivative, whose lane is
+# release 1.3's and keeps the released RTL under its own rules.
+LANE_SYNTH_RTL    ?= $(SYNTH_RTL)
+LANE_SOURCES_FILE ?= $(SOURCES_FILE)
 
 # Sign-off configuration of each level, signoff/NAME.toml
 LANE_LEVEL ?= buc_lane
@@ -42,6 +46,13 @@ $(SOURCES_FILE): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SYNTH_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifneq ($(LANE_SOURCES_FILE),$(SOURCES_FILE))
+$(LANE_SOURCES_FILE): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LANE_SYNTH_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
 
 # The lane as released at 1.2, rebuilt, and the lane as delivered: the same routed
 # lane with the parity blanking change made in metal (eco.mk)
@@ -75,13 +86,13 @@ endef
 # ----------------------------------------------------------------------------
 LANE_NETLIST = $(LANE_BASE_DIR)/synth/buc_lane.v
 
-$(call stamp,synth): $(SOURCES_FILE) $(SYNTH_RTL) $(LANE_MODE_SDC) tools/synth.tcl FORCE
+$(call stamp,synth): $(LANE_SOURCES_FILE) $(LANE_SYNTH_RTL) $(LANE_MODE_SDC) tools/synth.tcl FORCE
 	$(update_stamp)
 
 $(LANE_NETLIST): $(call stamp,synth)
 	@mkdir -p $(LANE_BASE_DIR)/synth
 	$(SYNTHESIS) --run-record $(LANE_BASE_DIR)/synth/run.json tools/synth.tcl \
-	    top buc_lane out $(LANE_BASE_DIR)/synth sources $(SOURCES_FILE) \
+	    top buc_lane out $(LANE_BASE_DIR)/synth sources $(LANE_SOURCES_FILE) \
 	    sdc "$(LANE_MODE_SDC)" blackbox fakeram_256x64 \
 	    macro_libs $(SRAM_LIB) macro_lefs $(SRAM_LEF) threads $(THREADS) \
 	    2> $(LANE_BASE_DIR)/synth/synth.log
@@ -203,13 +214,13 @@ $(LANE_BASE_DIR)/final.png: $(call stamp,final_png)
 # ----------------------------------------------------------------------------
 LANE_EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/$(notdir $(LANE_BASE_DIR))/equivalence
 
-$(call stamp,equivalence): $(LANE_BASE_DIR)/4_place.odb $(SOURCES_FILE) $(SYNTH_RTL) $(SRAM_MODEL) tools/equivalence.tcl FORCE
+$(call stamp,equivalence): $(LANE_BASE_DIR)/4_place.odb $(LANE_SOURCES_FILE) $(LANE_SYNTH_RTL) $(SRAM_MODEL) tools/equivalence.tcl FORCE
 	$(update_stamp)
 
 $(LANE_BASE_DIR)/equivalence/report.json: $(call stamp,equivalence)
 	rm -rf $(LANE_EQUIV_DIR) && mkdir -p $(LANE_EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top buc_lane $(addprefix --lib ,$(CELL_LIBS_SS)) --blackbox fakeram_256x64 \
-	    --remove-port scan_out -o $(LANE_EQUIV_DIR)/in/ref.v $(sort $(SYNTH_RTL) $(SRAM_MODEL)) 2> $(LANE_EQUIV_DIR)/ref.log
+	    --remove-port scan_out -o $(LANE_EQUIV_DIR)/in/ref.v $(sort $(LANE_SYNTH_RTL) $(SRAM_MODEL)) 2> $(LANE_EQUIV_DIR)/ref.log
 	tclsh tools/equivalence.tcl buc_lane $(LANE_BASE_DIR)/4_place.v $(LANE_BASE_DIR)/synth/stages \
 	    $(LANE_EQUIV_DIR) "$(CELL_LIBS_SS)"
 	cd $(LANE_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1

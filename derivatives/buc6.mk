@@ -37,6 +37,10 @@ RTL_DEFINES  = BUC_LANES=6
 
 SYNTH_RTL       = $(addprefix $(BUC6_SRC)/,$(sort $(wildcard rtl/*.sv)))
 SOURCES_FILE    = $(BUILD)/flow/sources_buc6.f
+# The lane's rules stay release 1.3's, on the released RTL, so that a derivative build
+# that must make the lane makes release 1.3's and finds its stamps as that product left them.
+LANE_SYNTH_RTL    = $(RTL_FILES)
+LANE_SOURCES_FILE = $(BUILD)/flow/sources.f
 TOP_SYNTH_STAMP = $(TOP_DIR)/stamps/top_synth
 TOP_SYNTH_EXTRA = $(BUC6_DESIGN)
 TOP_CONSTRAINTS = constraints/buc

@@ -25,20 +25,14 @@ $(SYNTH_RTL) $(BUC6_DESIGN): $(BUC6_APPLIED)
 # ----------------------------------------------------------------------------
 # Release 1.3's lane, reused as released
 # ----------------------------------------------------------------------------
-# $(1) lane DEF, $(2) views folder
-define check_lane_reuse
-	@expected=$$(awk '$$2 == "buc_lane" { print $$1 }' $(RELEASED_LANE_SUM)); actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
-	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "PASS  lane DEF $(1) is release 1.3's, $$actual"; \
-	else echo "FAIL  lane DEF $(1) is $$actual, release 1.3's is $${expected:-missing}"; exit 1; fi
-	@status=0; for view in $(REUSE_VIEWS); do \
-	    if cmp -s $(2)/$$view $(RELEASED_LANE_VIEWS)/$$view; then echo "PASS  $(2)/$$view equals release 1.3's"; \
-	    else echo "FAIL  $(2)/$$view differs from $(RELEASED_LANE_VIEWS)/$$view or is missing"; status=1; fi; \
-	done; exit $$status
-endef
+# scripts/check_lane_reuse.sh compares a lane DEF with the released checksum and a views
+# folder with release 1.3's top's views. The check reads the built views; the fault run
+# hands the script its bad copies directly, so that no lane rule runs for them.
+check_lane_reuse = sh scripts/check_lane_reuse.sh $(RELEASED_LANE_SUM) $(1) $(2) $(RELEASED_LANE_VIEWS) $(REUSE_VIEWS)
 
 .PHONY: check-lane-reuse check-lane-reuse-fault
 check-lane-reuse: $(LANE_LEF) $(LANE_LIBS)
-	$(call check_lane_reuse,$(LANE_DIR)/final.def,$(LANE_VIEWS))
+	@$(call check_lane_reuse,$(LANE_DIR)/final.def,$(LANE_VIEWS))
 
 # A lane DEF with one component moved a site, and a slow view with one figure changed,
 # must each fail.
@@ -49,9 +43,9 @@ check-lane-reuse-fault: $(LANE_LEF) $(LANE_LIBS)
 	    $(LANE_DIR)/final.def > $(REUSE_DIR)/final.def
 	cp $(addprefix $(LANE_VIEWS)/,$(REUSE_VIEWS)) $(REUSE_DIR)/views/
 	sed -i '0,/values("/s/values("\([0-9.]*\)/values("1\1/' $(REUSE_DIR)/views/buc_lane_ss.lib
-	@if $(MAKE) --no-print-directory check-lane-reuse LANE_DIR=$(REUSE_DIR) > $(REUSE_DIR)/def.log 2>&1; then \
+	@if $(call check_lane_reuse,$(REUSE_DIR)/final.def,$(LANE_VIEWS)) > $(REUSE_DIR)/def.log 2>&1; then \
 	    echo "FAIL  the reuse check passed a moved lane component"; exit 1; fi
-	@if $(MAKE) --no-print-directory check-lane-reuse LANE_VIEWS=$(REUSE_DIR)/views > $(REUSE_DIR)/views.log 2>&1; then \
+	@if $(call check_lane_reuse,$(LANE_DIR)/final.def,$(REUSE_DIR)/views) > $(REUSE_DIR)/views.log 2>&1; then \
 	    echo "FAIL  the reuse check passed a changed slow view"; exit 1; fi
 	@grep -h '^FAIL  lane DEF' $(REUSE_DIR)/def.log && grep -h '^FAIL .*buc_lane_ss.lib' $(REUSE_DIR)/views.log
 	@echo "the reuse check fails on both bad inputs"

@@ -18,9 +18,11 @@ LANE_VIEWS           ?= $(TOP_DIR)/lane_eco_views
 LANE_LIBS             = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/buc_lane_$(corner).lib)
 LANE_LEF              = $(LANE_VIEWS)/buc_lane.lef
 
-# The top's stages depend on stamps of their inputs' checksums, as the lane's do. The
-# lane's final database is taken as it stands and built only where it is missing, so
-# that a top build never reruns lane stages while the lane is being worked on.
+# The top's lane views, GDS and hand-off copies depend on stamps of their inputs'
+# checksums, as the lane's stages do; the top's layout stages, from the floorplan to the
+# final database, follow their inputs by date. The lane's final database is taken as it
+# stands and built only where it is missing, so that a top build never reruns lane stages
+# while the lane is being worked on.
 TOP_STAMP_DIR = $(TOP_DIR)/stamps
 top_stamp     = $(TOP_STAMP_DIR)/$(1)
 # A derivative lays its top out on the delivered lane, which is then the base one.

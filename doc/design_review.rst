@@ -301,8 +301,12 @@ G5   low      At 500 ps, the path from ``scan_in[0]``      The scan ports 0 to 3
 
 The six-lane derivative changes the architecture, and the review of its plan gave cases D1 to D5. Their fixes are
 part of *Amherstia-BUC Specification*, section 14. D6 was found when release 1.3's locked bench was first built at
-six lanes, and it stays open. Until the locked bench builds at six lanes, the bench's checks of ``buc6`` rest on a
-stand-in copy. The faults found and their cover are listed below.
+six lanes. In release 1.5 the bench's checks of ``buc6`` rested on a stand-in copy; in release 1.5.1 the lock took
+its repair, and the derivative is signed off on the locked bench. The faults found and their cover are listed
+below. The covers of D1, D2 and D4 name the stand-in's runs of release 1.5 (``bench-standin``, and sign-off's
+``ir``, ``bench``, ``gatesim``, coverage and mutants on the stand-in); the same checks passed again on the locked
+bench, with equal figures, in runs ``buc6_locked_bench`` and ``release_1_5_1``. Case D3 gives the plan's first
+size estimate; its corrected figure is about 128,000 placed cells (*Amherstia-BUC Specification*, section 14.4).
 
 ==== ======== ============================================ ============================================ ==========================
 ID   Severity Failing case                                 Fix                                          Covered by
@@ -349,16 +353,16 @@ D5   low      Editing the column mapping in the shared     Release 1.3's sources
                                                                                                         ``eco-sources`` and
                                                                                                         ``buc6-sources``, which
                                                                                                         apply the patches
-D6   high     Release 1.3's locked bench does not build at Listed in the pending list, and a stand-in   the stand-in runs:
-              six lanes. ``test_parity_blank`` gives its   copy of the bench                            ``bench-standin`` in both
-              four per-lane tables eight initializers,     (``derivatives/bench_six_lanes.diff``) runs  simulators and
-              which Verilator refuses, so no run starts,   it. The finding stays open, since the locked ``signoff-standin``
-              and sign-off's ``bench``, ``gatesim``,       bench is unchanged.                          (sign-off's bench,
-              ``coverage``, ``mutants``, ``power`` and                                                  gatesim, coverage,
-              ``ir`` checks and both bench goals of                                                     mutants, power and ir on
-              ``buc6`` end in error. Past that, Verilator                                               the stand-in)
-              5.046 gathers the pushes to an array of six
-              queues into one queue, and ``push_history``
+D6   high     Release 1.3's locked bench does not build at The lock takes the three repairs that        the derivative's whole
+              six lanes. ``test_parity_blank`` gives its   release 1.5's stand-in copy made: the four   sign-off on the locked
+              four per-lane tables eight initializers,     tables and the three queue arrays sized      bench at the release 1.5
+              which Verilator refuses, so no run starts,   eight, and the locals starting at zero. They layout (run
+              and sign-off's ``bench``, ``gatesim``,       are declarations only and leave the          ``buc6_locked_bench``);
+              ``coverage``, ``mutants``, ``power`` and     eight-lane bench's behaviour as it was. The  the bench, gatesim,
+              ``ir`` checks and both bench goals of        stand-in and the derivative's pending rows   coverage and mutants of
+              ``buc6`` end in error. Past that, Verilator  are then removed.                            all three products in one
+              5.046 gathers the pushes to an array of six                                               release run
+              queues into one queue, and ``push_history``                                               (``release_1_5_1``)
               leaves bits 6 and 7 of its locals unknown in
               four-state simulation.
 ==== ======== ============================================ ============================================ ==========================

@@ -228,11 +228,13 @@ um, and feeds 3,200 points. Each lane copy is release 1.3's lane, fed at the sam
 lane's drop scales with the copy's power as in section 2. The shares of 0.5% in a lane and 1.9% at the top hold at
 the derivative's own peak workload, with six lanes taking one pulse per cycle.
 
-The figures below come from ``make DERIVATIVE=buc6 grid-note-standin`` on the layouts of run ``buc6_signoff``.
-Their power comes from the stand-in bench's workload, because release 1.3's locked bench does not build at six
-lanes (*Amherstia-BUC Verification*, section 12). The top's own cells take their per-instance power from the top
-sign-off on the stand-in (6.20 mW in all), and each copy takes its power from its own activity in the workload's
-steady window, which starts at 13,711 ns since a six-lane lattice load is shorter. The copies' toggle counts lie
+The figures below come from ``make DERIVATIVE=buc6 grid-note`` in the build of release 1.5.1's release run
+(``release_1_5_1``), whose derivative top equals that of run ``buc6_signoff``. Their power comes from the locked
+bench's workload (*Amherstia-BUC Verification*, section 12.1): the top's own cells take their per-instance power
+from the derivative's top sign-off at the release bars in the same run (6.20 mW in all), and each copy takes its
+power from its own activity in the workload's steady window, which starts at 13,711 ns since a six-lane lattice
+load is shorter. Release 1.5 gave the same figures from the stand-in bench, whose bench file the locked one now
+equals. The copies' toggle counts lie
 between 0.990 and 1.020 times copy 0's, and copy 0 draws the lane's 13.97 mW, of which 11.34 mW is its SRAMs.
 
 The table below gives the drop per lane copy in the form of section 2, at 1.0 and 1.25 times the derivative's own

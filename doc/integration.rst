@@ -693,15 +693,15 @@ analysis feeds each bump at five points 4 um apart on each of the 20 M9 straps o
 points per rail and 3,200 in all, against release 1.3's 4,400.
 
 The power of the peak workload is listed below, with six lanes taking one pulse per cycle in the functional mode at
-the TT corner. The workload comes from the stand-in bench, because release 1.3's locked bench does not build at six
-lanes (*Amherstia-BUC Verification*, section 12.1).
+the TT corner, from the derivative's sign-off on the locked bench (run ``buc6_locked_bench``, *Amherstia-BUC
+Verification*, section 12.1).
 
 ======================== ========== ======================================================================
 Part                     Power      Source
 ======================== ========== ======================================================================
-block                    90.04 mW   top sign-off of ``buc6_signoff`` on the stand-in bench's workload
+block                    90.04 mW   top sign-off of ``buc6_locked_bench`` on the locked bench's workload
 six lanes                83.85 mW   each at the 13.97 mW of release 1.3's lane sign-off
-top's own cells          6.20 mW    top sign-off of ``buc6_signoff``
+top's own cells          6.20 mW    top sign-off of ``buc6_locked_bench``
 ======================== ========== ======================================================================
 
 Release 1.3 draws 120.2 mW on its own workload. The 24 SRAMs draw 2.84 mW each, and rest on the macro's

@@ -896,12 +896,15 @@ of which spares                                             450          540
 lane, placed cells and taps, each                           17,481       17,481
 SRAMs                                    24                 24           32
 all levels, synthesized, sign-off count                     88,937       118,428
-all levels, placed cells and taps        about 145,000      128,350      171,930
+all levels, placed cells and taps        about 128,000      128,350      171,930
 die area                                 at most 81,000 um2 78,864 um2   103,942 um2
 ======================================== ================== ============ ============
 
 The top came out 1,263 cells under its estimate, because synthesis also sheds the logic that selects and decodes
-among eight lanes. The placed total is 20,014 + 3,450 + 6 x 17,481 = 128,350 cells. The derivative stands as a
+among eight lanes. The placed total is 20,014 + 3,450 + 6 x 17,481 = 128,350 cells. The plan's size of about
+128,000 placed cells is its corrected estimate; its first estimate, about 145,000, scaled the eight-lane mission
+size of about 205,000 cells rather than the built lane, which holds 17,481 placed cells and taps against the
+24,000 that the mission size allowed it. The derivative stands as a
 product of six pulses per cycle at that size, and no logic is added to reach the eight-lane size or the plan's
 figure (*Amherstia-BUC Design Review Record*, section 7, case D3). The placed top fills 79.7% of its core with the
 lanes counted as macros, and 5.6% of its cells are SLVT against the limit of 28%.

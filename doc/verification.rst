@@ -547,66 +547,53 @@ loads and captures them like every other register.
 12.1 Locked Bench
 ~~~~~~~~~~~~~~~~~
 
-The six-lane derivative (level ``buc6``) is to be verified with release 1.3's bench, locked, at six lanes. The
-bench takes its lane count from the model, which reads it from the macro ``BUC_LANES`` of the derivative's design
-file, and its runs are the twelve of section 2. The defective banks of ``mbist_defect`` are named in the design
-file as 2.1 and 3.0, one in each row.
+The six-lane derivative (level ``buc6``) is verified with release 1.3's bench, locked, at six lanes. The bench
+takes its lane count from the model, which reads it from the macro ``BUC_LANES`` of the derivative's design file,
+and its runs are the twelve of section 2. The defective banks of ``mbist_defect`` are named in the design file as
+2.1 and 3.0, one in each row.
 
-The locked bench does not build at six lanes. The task ``test_parity_blank`` declares four per-lane tables with
-``LANES`` entries and gives each of them eight initializers, which Verilator refuses, so no run starts:
-
-.. code-block:: text
-
-   %Error: build/buc6_src/tb/buc_tb.sv:3317:41: Assignment pattern with too many elements
-
-Sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power`` and ``ir`` checks of ``buc6`` therefore end
-in error, and so do its two bench goals (``bench_pulses_per_lane_cycle`` and ``bench_latency_cycles``). Each is
-listed in the pending list (``tb/pending``) with that cause, and each stays open. The derivative is not signed off
-while they stand.
-
-Two more faults lie behind the first, and were found once it was passed. Verilator 5.046 stores a ``push_back`` on
+As first locked, the bench did not build at six lanes (*Amherstia-BUC Design Review Record*, section 7, case D6).
+The task ``test_parity_blank`` declared four per-lane tables with ``LANES`` entries and gave each of them eight
+initializers, which Verilator refuses. Behind that lay two more faults: Verilator 5.046 stores a ``push_back`` on
 an element of an array of queues that is indexed by a variable into one shared temporary when the array's size is
-not a power of two. With six lanes every lane's queue (``pending``, ``expected`` and ``pulse_list``) then collects
-every push. The function ``push_history`` leaves bits 6 and 7 of its four 8-bit locals unknown, which fails every
-``STATUS`` comparison in four-state simulation.
+not a power of two, so every lane's queue (``pending``, ``expected`` and ``pulse_list``) collected every push; and
+``push_history`` left bits 6 and 7 of its four 8-bit locals unknown, which failed every ``STATUS`` comparison in
+four-state simulation. Release 1.5 listed the derivative's bench checks as open and ran a stand-in copy beside
+them (run ``buc6_signoff``, ``runs/buc6_signoff.rst``, sections 1 and 2).
 
-12.2 Stand-in Bench
-~~~~~~~~~~~~~~~~~~~
+The lock now holds the repair of those three places, all of them declarations: the four tables of the parity
+blanking patch and the three queue arrays of the bench are sized eight, and the locals of ``push_history`` start
+at zero. The bench and the parity blanking patch change in those eleven lines and no others, and no RTL or model
+line changes. At eight lanes these declarations leave the bench's behaviour as it was: an array sized eight is
+the array that ``LANES`` sized before, and every bit of the locals was written before it was read. Releases 1.3
+and 1.4 are signed again on the mended bench in the release run of release 1.5.1 (``runs/release_1_5_1.rst``).
 
-The bench is locked, so it is not changed. A second copy of it takes the smallest change that runs it at six lanes,
-the patch ``derivatives/bench_six_lanes.diff``, which make applies to a copy of the derivative's sources (``make
-DERIVATIVE=buc6 buc6-standin``). It sizes the four tables and the three queue arrays at eight and starts the locals
-at zero, and changes nothing else.
-
-``make DERIVATIVE=buc6 bench-standin`` runs every test alone in both simulators and requires 20 cycles of latency
-and one pulse a lane each cycle from the workload. ``make DERIVATIVE=buc6 signoff-standin`` runs sign-off's
-``design``, ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power``, ``ir``, ``placement`` and ``goals``
-checks on the stand-in (``-D source=buc6_standin``). CI runs the ``design``, ``bench``, ``coverage`` and
-``mutants`` checks on the stand-in at every landing. Sign-off's own run keeps the locked bench, so these results
-are the project's evidence beside the open checks and not their verdict. On the stand-in, sign-off reports each
-pending row as one under which nothing fails, and the target accepts that item alone. The results of run
-``buc6_signoff`` are listed below.
+The derivative's whole sign-off then ran on the locked bench at the layout of release 1.5 (run
+``buc6_locked_bench``, ``runs/buc6_signoff.rst``, section 7) and passed, 29 checks. Its bench figures are listed
+below. The bench fails any drive code that comes at another latency than the model's 20 cycles, on any lane, so
+the latency of 20 holds for every lane, on the RTL in the bench and on the synthesized and final netlists in gate
+simulation.
 
 ======================================== ==================================================================
-Check                                    Result
+Check                                    Result (run ``buc6_locked_bench``)
 ======================================== ==================================================================
 bench, RTL                               passed: the twelve runs of sign-off's list in Verilator, and the
-                                         14 runs of ``make bench`` in both simulators
+                                         14 runs of ``make DERIVATIVE=buc6 bench`` in both simulators
 ``latency_cycles``                       20, the minimum and maximum over the runs alike
 ``pulses_per_lane_cycle``                1.0000
 gatesim, synthesized and final netlists  passed, every run from three random start states and from all ones
-coverage                                 lines 99.7%, branches 99.4%
+coverage                                 lines 99.7% (788 of 790), branches 99.4% (332 of 334)
 mutants, all modules                     30 of 30 caught (100%)
-mutants, control                         16 of 20 caught (80%) by the bench alone, 17 of 20 (85%) with the
-                                         directed test
+mutants, control                         17 of 20 caught (85%), with the directed test beside the bench
 power                                    90.04 mW on the workload at TT
 ir                                       0.352% (``VDD``) and 0.269% (``VSS``) against 1.9%
 ======================================== ==================================================================
 
 Coverage and mutants are counted on the derivative's top as at release 1.3. The power of the workload and the
-activity of the grid note come from the stand-in's workload run (*Amherstia-BUC Grid Note*, section 8).
+activity of the grid note come from the locked bench's workload run (*Amherstia-BUC Grid Note*, section 8). These
+figures equal those that the stand-in gave in release 1.5, whose bench equals the locked one byte for byte.
 
-12.3 Directed Test
+12.2 Directed Test
 ~~~~~~~~~~~~~~~~~~
 
 The locked runs do not reach the cases that exist only at six lanes: the identity value, the bits of lanes 6 and 7,
@@ -651,17 +638,19 @@ error after a CLEAR of lanes 6 and 7``. Both simulators fail with the lines belo
    BENCH FAIL 5280.3 ns: loader error after a CLEAR of lanes 6 and 7: STATUS 00000002, expected 00000010 in mask 00000010
    BENCH FAIL 8160.3 ns: flags after a CLEAR of lanes 6 and 7: STATUS 3f3f3f02, expected 3f3f3f10 in mask ffffff10
 
-12.4 Mutants
+12.3 Mutants
 ~~~~~~~~~~~~
 
-The draw on the derivative's top, with the stand-in's twelve runs and the directed test, caught all 30 mutants of
-all modules and 17 of the 20 control mutants. Mutant 107 (lane 4 knot store, the write bit of the BIST command
-stuck at 1) survives the bench alone, because the design file's defect run has no stuck bit in lane 4. It is
-release 1.3's mutant 112 in kind, and the directed test catches it, since its stuck bit in lane 4 bank 1 then
-leaves ``MBIST`` bit 17 clear. Mutant 100 (grid loader, the knot data register loaded in every cycle) was set aside
-by sign-off's rule for a RAM's idle pins, and one mutant of all modules and three control mutants were proved to
-change no output. All of these were replaced in the draw. The survivors are listed below with their counterparts in
-release 1.3's draw.
+The draw on the derivative's top, with the locked bench's twelve runs and the directed test, caught all 30 mutants
+of all modules and 17 of the 20 control mutants (run ``buc6_locked_bench``; release 1.5's stand-in gave the same
+draw and verdicts). At the release bars sign-off counts the bench alone, which catches 16 of the 20 (80% against
+70%, run ``release_1_5_1``), with 107 among the survivors. Mutant 107 (lane 4 knot store, the write bit of the BIST
+command stuck at 1) survives the bench alone, because the design file's defect run has no stuck bit in lane 4. It is
+release 1.3's mutant 112 in kind, and the directed test catches it, since its stuck bit in lane 4 bank 1 then leaves
+``MBIST`` bit 17 clear. Mutant 100 (grid loader, the knot data register loaded in every cycle) was set aside by
+sign-off's rule for a RAM's idle pins, and one mutant of all modules and three control mutants were proved to change
+no output. All of these were replaced in the draw. The survivors are listed below with their counterparts in release
+1.3's draw.
 
 ======== ==================================================== ==============
 Mutant   Change                                               Release 1.3
@@ -676,7 +665,7 @@ Mutant   Change                                               Release 1.3
 
 Each survives for the reason that section 7 gives for its counterpart.
 
-12.5 Netlist and Layout Checks
+12.4 Netlist and Layout Checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's own checks run on the derivative's final databases and netlists, each with its fault run where it has
@@ -737,10 +726,9 @@ shift  SS     +520.7       +19.6
 shift  FF     +870.2       +9.0
 ====== ====== ============ ============
 
-12.6 Not Checked
+12.5 Not Checked
 ~~~~~~~~~~~~~~~~
 
-* The locked bench has not run at six lanes. The open checks of section 12.1 rest on the stand-in alone.
 * The directed test runs on RTL only, and sign-off's gate-level runs do not include it.
 * The weaknesses of section 10.4 carry over, since the bench and the function are release 1.3's.
 * The knot credit checker of section 1 is not built by sign-off, as for release 1.3.

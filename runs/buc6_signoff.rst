@@ -103,3 +103,64 @@ Sign-off's bench checks did not run on the locked bench, as stated above. The fi
 stand-in's, not a sign-off verdict. DRC read 164 of the die's 817 windows, as sign-off drew them. The kit has no LVS
 deck, so LVS traced metal and vias to the cells' pins. SRAM timing and power are estimates from the macro's
 typical view.
+
+7 Sign-off on the Locked Bench (run ``buc6_locked_bench``)
+----------------------------------------------------------
+
+The lock was mended for release 1.5.1: the locked bench and parity blanking patch now hold the three repairs of
+section 2, as declarations only. The derivative's source copy was made again from them (``make eco-sources``,
+``make DERIVATIVE=buc6 buc6-sources``); its bench, ``build/buc6_src/tb/buc_tb.sv``, equals the stand-in's copy
+byte for byte. With the derivative's rows taken out of ``tb/pending``, which is then empty, and with the
+configuration that commit ``54d7f29`` holds, the whole sign-off of ``buc6`` ran once with ``--record`` on this
+build's layout, whose top DEF is ``47773359…``. No layout was redone. It took 23 min 40 s, at most 8.5 GB.
+
+.. code-block:: text
+
+   SIGNOFF PASS buc6: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  bench        16 of 16     PASS  gatesim  24 of 24    PASS  coverage  3 of 3    PASS  mutants  2 of 2
+   PASS  power         4 of 4      PASS  ir        2 of 2     PASS  goals     3 of 3
+   figures: bench_pulses_per_lane_cycle=1 bench_latency_cycles=20 synth_cells=9737 die_area_um2=78864
+            power_mw=90.044 setup_slack_ns=0.04722 hold_slack_ns=0.009883
+   drop/VDD: 0.35157 % (at most 1.9), 2.46 mV at clkbuf_leaf_39_clk (417.69, 42.12)
+   drop/VSS: 0.26857 % (at most 1.9), 1.88 mV at clkbuf_leaf_15_clk (5.94, 119.61)
+
+``record`` wrote its 17 figures to ``runs/signoff.csv`` (commit ``75d253c``), the bench's latency, throughput and
+steady window and the power among them. The figures equal those of section 2, now as sign-off's own:
+
+* bench: the twelve runs pass on the RTL in Verilator. The bench fails any drive code that comes at another latency
+  than the model's 20 cycles, on any lane, so the figure ``bench_latency_cycles`` of 20 holds for every lane; the
+  throughput is 1 pulse per lane per cycle.
+* gatesim: every run passes on the synthesized and the final netlist, from three random start states and from all
+  ones, under the same check of the latency.
+* coverage: lines 99.747% (788 of 790), branches 99.401% (332 of 334).
+* mutants: all modules 30 of 30 caught (one more proved equivalent); control 17 of 20 caught (three more proved
+  equivalent, mutant 100 set aside). Mutant 107, the BIST command's write bit in lane 4's knot store, is caught by
+  the directed test. The survivors are 95, 103 and 109, of release 1.3's kinds 95, 104 and 107.
+* power 90.04 mW on the workload at TT, with every pin annotated; static drop 0.352% (``VDD``) and 0.269%
+  (``VSS``) against 1.9%.
+
+The margins of section 3 are listed again below with sign-off's own figures of the derivative, from this run
+on the locked bench, against release 1.3's from the release run of release 1.5.1 (``release_1_5_1``), which
+signed release 1.3 again on the mended bench.
+
+============================== ================== ==================
+Figure                         Release 1.3        buc6
+============================== ================== ==================
+top setup, worst               +52.5 ps           +47.2 ps
+top hold, worst                +3.6 ps            +9.9 ps
+flat setup, SS                 +21.3 ps           +21.3 ps
+flat hold, FF                  +5.0 ps            +9.0 ps
+power on the workload          120.2 mW           90.0 mW
+top static drop VDD, VSS       0.497%, 0.288%     0.352%, 0.269%
+lane static drop VDD, VSS      0.071%, 0.065%     0.071%, 0.065%
+grid note, worst sum at 1.25x  0.41%              0.50%
+latency, every lane            20 cycles          20 cycles
+synthesized cells, top         12,826             9,737
+die                            103,942 um2        78,864 um2
+============================== ================== ==================
+
+The project's bench target, ``make DERIVATIVE=buc6 bench``, ran the fourteen runs of the locked bench in both
+simulators on the same sources, and all passed, each workload run with ``FIGURE latency_cycles 20`` and
+``FIGURE pulses_per_lane_cycle 1.0000``. The grid note of the derivative was made again from this run's power
+(*Amherstia-BUC Grid Note*, section 8).
+

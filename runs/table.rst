@@ -49,6 +49,16 @@ release_1_4          final        +25.7      0         +11.4     4        0     
   (grade top)
 buc6_trial           placement    +76.8      0         +30.5     11       n/a   62314 (79%)
 buc6_signoff         final        +47.2      0         +9.9      11       0     62670 (80%)
+buc6_locked_bench    final        +47.2      0         +9.9      11       0     62670 (80%)
+release_1_5_1        ECO          +26.5      0         +9.6      6        0     5251 (54%)
+  (lane)
+release_1_5_1 (top)  final        +52.5      0         +3.6      75       0     83665 (81%)
+release_1_5_1        final        +23.1      0         +8.0      1        0     5254 (54%)
+  (grade lane)
+release_1_5_1        final        +25.7      0         +11.4     4        0     83664 (81%)
+  (grade top)
+release_1_5_1        final        +47.2      0         +9.9      11       0     62670 (80%)
+  (buc6)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -62,7 +72,9 @@ since no cell was added. Those of ``release_1_3`` are the release run's, on equa
 are the 1100 MHz grade's at 0.909 ns: the flow's figures on extracted wires for the trial and the top's three
 attempts (the last on the sign-off build's top), and sign-off's for ``grade_signoff`` and ``release_1_4``, whose layouts are equal.
 The ``buc6_`` rows are the six-lane derivative's top: the flow's figures at placement, and sign-off's on the
-routed top.
+routed top; ``buc6_locked_bench`` is sign-off's run of the same layout on the mended locked bench. The
+``release_1_5_1`` rows are sign-off's figures of release 1.5.1's release run, whose layouts equal those of the
+rows of ``release_1_3``, ``release_1_4`` and ``buc6_signoff`` by their DEF checksums.
 
 On a final or ECO row, the overflow is the count of gcell edges short of tracks that the global route stage left,
 all of which the detailed router cleared (DRC 0). The rows of the layouts that the release 1.5 run rebuilt give

@@ -24,12 +24,8 @@ The count came out 1,263 cells under the estimate. The top lost 3,089 cells agai
 the 2,000 that the estimate took off, and 934 registers. Two lanes take with them their
 port registers, spine stages, ring registers and drop counters, and synthesis also
 sheds the logic that selects and decodes among eight lanes. The slack estimate is synthesis's own, on ideal clocks
-and fan-out wires, before any repair.
-
-.. code-block:: text
-
-   gatesyn, top: cells 9743 (6 of them lanes), registers 2863, area 32267.561,
-   worst slack -14.3546
+and fan-out wires, before any repair. Synthesis reported 9,743 cells with the 6 lanes among them, 2,863 registers,
+an area of 32,267.561 um2 and a worst slack of -14.3546 ps.
 
 2 Placement
 -----------

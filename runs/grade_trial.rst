@@ -12,16 +12,15 @@ extraction with release 1.3's settings. The lane keeps release 1.3's core of 237
 sites by 282 rows.
 
 Synthesis of the same changed RTL at the shorter period gave the lane 595 more cells
-and 42 um2 more than at 1.0 ns (13,805 cells and 4,781.6 um2 against 13,210 and
-4,739.3 um2), and the lane met 0.909 ns with no further measure:
+and 42 um2 more than at 1.0 ns (13,805 cells, 2,372 of them registers, and 4,781.6 um2
+against 13,210 and 4,739.3 um2). By its own estimate of the layout, synthesis met the
+clock of 909 ps with 1 ps to spare, and the lane met 0.909 ns with no further measure:
 +17.0 ps of setup and +8.0 ps of hold on the flow's extracted wires, and +23.1 ps and
 +8.0 ps in sign-off's timing checks. The top missed by 36.2 ps after the tree, on the
 paths from the pulse and grid ports to their first registers.
 
 .. code-block:: text
 
-   gatesyn, lane: [FLOW-040] 13805 cells, 2372 of them registers, area 4781.6; the
-   clock of 909 ps is met with 1 ps to spare, by an estimate of the layout
    lane, final (flow):  setup ss +17.04  hold ff +7.97
    top, final (flow):   setup ss -36.19  tns -471.98  hold ff +4.33
 

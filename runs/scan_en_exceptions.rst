@@ -175,8 +175,8 @@ without the two input delays of ``scan_en`` against ``clk`` left the ``clk`` flo
    FAIL  clk: no flop pin has a scan_en check by its own clock
    FAIL  clk: no lane pin has a scan_en check by its own clock
 
-A build folder without the lane's views stopped at the first missing file
-(``[ERROR ORD-0001] .../buc/lane_views/buc_lane.lef does not exist``).
+A build folder without the lane's views stopped with an error at the first missing file
+(``.../buc/lane_views/buc_lane.lef``).
 
 7 Not Checked
 -------------

@@ -39,11 +39,9 @@ top       largest cluster         43.20 x 37.53 um                 6.59 x 1.89 u
 2 Decap Stage
 -------------
 
-The decap stage first filled the rows with decap cells alone and stopped on the lane's first odd gap.
-
-.. code-block:: text
-
-   [ERROR DPL-0002] Could not fill gap of 57 sites (3.08x0.27 um) at (0.65, 0.54) um between PHY_EDGE_ROW_0_Left_800 and input145
+The decap stage first filled the rows with decap cells alone and stopped on the lane's first odd gap. The filler
+placement could not fill a gap of 57 sites (3.08 x 0.27 um) at (0.65, 0.54) um, between ``PHY_EDGE_ROW_0_Left_800``
+and ``input145``.
 
 Every ASAP7 decap spans an even number of sites (4, 6, 10, 14 and 22), so the stage now lists the plain fillers
 after the decaps, and an odd gap ends with a filler of one site. The decap check finds no run of filler or empty

@@ -9,11 +9,11 @@ The lane's views were written from its placed database (``build/buc_lane/4_place
 one session a corner, from constraints without the driving cell. The abstract closes
 M1 to M5 over the whole lane and M6 between its 14 bands, which stay open for the top.
 The top was then synthesized against the slow view and taken through floorplan, power
-grid, scan swap and placement.
+grid, scan swap and placement. Synthesis gave the top 12,921 cells, 3,797 of them
+registers, and met the clock of 1000 ps with 0 ps to spare.
 
 .. code-block:: text
 
-   Note: [FLOW-040] 12921 cells, 3797 of them registers; the clock of 1000 ps is met with 0 ps to spare
    Outline: lane 129.546 x 77.220 um, pitch 135.0 um, channel 5.454 um, spine 30.78 um, die 559.548 x 185.220 um
    Pins: west 560, step 0.331 um
    Pins: east 304, step 0.609 um
@@ -34,7 +34,7 @@ from ``rst_n`` and ``ring_rst_n``, which the report shows as a path delay with
 957 ps to spare, but ``check_setup`` counts such endpoints as unconstrained. The
 stage now fails only on a listed endpoint to which no bounded path leads.
 
-The global router warned that VSS had wires outside the die (GRT-0041). The rows
+The global router warned that VSS had wires outside the die. The rows
 reached the die's north and south edges, and the via stacks from the edge rails to
 M7 stood 27 nm beyond them. The core now keeps one row of margin at both edges, and
 the die became 185.76 um tall.

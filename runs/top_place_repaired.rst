@@ -9,12 +9,12 @@ The first top placement (run ``top_first_place``) missed the clock by 52 ps on t
 path to ``pulse_ready[7]``, after repair of slew and capacitance alone. The top's
 placement stage now runs setup repair after that, before legal placement. Repair
 removed 985 buffers, inserted 927 and resized 8,018 cells, and the worst path became
-the loader's input from ``grid_tdata[16]``, with 61 ps to spare.
+the loader's input from ``grid_tdata[16]``, with 61 ps to spare. Of the resized cells,
+2,081 were sized up, 3,060 down and 2,877 to another threshold voltage, and none was
+sized up to match.
 
 .. code-block:: text
 
-   [INFO RSZ-0040] Inserted 927 buffers.
-   [INFO RSZ-0051] Resized 8018 instances: 2081 up, 0 up match, 3060 down, 2877 VT
    worst slack max 61.30
    worst slack min 48.91
 

@@ -13,7 +13,8 @@
 # early sign-off of its lane and its placed top beside them. The six-lane derivative's
 # function checks run beside them too, on the locked bench. Its directed test runs in
 # both simulators, and its top is placed on the delivered lane's views and goes through
-# the early sign-off.
+# the early sign-off. The first steps keep the design tools' names and messages to
+# tools/.
 
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/ci
@@ -32,6 +33,9 @@ step() {
         echo "=== $name: FAIL"
     fi
 }
+
+step "tool names outside tools/" sh tools/check_tool_names.sh
+step "tool names outside tools/, fault run" sh tools/check_tool_names.sh --fault
 
 # The sign-off configurations name the changed sources, which the patch writes first.
 # The derivative's copy comes first, from the empty build folder, so that its rule is

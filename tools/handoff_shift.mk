@@ -30,7 +30,17 @@ $(SHIFT_FINAL_STAMP): $(shift_final_if_missing) FORCE
 # is the functional one and is dropped.
 LANE_SHIFT_LIBS = $(foreach corner,$(SHIFT_CORNERS),$(LANE_SHIFT_VIEWS)/buc_lane_$(corner).lib)
 
-$(LANE_SHIFT_LIBS): $(LANE_SHIFT_VIEWS)/buc_lane_%.lib: $(SHIFT_FINAL_STAMP) $(LANE_SETTINGS) flow/buc_lane/views.tcl $(LANE_SHIFT_SDC)
+# The views follow their inputs' checksums, as the functional ones do, with the kit's
+# files that top.mk checksums.
+SHIFT_KIT_STAMP = $(TOP_DIR)/stamps/kit
+LANE_SHIFT_STAMP = $(TOP_DIR)/stamps/lane_shift_views
+LANE_SHIFT_VARS  = LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_SHIFT_SDC)" VIEWS_DIR=$(LANE_SHIFT_VIEWS) \
+                   $(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) GRADE=$(GRADE)
+
+$(LANE_SHIFT_STAMP): $(SHIFT_FINAL_STAMP) $(LANE_SETTINGS) flow/buc_lane/views.tcl $(LANE_SHIFT_SDC) $(SHIFT_KIT_STAMP) FORCE
+	$(call update_top_stamp,,$(LANE_SHIFT_VARS))
+
+$(LANE_SHIFT_LIBS): $(LANE_SHIFT_VIEWS)/buc_lane_%.lib: $(LANE_SHIFT_STAMP)
 	@mkdir -p $(@D)
 	LEVEL=buc_lane LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_SHIFT_SDC)" VIEW_SOURCE=$(LANE_DIR)/final.odb \
 	    VIEW_PARASITICS=$(LANE_DIR)/final.spef VIEW_CORNER=$* VIEWS_DIR=$(LANE_SHIFT_VIEWS) \
@@ -44,8 +54,15 @@ $(LANE_SHIFT_LIBS): $(LANE_SHIFT_VIEWS)/buc_lane_%.lib: $(SHIFT_FINAL_STAMP) $(L
 HANDOFF_SHIFT_LIBS = $(foreach corner,$(SHIFT_CORNERS),$(SHIFT_HANDOFF)/buc_shift_$(corner).lib)
 
 # One session a corner, with the lane's shift view of that corner
-$(HANDOFF_SHIFT_LIBS): $(SHIFT_HANDOFF)/buc_shift_%.lib: $(SHIFT_FINAL_STAMP) $(LANE_SHIFT_VIEWS)/buc_lane_%.lib \
-                                                        flow/common.tcl flow/buc/settings.tcl flow/buc/views.tcl $(TOP_SHIFT_SDC)
+SHIFT_VIEWS_STAMP = $(TOP_DIR)/stamps/shift_views
+SHIFT_VIEWS_VARS  = LEVEL=buc LEVEL_DIR=$(TOP_DIR) SDC_FILES="$(TOP_SHIFT_SDC)" LANE_VIEWS=$(LANE_SHIFT_VIEWS) \
+                    VIEW_NAME=buc_shift VIEWS_DIR=$(SHIFT_HANDOFF) $(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) GRADE=$(GRADE)
+
+$(SHIFT_VIEWS_STAMP): $(SHIFT_FINAL_STAMP) $(LANE_SHIFT_LIBS) flow/common.tcl flow/buc/settings.tcl $(if $(GRADE),flow/buc/grade_$(GRADE).tcl) \
+                      flow/buc/views.tcl $(TOP_SHIFT_SDC) $(SHIFT_KIT_STAMP) FORCE
+	$(call update_top_stamp,,$(SHIFT_VIEWS_VARS))
+
+$(HANDOFF_SHIFT_LIBS): $(SHIFT_HANDOFF)/buc_shift_%.lib: $(SHIFT_VIEWS_STAMP)
 	@mkdir -p $(@D)
 	LEVEL=buc LEVEL_DIR=$(TOP_DIR) SDC_FILES="$(TOP_SHIFT_SDC)" LANE_VIEWS=$(LANE_SHIFT_VIEWS) VIEW_CORNER=$* \
 	    VIEW_NAME=buc_shift VIEWS_DIR=$(SHIFT_HANDOFF) $(LAYOUT) -log $(SHIFT_HANDOFF)/shift_views_$*.log -exit flow/buc/views.tcl

@@ -18,11 +18,11 @@ LANE_VIEWS           ?= $(TOP_DIR)/lane_eco_views
 LANE_LIBS             = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/buc_lane_$(corner).lib)
 LANE_LEF              = $(LANE_VIEWS)/buc_lane.lef
 
-# The top's lane views, GDS and hand-off copies depend on stamps of their inputs'
-# checksums, as the lane's stages do; the top's layout stages, from the floorplan to the
-# final database, follow their inputs by date. The lane's final database is taken as it
-# stands and built only where it is missing, so that a top build never reruns lane stages
-# while the lane is being worked on.
+# Every top stage, as each lane stage, depends on a stamp of its inputs' checksums and of
+# the variables that reach its command, so that it runs again for new content and never
+# for a new date alone. The lane's final database is taken as it stands and built only
+# where it is missing, so that a top build never reruns lane stages while the lane is
+# being worked on.
 TOP_STAMP_DIR = $(TOP_DIR)/stamps
 top_stamp     = $(TOP_STAMP_DIR)/$(1)
 # A derivative lays its top out on the delivered lane, which is then the base one.
@@ -32,12 +32,22 @@ LANE_FINAL      = $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef
 lane_final_if_missing = $(if $(wildcard $(LANE_FINAL)),,$(LANE_DIR)/final.odb)
 lane_base_final_if_missing = $(if $(wildcard $(LANE_BASE_FINAL)),,$(TOP_LANE_DIR)/final.odb)
 
-# $(1) files checksummed beside the prerequisites
+# $(1) files checksummed beside the prerequisites, $(2) the command's variables
 define update_top_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^) $(1)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+	@{ sha256sum $(sort $(filter-out FORCE,$^) $(1))$(if $(strip $(2)),; printf '%s\n' $(call stamp_quote,$(2))); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
+stamp_quote = '$(subst ','\'',$(strip $(1)))'
+
+# The kit's files that the top's stages read, checksummed once a run
+TOP_KIT_LIBS  = $(foreach tag,SS TT FF,$(foreach vt,LVT RVT SLVT,\
+                $(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst _SS_,_$(tag)_,$(subst %,$(vt),$(LIB_GROUPS))))))
+TOP_KIT_FILES = $(TOP_KIT_LIBS) $(SRAM_LIB) $(GDS_LEFS) $(PLATFORM_DIR)/setRC.tcl \
+                $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(call top_stamp,kit): $(TOP_KIT_FILES) FORCE
+	$(call update_top_stamp)
 
 VIEW_SCRIPTS = flow/common.tcl flow/buc_lane/settings.tcl flow/buc_lane/views.tcl $(LANE_VIEW_SDC)
 
@@ -81,7 +91,7 @@ endif
 # Top synthesis against the lane's slow view
 # ----------------------------------------------------------------------------
 LANE_VIEW_SS = $(LANE_BASE_VIEWS)/buc_lane_ss.lib
-$(TOP_NETLIST): $(LANE_VIEW_SS)
+$(TOP_SYNTH_STAMP): $(LANE_VIEW_SS)
 
 # ----------------------------------------------------------------------------
 # Top layout stages
@@ -90,30 +100,58 @@ TOP_STAGE = LEVEL=buc LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILES="$(T
             LANE_VIEWS=$(LANE_BASE_VIEWS) $(LAYOUT)
 TOP_SETTINGS ?= flow/common.tcl flow/buc/settings.tcl
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(LANE_BASE_LEF) $(LANE_BASE_LIBS) $(TOP_SETTINGS) flow/buc/floorplan.tcl $(TOP_FLOW_SDC)
+# What every stage reads beside its own scripts and the database before it: the lane's
+# views and abstract, the settings, the constraints and the kit. The exported variables
+# reach the command too.
+TOP_STAGE_READS = $(LANE_BASE_LEF) $(LANE_BASE_LIBS) $(TOP_SETTINGS) $(TOP_FLOW_SDC) $(call top_stamp,kit)
+TOP_STAGE_VARS  = $(TOP_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE)
+
+$(call top_stamp,1_floorplan): $(TOP_NETLIST) $(TOP_STAGE_READS) flow/buc/floorplan.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/1_floorplan.odb: $(call top_stamp,1_floorplan)
 	$(TOP_STAGE) -log $(TOP_DIR)/1_floorplan.log -exit flow/buc/floorplan.tcl
 	$(call check_constraints,$(TOP_DIR)/1_floorplan.log)
 
-$(TOP_DIR)/2_power_grid.odb: $(TOP_DIR)/1_floorplan.odb flow/buc/power_grid.tcl
+$(call top_stamp,2_power_grid): $(TOP_DIR)/1_floorplan.odb $(TOP_STAGE_READS) flow/buc/power_grid.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/2_power_grid.odb: $(call top_stamp,2_power_grid)
 	$(TOP_STAGE) -log $(TOP_DIR)/2_power_grid.log -exit flow/buc/power_grid.tcl
 	$(call check_constraints,$(TOP_DIR)/2_power_grid.log)
 
 $(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/2_power_grid.odb
 	test -s $@
 
-$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_power_grid.odb flow/scan_swap.tcl
+$(call top_stamp,3_scan): $(TOP_DIR)/2_power_grid.odb $(TOP_STAGE_READS) flow/scan_swap.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/3_scan.odb: $(call top_stamp,3_scan)
 	$(TOP_STAGE) -log $(TOP_DIR)/3_scan.log -exit flow/scan_swap.tcl
 	$(call check_constraints,$(TOP_DIR)/3_scan.log)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_scan.odb flow/buc/place.tcl flow/buc/scan_stitch.tcl flow/spares.tcl
+$(call top_stamp,4_place): $(TOP_DIR)/3_scan.odb $(TOP_STAGE_READS) flow/buc/place.tcl flow/buc/scan_stitch.tcl flow/spares.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/4_place.odb: $(call top_stamp,4_place)
 	$(TOP_STAGE) -log $(TOP_DIR)/4_place.log -exit flow/buc/place.tcl
 	$(call check_constraints,$(TOP_DIR)/4_place.log)
 
-$(TOP_DIR)/reports/ir_VDD.csv: $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_sources.toml flow/buc/ir_drop.tcl
+# The drop reads the bump sources that the grid stage wrote.
+$(call top_stamp,ir_drop): $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_sources.toml $(TOP_STAGE_READS) flow/buc/ir_drop.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/reports/ir_VDD.csv: $(call top_stamp,ir_drop)
 	$(TOP_STAGE) -log $(TOP_DIR)/ir_drop.log -exit flow/buc/ir_drop.tcl
 	$(call check_constraints,$(TOP_DIR)/ir_drop.log)
 
-$(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/picture.tcl
+# The pictures read the DEF that each stage writes beside its database.
+TOP_PICTURE_VARS = PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(call top_stamp,4_place_png): $(TOP_DIR)/4_place.odb $(LANE_BASE_LEF) flow/picture.tcl $(call top_stamp,kit) FORCE
+	$(call update_top_stamp,$(TOP_DIR)/4_place.def,$(TOP_PICTURE_VARS) BLOCK_LEF=$(LANE_BASE_LEF))
+
+$(TOP_DIR)/4_place.png: $(call top_stamp,4_place_png)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_PNG=$@ BLOCK_LEF=$(LANE_BASE_LEF) \
 	    openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
@@ -127,24 +165,39 @@ top-power-sources: $(TOP_DIR)/bump_sources.toml
 # ----------------------------------------------------------------------------
 # Floorplan check of the placed top
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/reports/check_floorplan.txt: $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_sources.toml scripts/check_floorplan.tcl
-	LEVEL=buc LEVEL_DIR=$(TOP_DIR) PLACED_DB=$(TOP_DIR)/4_place.odb LANE_VIEWS=$(LANE_BASE_VIEWS) \
-	    SIGNOFF_CONFIG=signoff/$(TOP_LEVEL).toml $(LAYOUT) -exit scripts/check_floorplan.tcl > $@.tmp 2>&1 || { grep -v '^read' $@.tmp; exit 1; }
+CHECK_FLOORPLAN_VARS = LEVEL=buc LEVEL_DIR=$(TOP_DIR) PLACED_DB=$(TOP_DIR)/4_place.odb LANE_VIEWS=$(LANE_BASE_VIEWS) \
+    SIGNOFF_CONFIG=signoff/$(TOP_LEVEL).toml $(LAYOUT)
+
+$(call top_stamp,check_floorplan): $(TOP_DIR)/4_place.odb $(TOP_DIR)/bump_sources.toml signoff/$(TOP_LEVEL).toml \
+                                   $(TOP_STAGE_READS) scripts/check_floorplan.tcl FORCE
+	$(call update_top_stamp,,$(CHECK_FLOORPLAN_VARS) PLATFORM_DIR=$(PLATFORM_DIR) GRADE=$(GRADE))
+
+$(TOP_DIR)/reports/check_floorplan.txt: $(call top_stamp,check_floorplan)
+	$(CHECK_FLOORPLAN_VARS) -exit scripts/check_floorplan.tcl > $@.tmp 2>&1 || { grep -v '^read' $@.tmp; exit 1; }
 	grep -v '^read' $@.tmp > $@ && rm $@.tmp
 
 # ----------------------------------------------------------------------------
 # Top clock trees, routing and final database
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_SETTINGS) flow/buc/cts.tcl flow/buc/clock_arrivals.tcl
+$(call top_stamp,5_cts): $(TOP_DIR)/4_place.odb $(TOP_STAGE_READS) flow/buc/cts.tcl flow/buc/clock_arrivals.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/5_cts.odb: $(call top_stamp,5_cts)
 	$(TOP_STAGE) -log $(TOP_DIR)/5_cts.log -exit flow/buc/cts.tcl
 	$(call check_constraints,$(TOP_DIR)/5_cts.log)
 
 # The shared stage scripts serve the top too, with its own settings.
-$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb $(TOP_SETTINGS) flow/global_route.tcl
+$(call top_stamp,6_global_route): $(TOP_DIR)/5_cts.odb $(TOP_STAGE_READS) flow/global_route.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/6_global_route.odb: $(call top_stamp,6_global_route)
 	$(TOP_STAGE) -log $(TOP_DIR)/6_global_route.log -exit flow/global_route.tcl
 	$(call check_constraints,$(TOP_DIR)/6_global_route.log)
 
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_global_route.odb $(TOP_SETTINGS) flow/route.tcl
+$(call top_stamp,7_route): $(TOP_DIR)/6_global_route.odb $(TOP_STAGE_READS) flow/route.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/7_route.odb: $(call top_stamp,7_route)
 	$(TOP_STAGE) -log $(TOP_DIR)/7_route.log -exit flow/route.tcl
 	$(call check_constraints,$(TOP_DIR)/7_route.log)
 
@@ -153,13 +206,22 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_global_route.odb $(TOP_SETTINGS) flow/route
 TOP_TIMING_ECO ?= 0
 TOP_ROUTED      = $(if $(filter 1,$(TOP_TIMING_ECO)),7_eco,7_route)
 
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_route.odb $(TOP_SETTINGS) flow/timing_eco.tcl flow/hold_trim.tcl
+$(call top_stamp,7_eco): $(TOP_DIR)/7_route.odb $(TOP_STAGE_READS) flow/timing_eco.tcl flow/hold_trim.tcl FORCE
+	$(call update_top_stamp,,$(TOP_STAGE_VARS))
+
+$(TOP_DIR)/7_eco.odb: $(call top_stamp,7_eco)
 	$(TOP_STAGE) -log $(TOP_DIR)/7_eco.log -exit flow/timing_eco.tcl
 	$(call check_constraints,$(TOP_DIR)/7_eco.log)
 
 # Fill, then final.odb, final.def, final.v and final.spef, with the extracted reports
-$(TOP_DIR)/final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/finish.tcl flow/buc/finish.tcl flow/buc/clock_arrivals.tcl
-	$(if $(filter 1,$(TOP_TIMING_ECO)),FINISH_FROM=$(TOP_ROUTED)) $(TOP_STAGE) -log $(TOP_DIR)/8_fill.log -exit flow/buc/finish.tcl
+TOP_FINISH_FROM = $(if $(filter 1,$(TOP_TIMING_ECO)),FINISH_FROM=$(TOP_ROUTED))
+
+$(call top_stamp,final): $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_STAGE_READS) flow/finish.tcl flow/buc/finish.tcl \
+                         flow/buc/clock_arrivals.tcl FORCE
+	$(call update_top_stamp,,$(TOP_FINISH_FROM) $(TOP_STAGE_VARS))
+
+$(TOP_DIR)/final.odb: $(call top_stamp,final)
+	$(TOP_FINISH_FROM) $(TOP_STAGE) -log $(TOP_DIR)/8_fill.log -exit flow/buc/finish.tcl
 	$(call check_constraints,$(TOP_DIR)/8_fill.log)
 
 # ----------------------------------------------------------------------------
@@ -168,8 +230,9 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_SETTINGS) flow/finish.t
 LANE_GDS = $(LANE_DIR)/final.gds
 lane_gds_if_missing = $(if $(wildcard $(LANE_GDS)),,$(LANE_GDS))
 
-$(call top_stamp,gds): $(TOP_DIR)/final.odb $(lane_gds_if_missing) flow/merge_gds.py $(LANE_LEF) FORCE
-	$(call update_top_stamp,$(LANE_GDS))
+$(call top_stamp,gds): $(TOP_DIR)/final.odb $(lane_gds_if_missing) flow/merge_gds.py $(LANE_LEF) $(KLAYOUT_TECH) \
+                       $(GDS_LEFS) $(CELL_GDS) FORCE
+	$(call update_top_stamp,$(TOP_DIR)/final.def $(LANE_GDS))
 
 $(TOP_DIR)/final.gds: $(call top_stamp,gds)
 	klayout -zz -rd design=$(TOP_DIR)/final.def -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
@@ -177,7 +240,10 @@ $(TOP_DIR)/final.gds: $(call top_stamp,gds)
 	    -rd empty='fakeram.*' -r flow/merge_gds.py > $(TOP_DIR)/gds.log 2>&1 || { cat $(TOP_DIR)/gds.log; exit 1; }
 	cat $(TOP_DIR)/gds.log
 
-$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/picture.tcl
+$(call top_stamp,final_png): $(TOP_DIR)/final.odb $(LANE_LEF) flow/picture.tcl $(call top_stamp,kit) FORCE
+	$(call update_top_stamp,$(TOP_DIR)/final.def,$(TOP_PICTURE_VARS) BLOCK_LEF=$(LANE_LEF))
+
+$(TOP_DIR)/final.png: $(call top_stamp,final_png)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ BLOCK_LEF=$(LANE_LEF) \
 	    openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1
 
@@ -224,7 +290,10 @@ flat-timing-fault: $(TOP_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Static drop of the routed top at the bumps
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/reports/final_ir_VDD.csv: $(TOP_DIR)/final.odb $(TOP_DIR)/bump_sources.toml flow/buc/ir_drop.tcl
+$(call top_stamp,final_ir_drop): $(TOP_DIR)/final.odb $(TOP_DIR)/bump_sources.toml $(TOP_STAGE_READS) flow/buc/ir_drop.tcl FORCE
+	$(call update_top_stamp,$(TOP_DIR)/final.spef,IR_STAGE=final $(TOP_STAGE_VARS))
+
+$(TOP_DIR)/reports/final_ir_VDD.csv: $(call top_stamp,final_ir_drop)
 	IR_STAGE=final $(TOP_STAGE) -log $(TOP_DIR)/final_ir_drop.log -exit flow/buc/ir_drop.tcl
 	$(call check_constraints,$(TOP_DIR)/final_ir_drop.log)
 
@@ -248,7 +317,14 @@ HANDOFF_REPORTS   = $(addprefix $(HANDOFF_CHECKS)/,database_buc.txt database_buc
 HANDOFF_PYTHON    = $(or $(PYTHON_EXE),python3)
 
 # One session a corner, as for the lane's views, with the lane's view of that corner
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/buc_%.lib: $(TOP_DIR)/final.odb $(LANE_VIEWS)/buc_lane_%.lib $(TOP_SETTINGS) flow/buc/views.tcl
+HANDOFF_VIEW_VARS = LEVEL=buc LEVEL_DIR=$(TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(LANE_VIEWS) \
+                    VIEWS_DIR=$(HANDOFF_DIR) $(LAYOUT)
+
+$(call top_stamp,handoff_views): $(TOP_DIR)/final.odb $(LANE_LEF) $(LANE_LIBS) $(TOP_SETTINGS) $(TOP_MODE_SDC) \
+                                 flow/buc/views.tcl $(call top_stamp,kit) FORCE
+	$(call update_top_stamp,$(TOP_DIR)/final.spef,$(HANDOFF_VIEW_VARS) PLATFORM_DIR=$(PLATFORM_DIR) GRADE=$(GRADE))
+
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/buc_%.lib: $(call top_stamp,handoff_views)
 	@mkdir -p $(@D)
 	LEVEL=buc LEVEL_DIR=$(TOP_DIR) SDC_FILES="$(TOP_MODE_SDC)" LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
 	    VIEWS_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/views_$*.log -exit flow/buc/views.tcl

@@ -289,7 +289,7 @@ SDC                 ``sdc/buc/``, ``sdc/buc_lane/``               one file a mod
 Each database was written by the layout tool at the end of its level's flow, and the DEF beside it is the file
 that the level's sign-off read. A database holds its technology, the abstracts of its cell libraries and its
 design, so the layout tool reads it with no other file. It is in the layout tool's own schema (revision 0.139,
-with the version in ``tools/README.rst``), which OpenROAD 26Q2 refuses (it reads up to 0.129), so a flow on
+with the version in *Amherstia-BUC Tools*, section 1), which OpenROAD 26Q2 refuses (it reads up to 0.129), so a flow on
 OpenROAD reads the DEF with the kit's LEF files and the lane's abstract instead. The top's database holds the
 lane as a block master in a library of its own (``buc_lane``), copied from the lane's LEF abstract when the top
 was floorplanned. It refers to no file of the lane, so the lane's content comes from ``buc_lane.odb`` or

@@ -59,6 +59,15 @@ release_1_5_1        final        +25.7      0         +11.4     4        0     
   (grade top)
 release_1_5_1        final        +47.2      0         +9.9      11       0     62670 (80%)
   (buc6)
+release_1_5_2        ECO          +26.5      0         +9.6      6        0     5251 (54%)
+  (lane)
+release_1_5_2 (top)  final        +52.5      0         +3.6      75       0     83665 (81%)
+release_1_5_2        final        +23.1      0         +8.0      1        0     5254 (54%)
+  (grade lane)
+release_1_5_2        final        +25.7      0         +11.4     4        0     83664 (81%)
+  (grade top)
+release_1_5_2        final        +47.2      0         +9.9      11       0     62670 (80%)
+  (buc6)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -74,7 +83,8 @@ attempts (the last on the sign-off build's top), and sign-off's for ``grade_sign
 The ``buc6_`` rows are the six-lane derivative's top: the flow's figures at placement, and sign-off's on the
 routed top; ``buc6_locked_bench`` is sign-off's run of the same layout on the mended locked bench. The
 ``release_1_5_1`` rows are sign-off's figures of release 1.5.1's release run, whose layouts equal those of the
-rows of ``release_1_3``, ``release_1_4`` and ``buc6_signoff`` by their DEF checksums.
+rows of ``release_1_3``, ``release_1_4`` and ``buc6_signoff`` by their DEF checksums. The ``release_1_5_2`` rows
+are release 1.5.2's release run's, on the same layouts again.
 
 On a final or ECO row, the overflow is the count of gcell edges short of tracks that the global route stage left,
 all of which the detailed router cleared (DRC 0). The rows of the layouts that the release 1.5 run rebuilt give
@@ -122,3 +132,16 @@ lane_port_hold       final        +32.1      0         +8.8      0        0     
 lane_macro_clock     final        +30.0      0         +9.8      0        0     5185 (53%)
 lane_signoff         final        +32.6      0         +9.2      0        0     5195 (53%)
 ==================== ============ ========== ========= ========= ======== ===== ==================
+
+The runs of the build rules are listed below, with the stages that make redid.
+
+==================== ============================================================= ==========================
+Run                  Change                                                        Stages redone
+==================== ============================================================= ==========================
+lane_rebuilds        comments edited in three lane stage scripts                   clock tree, global route,
+                                                                                   final
+top_content_stamps   the top's clock buffer distance changed in a scratch commit   clock tree to final, each
+                                                                                   top
+top_content_stamps   a fresh checkout over release 1.5.2's whole build folder,     no layout stage, lane or
+                     then ``make signoff`` of each product                         top
+==================== ============================================================= ==========================

@@ -23,7 +23,7 @@ Release Commit         Record                       Products and levels
                                                     ``buc_1100``
 1.5     ``105aa50``    ``runs/release_1_5.rst``     releases 1.3 and 1.4, and the derivative ``buc6``
 1.5.1   ``affb26a``    ``runs/release_1_5_1.rst``   release 1.3, the grade and the derivative
-1.5.2   FILL-1.5.2     ``runs/release_1_5_2.rst``   release 1.3, the grade and the derivative
+1.5.2   ``a14034b``    ``runs/release_1_5_2.rst``   release 1.3, the grade and the derivative
 ======= ============== ============================ ===================================================
 
 Figures that rest on the SRAM macro's typical-only view are estimates in every release. The kit has no LVS deck,
@@ -389,7 +389,7 @@ derivative's grid note was made from this run's build after the run, and is not 
 The top's layout stages, from the floorplan to the final database, follow their inputs by date, where the lane's
 stages, synthesis and the views follow content. A fresh checkout in an existing build folder, whose files all
 carry the checkout's time, therefore lays every top out again. A release run, which starts from an empty build
-folder, is not affected.
+folder, is not affected. Release 1.5.2 puts the top's stages on content.
 
 CI on ``affb26a`` passed alone, 20 steps in 12.5 minutes (749 s), after the release run. On ``430d79a``, beside a
 stopped start of the release, it passed 20 steps in 25 minutes (1,502 s). The derivative's steps are its sources
@@ -399,32 +399,46 @@ early sign-off.
 8 Release 1.5.2
 ---------------
 
-Release 1.5.2 is commit FILL-1.5.2. It changes no RTL, model, bench, constraint or layout. Its changes are listed
-below:
+Release 1.5.2 is commit ``a14034b``. It changes no RTL, model, bench, constraint or layout, and each of its six
+final DEFs is byte for byte that of release 1.5.1. Its changes are listed below:
 
-* The README is rewritten for hand-off, and the release history moves to these notes.
+* The README is rewritten for hand-off: the design, its picture, one table of targets against the results of the
+  three products, their status with one line per open item, and the make targets. The release history moves to
+  these notes.
 * The names of the synthesis, layout, simulation and equivalence tools and their message ids are taken out of
-  every file outside ``tools/``. Their lines are kept among the log excerpts of *Amherstia-BUC Tools*, section 3,
-  and a CI check keeps them out.
+  every file outside ``tools/``. The run records give those figures in the project's own words, and the tools'
+  lines are kept among the log excerpts of *Amherstia-BUC Tools*, section 3. A check in CI fails on any such name
+  or id outside ``tools/``, and its fault run shows it failing on a copy of the tree with one of each added.
 * The top's layout stages of all three products (``buc``, ``buc_1100`` and ``buc6``), from the floorplan to the
-  final database, now follow the content of their inputs through stamps, as the lane's do. A fresh checkout over
-  a full build folder lays no top out again.
-* One clean release run builds and signs all three products (``runs/release_1_5_2.rst``).
+  final database, now follow the content of their inputs through stamps, as the lane's do. A stage's stamp holds
+  the checksums of its scripts and settings, the constraints, the lane's views and abstract, the database before
+  it and the kit's files, and the variables that reach its command. The top's drops, pictures, floorplan check,
+  GDS, hand-off views and scan shift views follow the same rule, and the top's synthesis stamp now holds the
+  lane's slow view. The commands of the stages and their order are unchanged (``runs/top_content_stamps.rst``).
 
-The release run, one ``make release`` from a clean checkout with an empty build folder, took FILL-1.5.2. Its
-verdicts are listed below.
+The release run, one ``make release`` from a clean checkout with an empty build folder and no continuation, took
+2 h 14 min, with CI beside it for its first 26 minutes (``runs/release_1_5_2.rst``). Its verdicts are listed
+below, each at the release bars with ``lock`` and ``record``.
 
 =================== ================== ==============================
 Level               Verdict            Checks passed
 =================== ================== ==============================
-``buc_lane``        FILL-1.5.2         FILL-1.5.2
-``buc``             FILL-1.5.2         FILL-1.5.2
-``buc_lane_1100``   FILL-1.5.2         FILL-1.5.2
-``buc_1100``        FILL-1.5.2         FILL-1.5.2
-``buc6``            FILL-1.5.2         FILL-1.5.2
+``buc_lane``        SIGNOFF PASS       30
+``buc``             SIGNOFF PASS       30
+``buc_lane_1100``   SIGNOFF PASS       30
+``buc_1100``        SIGNOFF PASS       31
+``buc6``            SIGNOFF PASS       30
 =================== ================== ==============================
 
-FILL-1.5.2 project steps of the three products passed, and FILL-1.5.2 of the six final DEFs matched
-``release.sha256``.
+Every project step of the three products passed, and all six final DEFs matched ``release.sha256``. Sign-off's
+figures of every level equal those of release 1.5.1's run, but for the bench's simulation time.
 
-CI on FILL-1.5.2 gave FILL-1.5.2 steps passed in FILL-1.5.2 minutes (FILL-1.5.2 s).
+A fresh checkout of the release commit over a copy of the release run's whole build folder, every tracked file
+newer than every built one, then ran ``make signoff`` of each product. No stamp changed and no layout stage ran,
+lane or top, and every level gave SIGNOFF PASS again. What still follows dates (the source copies, the hand-off SDC
+files, the delivered lane's picture and change-cone report, and the checks) was made again in minutes. A changed
+input of the top's clock tree stage redid that stage and those after it in each top, and no earlier stage
+(``runs/top_content_stamps.rst``).
+
+CI on ``a14034b`` passed 22 steps, the two new ones among them, in 26 minutes (1,585 s) beside the release run.
+Alone, after the runs of ``runs/top_content_stamps.rst``, it passed 22 steps in 16 minutes (970 s).

@@ -22,10 +22,12 @@ module buc_mbist_controller #(
   localparam logic [2:0] RESULT = 3'd3;
   localparam logic [2:0] DONE   = 3'd4;
   localparam logic [2:0] RETIRE = 3'd5;
+  localparam logic [2:0] HALT   = 3'd6;
 
   localparam logic [5:0] DRAIN_LAST  = 6'd63;
   localparam logic [5:0] RESULT_LAST = 6'd15;
   localparam logic [5:0] RETIRE_LAST = 6'd15;
+  localparam logic [5:0] HALT_WAIT   = 6'd7;
 
   // --------------------------------------------------------------------------
   // Enable synchronizer
@@ -49,6 +51,10 @@ module buc_mbist_controller #(
   logic       step;
   logic       last_operation;
 
+  // A run stopped in its drain waits the retire time in HALT. The collars take
+  // the banks only for its last 8 cycles, which clears their fail bits,
+  // because pulses taken before the ports closed may still be ahead of their
+  // bank read.
   always_comb begin
     state_next = state;
     case (state)
@@ -59,7 +65,7 @@ module buc_mbist_controller #(
       end
       DRAIN: begin
         if (!enable_seen) begin
-          state_next = RETIRE;
+          state_next = HALT;
         end else if (count == DRAIN_LAST) begin
           state_next = MARCH;
         end
@@ -153,7 +159,8 @@ module buc_mbist_controller #(
       collar_enable <= 1'b0;
       command       <= '0;
     end else begin
-      collar_enable <= (state_next != IDLE) & (state_next != DRAIN);
+      collar_enable <= ((state_next != IDLE) & (state_next != DRAIN) & (state_next != HALT))
+                     | ((state_next == HALT) & (count >= HALT_WAIT));
       if ((state == MARCH) & enable_seen) begin
         command <= {1'b1, operation_write, operation_data, operation_address};
       end else begin

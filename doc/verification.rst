@@ -638,6 +638,15 @@ error after a CLEAR of lanes 6 and 7``. Both simulators fail with the lines belo
    BENCH FAIL 5280.3 ns: loader error after a CLEAR of lanes 6 and 7: STATUS 00000002, expected 00000010 in mask 00000010
    BENCH FAIL 8160.3 ns: flags after a CLEAR of lanes 6 and 7: STATUS 3f3f3f02, expected 3f3f3f10 in mask ffffff10
 
+The test ``tests/buc_bist_stop_tb.sv`` (module ``buc_bist_stop_tb``) runs on all three products in both simulators
+(``make bench-bist-stop``, part of ``make bench``) and holds ``mbist_en`` high for 1 to 12 edges under full pulse
+traffic, so that every stop falls in the drain, and each accepted pulse must leave 20 cycles later with the model's
+code on the loaded lattice, also after the lanes are armed again (*Amherstia-BUC Specification*, section 2.8, and
+*Amherstia-BUC Interface*, section 6.4).
+Its fault run ``make bench-bist-stop-fault`` applies ``tests/cases/bist_drain_handover.patch``, which lets the
+collars take the banks as soon as a stop is seen in the drain, and passes only when both simulators fail on ``wrong
+drive code``, as they do after stops of 1 to 6 edges at eight lanes and of 1 to 5 edges at six.
+
 12.3 Mutants
 ~~~~~~~~~~~~
 

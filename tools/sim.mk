@@ -26,7 +26,7 @@ BENCH_ARGS     = +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) $(if $(filter mb
 
 .PHONY: bench bench-verilator bench-poppy bench-random
 
-bench: bench-verilator bench-poppy
+bench: bench-verilator bench-poppy bench-bist-stop
 
 # A run passes when it printed BENCH PASS and neither a failed check nor an error
 bench_verdict = status=0; for log in $(1); do \
@@ -76,6 +76,65 @@ bench-poppy: $(BENCH_TESTS:%=$(BENCH_DIR)/poppy/%.log)
 
 bench-random: $(BENCH_TESTS:%=$(BENCH_DIR)/poppy/%.random.log)
 	@$(call bench_verdict,$^)
+
+# ============================================================================
+# BIST stopped in its drain, on every product
+# ============================================================================
+# The test holds mbist_en high for 1 to 12 edges under full pulse traffic and
+# checks every drive code. Both simulators run it on the product's own copy of
+# the changed sources, at the product's period and lane count.
+
+BIST_STOP_TOP      := buc_bist_stop_tb
+BIST_STOP_TEST     := tests/buc_bist_stop_tb.sv
+BIST_STOP_DIR      ?= $(BENCH_DIR)/bist_stop
+BIST_STOP_APPLIED   = $(BENCH_SRC)/applied.txt
+BIST_STOP_RTL_DIR  ?= $(BENCH_SRC)/rtl
+BIST_STOP_RTL       = $(addprefix $(BIST_STOP_RTL_DIR)/,$(notdir $(RTL_FILES)))
+BIST_STOP_SOURCES   = $(BENCH_SRC)/model/buc_model_pkg.sv $(BIST_STOP_TEST) $(addprefix $(BENCH_SRC)/,$(BENCH_MODELS)) \
+                      $(BIST_STOP_RTL)
+BIST_STOP_ARGS      = +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)
+BIST_STOP_BINARY    = $(BIST_STOP_DIR)/verilator/V$(BIST_STOP_TOP)
+BIST_STOP_LOGS      = $(BIST_STOP_DIR)/verilator.log $(BIST_STOP_DIR)/poppy.log
+
+# The patched copy hands the banks to the collars at once when a drain is stopped.
+BIST_STOP_FAULT_DIR    = $(CHECKS_DIR)/bist_drain_fault
+BIST_STOP_FAULT_PATCH  = tests/cases/bist_drain_handover.patch
+BIST_STOP_FAULT_REASON = wrong drive code
+BIST_STOP_FAULT_LOGS   = $(BIST_STOP_FAULT_DIR)/verilator.log $(BIST_STOP_FAULT_DIR)/poppy.log
+
+.PHONY: bench-bist-stop bench-bist-stop-fault
+
+$(BIST_STOP_BINARY): $(BIST_STOP_APPLIED) $(BIST_STOP_TEST) $(BIST_STOP_RTL)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --top-module $(BIST_STOP_TOP) -j 4 $(addprefix +define+,$(BENCH_DEFINES)) \
+	  -Mdir $(@D) $(BIST_STOP_SOURCES) > $(BIST_STOP_DIR)/verilator_build.log 2>&1
+
+$(BIST_STOP_DIR)/verilator.log: $(BIST_STOP_BINARY)
+	-$(BIST_STOP_BINARY) $(BIST_STOP_ARGS) > $@ 2>&1
+
+$(BIST_STOP_DIR)/poppy.log: $(BIST_STOP_APPLIED) $(BIST_STOP_TEST) $(BIST_STOP_RTL)
+	@mkdir -p $(@D)
+	-$(POPPY) sim --threads 4 $(addprefix +define+,$(BENCH_DEFINES)) $(BIST_STOP_SOURCES) --top $(BIST_STOP_TOP) \
+	  --seed $(BENCH_SEED) $(BIST_STOP_ARGS) > $@ 2>&1
+
+bench-bist-stop: $(BIST_STOP_LOGS)
+	@$(call bench_verdict,$^)
+
+bench-bist-stop-fault: $(BIST_STOP_APPLIED)
+	rm -rf $(BIST_STOP_FAULT_DIR) && mkdir -p $(BIST_STOP_FAULT_DIR)
+	cp -r $(BENCH_SRC)/rtl $(BIST_STOP_FAULT_DIR)/rtl
+	patch -s -p1 -d $(BIST_STOP_FAULT_DIR) < $(BIST_STOP_FAULT_PATCH)
+	@if $(MAKE) --no-print-directory bench-bist-stop BIST_STOP_RTL_DIR=$(BIST_STOP_FAULT_DIR)/rtl \
+	        BIST_STOP_DIR=$(BIST_STOP_FAULT_DIR) > $(BIST_STOP_FAULT_DIR)/check.log 2>&1; then \
+	    echo "FAIL  the BIST stop test passed with the banks handed over in a stopped drain"; exit 1; \
+	fi
+	@for log in $(BIST_STOP_FAULT_LOGS); do \
+	    if grep -q '^BENCH PASS' $$log || ! grep -q '$(BIST_STOP_FAULT_REASON)' $$log; then \
+	        echo "FAIL  the drain handover failed for another reason, see $$log"; exit 1; \
+	    fi; \
+	done
+	@echo "caught the drain handover:"; grep -h -m 2 '$(BIST_STOP_FAULT_REASON)' $(BIST_STOP_FAULT_LOGS)
+	@grep -h '^note: stop after' $(BIST_STOP_FAULT_DIR)/verilator.log | grep -v ', 0 checks failed'
 
 # ============================================================================
 # Directed test of the six-lane derivative

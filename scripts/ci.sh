@@ -14,7 +14,8 @@
 # function checks run beside them too, on the locked bench. Its directed test runs in
 # both simulators, and its top is placed on the delivered lane's views and goes through
 # the early sign-off. The first steps keep the design tools' names and messages to
-# tools/.
+# tools/. The bench includes the test of BIST runs stopped in their drain, whose fault
+# run follows it.
 
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/ci
@@ -73,6 +74,7 @@ grade_pid=$!
 # Sign-off's bench takes no bind, so the knot store checkers run in the project's own
 # bench build, in both simulators.
 step "testbench with its checkers" make bench
+step "BIST stop test, fault run" make bench-bist-stop-fault
 step "lane through placement" make lane
 step "floorplan check" make check-floorplan
 step "equivalence" make equivalence

@@ -131,8 +131,10 @@ check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-
 # ----------------------------------------------------------------------------
 # Sign-off of every level, from a clean checkout to GDS, and the project's checks
 # ----------------------------------------------------------------------------
-# Every step runs whatever an earlier one gave, and the summary lists each verdict.
-SIGNOFF_STEPS ?= check-base-lane check-base-top check-base-faults signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
+# Every step runs whatever an earlier one gave, and the summary lists each verdict. The base
+# lane is still release 1.2's, but the top's BIST controller changed in release 1.6, so
+# check-base-top holds only up to release 1.5.2 and is no step.
+SIGNOFF_STEPS ?= check-base-lane check-base-faults signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
                 check-blank-fault check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault check-decap-fault \
                 flat-timing check-floorplan check-floorplan-top
 SIGNOFF_LOG   ?= $(BUILD)/signoff_summary.txt
@@ -199,7 +201,7 @@ RELEASE_SUMMARIES = $(addprefix $(BUILD)/,signoff_summary_first.txt signoff_summ
 # first, the rest after. The derivative's whole run reads release 1.3's lane run, and it
 # waits for release 1.3's whole runs, so that no more than two top-level runs share the
 # machine's memory.
-RELEASE_13_FIRST = check-base-lane check-base-top check-base-faults signoff-lane-whole signoff-top-whole
+RELEASE_13_FIRST = check-base-lane check-base-faults signoff-lane-whole signoff-top-whole
 RELEASE_13_REST  = $(filter-out $(RELEASE_13_FIRST),$(SIGNOFF_STEPS))
 
 .PHONY: release-1.3-first release-1.3 release-1100 release-buc6-steps release-buc6

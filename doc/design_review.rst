@@ -366,3 +366,32 @@ D6   high     Release 1.3's locked bench does not build at The lock takes the th
               leaves bits 6 and 7 of its locals unknown in
               four-state simulation.
 ==== ======== ============================================ ============================================ ==========================
+
+8 Review of Release 1.6
+-----------------------
+
+Release 1.6 changes the BIST controller of all three products and the power window of every level's sign-off.
+Both changes were worked through concrete cases in the same way as the plan. The faults and their cover are
+listed below.
+
+==== ======== ============================================ ============================================ ==========================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==========================
+B1   high     With a pulse on every lane in every cycle,   A stop in the drain waits the 16 retire      ``bench-bist-stop`` at
+              ``mbist_en`` high for 1 to 6 ``clk`` edges:  cycles in a state of its own, and the        each product, ``mbist_en``
+              the controller left the drain at once and    collars take the banks only for the last 8,  high for 1 to 12 edges
+              the collars took the banks from about edge   from edge ``b0 + 12`` at the earliest. No    with every code checked;
+              ``b0 + 7``, while pulses taken up to         command is issued, so the lattice stays, and ``bench-bist-stop-fault``
+              ``b0 + 2`` on the eastmost column read their taking the banks still clears the fail bits. (the old handover,
+              banks up to ``b0 + 10``. They left valid     The ports reopen at the same edge as before. caught); the locked
+              with codes from the collars' words (0xfff                                                 bench's ``mbist_defect``
+              0xfff 0xfff where the lattice gives 0xbce                                                 (fail bits clear after a
+              0xb23 0x1e8), which parity cannot blank.                                                  stop in the drain)
+B2   medium   Sign-off took power, and with it every       Each level's ``[power]`` table takes the     sign-off ``power`` and
+              level's drop and the grid note, as the       bench's sustained window, from               ``ir`` at every level, and
+              average of the whole 23.1 us workload run,   ``steady_start_ns`` to ``steady_end_ns``     ``make grid-note``, in run
+              of which the sustained window is 17%. A lane (4 us), with at least 95% of pins            ``release_1_6``
+              changes about five times as many bits per    annotated.
+              microsecond in the window as over the run,
+              so the peak power was understated.
+==== ======== ============================================ ============================================ ==========================

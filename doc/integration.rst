@@ -243,9 +243,9 @@ each lane carry the parity fault flag with SI and SE still tied low, so they wor
 Memory BIST runs March C- on all 32 SRAMs in parallel at 1 GHz. It is run in the order below.
 
 1. Raise ``mbist_en``. Pulse and grid traffic may continue, since BIST disarms every lane and closes
-   ``pulse_ready`` and ``grid_tready`` at the edge after it sees ``mbist_en`` high.
-2. Wait for ``mbist_done``, which rises 2,643 ``clk`` cycles after the first edge that sees ``mbist_en`` high,
-   within one cycle.
+   ``pulse_ready`` and ``grid_tready`` at edge ``b0 + 2``, where ``b0`` is the first ``clk`` edge that samples
+   ``mbist_en`` high (*Amherstia-BUC Specification*, section 5).
+2. Wait for ``mbist_done``, which is first sampled high at edge ``b0 + 2643``.
 3. Read ``mbist_fail``, or the ``MBIST`` register for the failing banks.
 4. Lower ``mbist_en``. The collars release the banks 16 cycles after it is seen low, and the fail bits stay
    until the next run or core reset.
@@ -529,12 +529,13 @@ fill. It then applies the patch, synthesizes the changed RTL, writes the cone re
 stage on the base lane's final database. The delivered lane's database, DEF, netlist, SPEF and GDS stand in
 ``build/buc_lane_eco``.
 
-The top's layout does not change. Its flow runs on the base lane's views and gives release 1.2's DEF byte for
-byte, and the top is signed off, merged and handed off with the changed lane's views and GDS. Two checks hold the rebuilt
-layouts to release 1.2's final DEF checksums (``eco/release_1_2.sha256``). ``make check-base-lane`` reads the
-base lane's DEF and ``make check-base-top`` the top's. ``make check-base-faults`` gives each of them a bad input,
-the changed lane's DEF and a copy of the top's DEF with its first component moved one site to the east, and both
-must fail.
+The top's flow runs on the base lane's views, and the top is signed off, merged and handed off with the changed
+lane's views and GDS. ``make check-base-lane`` holds the rebuilt base lane to release 1.2's final DEF checksum
+(``eco/release_1_2.sha256``). Up to release 1.5.2 (commit ``a14034b``) the top's flow also gave release 1.2's
+DEF byte for byte, which ``make check-base-top`` checks. Release 1.6 changes the top's BIST controller
+(*Amherstia-BUC Design Review Record*, case B1) and lays the top out afresh, so that check is no step of the
+release. ``make check-base-faults`` gives each check a bad input, the changed lane's DEF and a copy of the top's
+DEF with its first component moved one site to the east, and both must fail.
 
 12 The 1100 MHz Grade
 ---------------------

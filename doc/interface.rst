@@ -194,6 +194,24 @@ Every field but ``core_in_reset`` and ``shadow_valid`` reads zero while ``shadow
 which is captured in one ``clk`` cycle and loaded whole. One read therefore returns fields of one snapshot, and
 two reads can return different snapshots.
 
+The first ``clk`` edge at which a capture holds the effect of a port event is given below. A read returns a
+capture taken at most 160 ns before the edge that took its frame's first word (*Amherstia-BUC Specification*,
+section 4.3). Column ``c`` is the lane's column in the floorplan, and a ``CLEAR`` is counted from the edge at
+which the core side applies it, which with no transfer in flight comes within 3 ``ring_clk`` cycles of the edge
+that takes the frame's last word.
+
+================================================ ================================= ====================
+Event, counted from edge ``e``                   Fields                            First capture
+================================================ ================================= ====================
+code offered with ``drive_ready`` low at ``e``   ``overrun``, ``DROPS``            ``e + 2``
+blanked pulse taken at ``e``                     ``parity_error``                  ``e + 9 + c``
+bad loader beat taken at ``e``                   ``loader_error``                  ``e + 1``
+``pulse_ready`` changed at ``e``                 ``armed``                         ``e + 1``
+``CLEAR`` applied at ``e``                       ``overrun``, ``DROPS``,           ``e + 3``
+                                                 ``loader_error``
+``CLEAR`` applied at ``e``                       ``parity_error``                  ``e + 5``
+================================================ ================================= ====================
+
 4 Lane Configuration Bus
 ------------------------
 
@@ -313,9 +331,9 @@ knot beat before the first header                dropped without error while the
                                                  reset
 core reset in mid-packet                         knots already in a lane's buffer may still be written, and the
                                                  loader enters sync and drops knot beats until the next header
-BIST started during a packet                     ``grid_tready`` falls at the edge after BIST becomes active, beats
-                                                 already taken are written during the drain, the march then
-                                                 overwrites every word, and the packet resumes after BIST
+BIST started during a packet                     ``grid_tready`` falls at edge ``b0 + 2`` (*Specification*, section
+                                                 5), beats already taken are written during the drain, the march
+                                                 then overwrites every word, and the packet resumes after BIST
 lattice after a complete BIST run                every word is zero, which fails the parity check and would blank
                                                  every pulse, so the lattice is loaded again before the lanes are
                                                  armed
@@ -329,16 +347,20 @@ The outcomes where a BIST run meets pulses, its own enable or a reset are given 
 ================================================ ==================================================================
 Case                                             Outcome
 ================================================ ==================================================================
-BIST started during pulse traffic                ``pulse_ready`` falls at the edge after BIST becomes active,
-                                                 accepted pulses complete with the old lattice, then the march
+BIST started during pulse traffic                ``pulse_ready`` falls at edge ``b0 + 2`` (*Specification*, section
+                                                 5), accepted pulses complete with the old lattice, then the march
                                                  starts
 ``mbist_en`` low in the march or results         commands stop, the collars release the banks 16 cycles later, and
                                                  the fail bits found so far stay
-``mbist_en`` low during the drain                the collars hold the banks for the 16 cycles, which clears the
-                                                 fail bits of the previous run
-``mbist_en`` high again before the 16 cycles end a new run with a new drain starts after them
+``mbist_en`` low during the drain                accepted pulses complete with the lattice, the collars hold the
+                                                 banks for the last 8 of the 16 retire cycles, which clears the
+                                                 fail bits of the previous run, and the lattice stays as it was
+``mbist_en`` high again before the 16 cycles end a new run with a new drain starts after them, and ``mbist_done``
+                                                 is first sampled high at edge ``d0 + 2660`` (*Specification*,
+                                                 section 5)
 core reset during a run                          the run ends and the fail bits clear, and a new run with a new
-                                                 drain starts after the reset if ``mbist_en`` is still high
+                                                 drain starts after the reset if ``mbist_en`` is still high, with
+                                                 ``mbist_done`` first sampled high at edge ``r0 + 2644``
 read of ``MBIST`` during a run                   the fail bits as they stand, cleared when the march starts
 ================================================ ==================================================================
 

@@ -219,13 +219,14 @@ counts up, holding at 65535. ``drive_ready`` has no other effect.
 2.8 Pulse Ready
 ~~~~~~~~~~~~~~~
 
-``pulse_ready`` of a lane is a registered status that never depends on ``pulse_valid``. It is high only while
-all of the following hold: the core domain is out of reset, the lane's ``ENABLE`` register is 1, the lane is
-armed, and memory BIST is inactive. It falls in the cycle after any of these ends, except that a disarm by
-command reaches the port within 8 cycles. A lane is armed by an ``ARM`` command over the ring and disarmed by a
-``DISARM`` command, by any core reset and by any memory BIST run. The enable and arm state of every lane is held
-in the top, next to the ``pulse_ready`` registers, and the lanes hold only their origin and scale. Arming is a command and not a register, so
-it is never part of a register copy: after a core reset or a BIST run the lane stays disarmed until a new
+``pulse_ready`` of a lane is a registered status that never depends on ``pulse_valid``. It is high only while all
+of the following hold: the core domain is out of reset, the lane's ``ENABLE`` register is 1, the lane is armed, and
+memory BIST is inactive. It falls in the cycle after any of these ends. With no transfer in flight, an ``ARM``,
+``DISARM`` or ``ENABLE`` write changes ``pulse_ready`` within 3 ``ring_clk`` cycles of the edge that takes its
+frame's last word. A lane is armed by an ``ARM`` command over the ring and disarmed by a ``DISARM`` command, by any
+core reset and by any memory BIST run. The enable and arm state of every lane is held in the top, next to the
+``pulse_ready`` registers, and the lanes hold only their origin and scale. Arming is a command and not a register,
+so it is never part of a register copy: after a core reset or a BIST run the lane stays disarmed until a new
 ``ARM`` command arrives. An ``ARM`` command while BIST is active is ignored.
 
 Every pulse that the top accepts is processed and leaves as a drive code 20 cycles later, whatever happens to
@@ -283,12 +284,14 @@ error stay written.
 addressed lane has no credit. It is high otherwise, so a packet being discarded drains at one beat per cycle.
 ``grid_tready`` depends only on registered state, never on ``grid_tvalid``.
 
-The loader holds four credits for each lane. It spends one for each knot sent to the lane and gets it back when
-the lane's registered ``knot_credit`` pulse reports that knot written. A lane holds up to four knots in its write
+The loader holds four credits for each lane. It spends one for each knot sent to the lane and gets it back when the
+lane's registered ``knot_credit`` pulse reports that knot written. A lane holds up to four knots in its write
 buffer, in order, and writes one to its bank in a cycle in which no pulse reads the banks. A knot in flight can
-therefore never find the buffer full, and a lane that takes a pulse in every cycle writes nothing until the
-pulses pause. A pulse reads the knot that the bank holds in its read cycle. Two knots to one index are written in
-the order they arrived.
+therefore never find the buffer full, and a lane that takes a pulse in every cycle writes nothing until the pulses
+pause. In a lane that takes no pulses, the credit spent by a knot beat taken at edge ``k`` can be spent again by a
+beat taken at edge ``k + 7``. One lane therefore takes four knot beats in every 7 cycles, and a packet of a header
+and 1,024 knots to such a lane is taken in 1,790 cycles (1.79 us at 1 GHz). A pulse reads the knot that the bank
+holds in its read cycle. Two knots to one index are written in the order they arrived.
 
 4 Register Ring
 ---------------
@@ -312,7 +315,8 @@ Word   Bits      Field
 ====== ========= ===================================================================
 
 A station serves a frame whose done bit is 0 and whose hop count is 0. It writes the register for a write, or
-puts the register's value in words 1 and 2 for a read, and sets done. It forwards a frame with done 0 and a hop
+puts the register's value in words 1 and 2 for a read, and sets done. A served write frame leaves with words 1
+and 2 as received. It forwards a frame with done 0 and a hop
 count above 0 with the count one lower, and forwards a frame with done 1 unchanged.
 
 A frame is complete when its three words arrive on consecutive cycles with ``ring_in_valid`` high and with
@@ -322,7 +326,7 @@ to a frame are ignored, so after a ring reset the station waits for the next sta
 
 Each word of a complete frame is driven on ``ring_out_*`` in the cycle that starts three ``ring_clk`` edges
 after the edge at which the station took it, so the next station takes it four edges later. A write takes effect
-at the edge after the last word is taken. Because a ring reset takes effect two edges after the pin falls, a
+at the edge after the last word is taken. Because a ring reset takes effect at edge ``f0 + 2`` (section 6.3), a
 frame that was complete before that can leave the station as a fragment of one or two words, which the next
 station discards. ``ring_out_valid``, ``ring_out_start`` and ``ring_out_data`` are
 low in every cycle that carries no word, and ``ring_out_valid`` is low during ring reset.
@@ -346,9 +350,9 @@ The transfer unit follows these rules.
   the core in reset or an acknowledge still high.
 * A single copy takes at most 8 ``ring_clk`` cycles, and a ``DISARM`` at most 14 because of its drain. With no
   transfer in flight, a register write reaches its lane within 3 ``ring_clk`` cycles of the edge that takes the
-  frame's last word. Pending
-  copies go out in address order of the lane registers (every ``ORIGIN_X`` from lane 0 up, then ``ORIGIN_Y``,
-  ``SCALE_X``, ``SCALE_Y`` and ``ENABLE``), so ``ENABLE`` is copied after the origin and scale of every lane.
+  frame's last word, and commands and ``ENABLE`` reach ``pulse_ready`` within the same bound (section 2.8).
+  Pending copies go out in this order: every ``ORIGIN_X`` from lane 0 up, then every ``ORIGIN_Y``, ``SCALE_X``,
+  ``SCALE_Y`` and ``ENABLE`` in the same way, so ``ENABLE`` is copied after the origin and scale of every lane.
   Counted from the first ``ring_clk`` edge that sees a reset ended, a full copy completes within
   ``8 x 5 LANES + 14`` cycles, 334 cycles or 3.34 us for eight lanes.
 * A ``DISARM`` written while an ``ARM`` for the same lane is still pending cancels that ``ARM``. An ``ARM`` takes
@@ -399,11 +403,13 @@ M4      down      read 1, write 0
 M5      up        read 0
 ======= ========= ==================
 
-One operation takes one cycle, so the sequence is 2560 cycles long. ``mbist_done`` rises 2,643 ``clk`` cycles
-after the edge that first sees ``mbist_en`` high, with one cycle of uncertainty from the synchronizer: 2 cycles
-of synchronizer, 64 of drain, 2,560 of march and 17 of command broadcast and result collection. ``mbist_en`` is asynchronous and enters the
-core through a two-flop synchronizer. Once it is seen high, BIST is active: every ``pulse_ready`` falls at the
-next edge, every lane is disarmed, and ``grid_tready`` is low. The controller then waits 64 cycles, by which
+One operation takes one cycle, so the sequence is 2560 cycles long. ``mbist_en`` is asynchronous and enters the
+core through a two-flop synchronizer. With ``b0`` the first ``clk`` edge that samples ``mbist_en`` high,
+``pulse_ready`` and ``grid_tready`` fall at edge ``b0 + 2``, so a pulse or a beat can still be taken at that
+edge, and ``mbist_done`` rises at edge ``b0 + 2642`` and is first sampled high at edge ``b0 + 2643``. The 2,642
+edges are 2 of synchronizer, 64 of drain, 2,560 of march and 16 of command broadcast and result collection.
+BIST is then active: every lane is disarmed, and ``pulse_ready`` and ``grid_tready`` stay low until it ends.
+The controller waits 64 cycles, by which
 every pulse in flight has passed its bank read and every write buffer is empty, hands the banks to the collars
 and starts the march. A packet interrupted by BIST resumes when BIST ends.
 
@@ -411,15 +417,24 @@ The controller broadcasts registered commands (valid, write, data, address) to e
 them to its bank and compares each read with the expected word, delayed by the read latency, and keeps a sticky
 fail bit for its bank. Lanes at different distances from the controller need no alignment. ``mbist_done`` rises
 once the march and the result pipeline have finished, and stays high until ``mbist_en`` is seen low.
-``mbist_fail`` is the OR of all fail bits. The fail bits are cleared when the collars take the banks, at the end
-of the drain, and by core reset, and are readable over the ring (``MBIST``).
+``mbist_fail`` is the OR of all fail bits. The fail bits are cleared when the collars take the banks and by core
+reset, and are readable over the ring (``MBIST``).
 
-When ``mbist_en`` is seen low, the controller stops issuing commands at once and ``mbist_done`` falls. The
-collars keep the banks until the last command has retired (16 cycles), and BIST is then inactive. A run stopped
-during the drain also waits the 16 cycles, and the collars hold the banks for them, which clears the fail bits
-of the previous run. If ``mbist_en`` is still or again high after the retire, or after a core reset, a new run
-starts with a new drain. Every lane stays disarmed, with ``pulse_ready`` low, until it is armed over the ring.
-BIST overwrites the lattice, which must be loaded again before the lanes are armed.
+When ``mbist_en`` is seen low, the controller stops issuing commands at once and ``mbist_done`` falls. The collars
+keep the banks until the last command has retired (16 cycles), and BIST is then inactive. A run stopped during the
+drain also waits the 16 cycles, and the collars take the banks only for the last 8 of them, once every pulse
+taken before the ports closed has passed its bank read. Taking them clears the fail bits of the previous run. Such
+a run issues no command, so the lattice stays as it was. If ``mbist_en`` is still or again high after the
+retire, or after a core reset, a new run starts with a new drain. Every lane stays disarmed, with ``pulse_ready``
+low, until it is armed over the ring. A run that reaches the march overwrites the lattice, which must then be
+loaded again before the lanes are armed.
+
+The ``mbist_done`` of a new run is counted as follows. With ``d0`` the first ``clk`` edge that samples
+``mbist_en`` low and ``b0`` the next edge that samples it high, ``mbist_done`` is first sampled high at edge
+``d0 + 2660`` or ``b0 + 2643``, whichever is later, so a run restarted before its retire ends completes at
+``d0 + 2660``. This holds for a run stopped in the drain, the march or the results. With ``r0`` the first ``clk``
+edge that samples ``rst_n`` high while ``mbist_en`` is high, ``mbist_done`` is first sampled high at edge
+``r0 + 2644``.
 
 6 Resets
 --------
@@ -468,7 +483,11 @@ command. The loader starts in ``sync``.
 ~~~~~~~~~~~~~~~~~~~~
 
 A ring reset returns the ring registers to their defaults and clears the station, the ring halves of the
-transfer and snapshot units and the shadow. Words arriving during it are lost and ``ring_out_valid`` stays low.
+transfer and snapshot units and the shadow. With ``f0`` the first ``ring_clk`` edge that samples ``ring_rst_n``
+low, the ring domain is reset at edge ``f0 + 2``, and ``ring_out_valid``, ``ring_out_start`` and
+``ring_out_data`` are zero from then on. Words arriving during the reset are lost. After ``ring_rst_n`` rises, the
+station takes words from the third ``ring_clk`` edge that sees it high, and a frame whose first word is taken at
+that edge is served.
 The lanes keep running with their configuration while the ring is in reset. After it ends, the transfer unit
 first disarms every lane and then copies the defaults, so no pulse is accepted with a partly reset configuration.
 
@@ -584,7 +603,9 @@ linear in current, so the limit at the workload's own power is 3% / 1.25 = 2.4%.
 limit is shared out: 0.5% inside a lane and 1.9% at the top (bumps to the lane pins and the spine cells), both at
 the workload's power. The lane's own analysis is fed at the planned M7 crossing points on its M6 pins, so the drop
 along the M6 straps between crossings counts in the lane's share. The workload is the testbench's sustained run:
-all eight lanes take one pulse per cycle, with random mirror positions and toggling intensities.
+all eight lanes take one pulse per cycle, with random mirror positions and toggling intensities. Sign-off takes
+the power of every level over that window alone, from the bench's ``steady_start_ns`` to its ``steady_end_ns``
+(4 us), and not over the configuration and lattice load that come before it.
 
 The SRAM's Liberty charges 1.345 pJ on each clock edge and 0.13 mW of leakage, about 2.8 mW at 1 GHz with one
 read per cycle. This is more than the 2.5 mW per SRAM that the specification counts, so nothing is added for the

@@ -425,7 +425,9 @@ input. The checks are listed below.
 Command                Input                                    Required result
 ====================== ======================================== ==============================================
 ``check-base-lane``    final DEF of the rebuilt base lane       passes: the checksum of release 1.2's lane
-``check-base-top``     final DEF of the top                     passes: the checksum of release 1.2's top
+``check-base-top``     final DEF of the top                     passes up to release 1.5.2: the checksum of
+                                                                release 1.2's top. No step from release 1.6,
+                                                                whose top is laid out afresh
 ``check-base-faults``  the changed lane's DEF, and a copy of    both checks fail
                        the top's DEF with its first component
                        one site to the east

@@ -134,8 +134,9 @@ check-faults: check-scan-faults check-reset-fault check-bist-fault check-credit-
 # Every step runs whatever an earlier one gave, and the summary lists each verdict. The base
 # lane is still release 1.2's, but the top's BIST controller changed in release 1.6, so
 # check-base-top holds only up to release 1.5.2 and is no step.
-SIGNOFF_STEPS ?= check-base-lane check-base-faults signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
-                check-blank-fault check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault check-decap-fault \
+SIGNOFF_STEPS ?= check-base-lane check-base-faults signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench bench-bist-stop-fault \
+                checks-lane check-bist-fault check-blank-fault check-scan-top check-cell-mix-top check-spares-top check-decap-top \
+                check-spares-fault check-decap-fault \
                 flat-timing check-floorplan check-floorplan-top
 SIGNOFF_LOG   ?= $(BUILD)/signoff_summary.txt
 

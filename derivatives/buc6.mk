@@ -71,7 +71,7 @@ REUSE_DIR           = $(CHECKS_DIR)/lane_reuse
 # Release 1.3's lane-level steps and their fault runs belong to that product. The
 # derivative's top reads release 1.3's lane run, so its whole run comes last, and a
 # release runs it apart (SIGNOFF_PART=top) once that run is done.
-BUC6_STEPS    = check-lane-reuse check-lane-reuse-fault handoff check-handoff-faults bench bench-directed \
+BUC6_STEPS    = check-lane-reuse check-lane-reuse-fault handoff check-handoff-faults bench bench-bist-stop-fault bench-directed \
                 bench-directed-fault check-reset-rtl check-reset-gates check-bist check-bist-fault check-scan-top \
                 check-cell-mix-top check-spares-top check-decap-top flat-timing check-floorplan-top
 SIGNOFF_PART ?= all

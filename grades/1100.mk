@@ -53,6 +53,7 @@ GRID_ACTIVITY_FROM_NS = 16841
 # ----------------------------------------------------------------------------
 # Release 1.3's base checks and its parity cases on the released RTL belong to that
 # product; the grade adds the drop-in check against release 1.3's layouts.
-SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench checks-lane check-bist-fault \
-                check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault check-decap-fault \
+SIGNOFF_STEPS = signoff-lane-whole signoff-top-whole handoff check-handoff-faults bench bench-bist-stop-fault checks-lane \
+                check-bist-fault check-scan-top check-cell-mix-top check-spares-top check-decap-top check-spares-fault \
+                check-decap-fault \
                 flat-timing check-floorplan check-floorplan-top check-drop-in check-drop-in-fault

@@ -160,7 +160,7 @@ module buc_mbist_controller #(
       command       <= '0;
     end else begin
       collar_enable <= ((state_next != IDLE) & (state_next != DRAIN) & (state_next != HALT))
-                     | ((state_next == HALT) & (count >= HALT_WAIT));
+                     | ((state == HALT) & (state_next == HALT) & (count >= HALT_WAIT));
       if ((state == MARCH) & enable_seen) begin
         command <= {1'b1, operation_write, operation_data, operation_address};
       end else begin

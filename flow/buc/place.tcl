@@ -32,19 +32,25 @@ buffer_ports
 # the root buffers of their trees.
 set clock_ports {}
 foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] } }
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-    set net [$bterm getNet]
-    set bare 0
-    foreach term [$net getITerms] { if {![string match BUF* [[[$term getInst] getMaster] getName]]} { set bare 1 } }
-    if {!$bare} continue
-    set pin_x [[$bterm getBBox] xCenter]
-    set pin_y [[$bterm getBBox] yCenter]
-    set name [string map {[ _ ] _} [$bterm getName]]
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name input_$name -net_name input_$name \
-        -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]]
-    puts "Input buffer: [$bterm getName]"
+
+proc buffer_bare_inputs {block clock_ports port_buffer keep} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        set bare 0
+        foreach term [$net getITerms] { if {![string match BUF* [[[$term getInst] getMaster] getName]]} { set bare 1 } }
+        if {!$bare} continue
+        set pin_x [[$bterm getBBox] xCenter]
+        set pin_y [[$bterm getBBox] yCenter]
+        set name [string map {[ _ ] _} [$bterm getName]]
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name input_$name -net_name input_$name \
+            -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]]
+        if {$keep} { set_dont_touch [get_cells input_$name] }
+        puts "Input buffer: [$bterm getName]"
+    }
 }
+
+buffer_bare_inputs $block $clock_ports $port_buffer 0
 global_placement -density $place_density -timing_driven -incremental
 
 # Spare clusters, anchored at legal cells
@@ -55,6 +61,11 @@ place_spares $spare_pitch $spare_mix $spare_ties clk
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Setup repair may take a port buffer out where the input's first cell sits by the pin
+# (ring_rst_n at its synchronizer), which leaves the port meeting logic. Such an input
+# gets its buffer again, and the tree and route stages may not take it out.
+buffer_bare_inputs $block $clock_ports $port_buffer 1
 detailed_placement
 check_placement -verbose
 

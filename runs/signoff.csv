@@ -3,36 +3,36 @@ buc,bench_latency_cycles,20
 buc,bench_pulses_per_lane_cycle,1
 buc,bench_steady_end_ns,22131
 buc,bench_steady_start_ns,18131
-buc,cell_area_um2,3543.41
+buc,cell_area_um2,3538.04
 buc,core_area_um2,103639
 buc,die_area_um2,103942
 buc,excepted_endpoints,12709
 buc,exceptions,20
-buc,hold_slack_ns,0.007335
+buc,hold_slack_ns,0.007769
 buc,max_delays_ns,3
 buc,period_ns,1
-buc,power_mw,201.104
-buc,setup_slack_ns,0.04825
+buc,power_mw,201.026
+buc,setup_slack_ns,0.024581
 buc,synth_cells,12844
 buc,timed_endpoints,31941
-buc,wire_length_um,407687
+buc,wire_length_um,407507
 buc6,bench_latency_cycles,20
 buc6,bench_pulses_per_lane_cycle,1
 buc6,bench_steady_end_ns,17711
 buc6,bench_steady_start_ns,13711
-buc6,cell_area_um2,2523.86
+buc6,cell_area_um2,2530.99
 buc6,core_area_um2,78634.8
 buc6,die_area_um2,78864
 buc6,excepted_endpoints,9625
 buc6,exceptions,20
-buc6,hold_slack_ns,0.0049
+buc6,hold_slack_ns,0.01101
 buc6,max_delays_ns,3
 buc6,period_ns,1
-buc6,power_mw,148.954
-buc6,setup_slack_ns,0.050058
+buc6,power_mw,148.997
+buc6,setup_slack_ns,0.029886
 buc6,synth_cells,9743
 buc6,timed_endpoints,24081
-buc6,wire_length_um,250664
+buc6,wire_length_um,251053
 buc_1100,bench_latency_cycles,20
 buc_1100,bench_pulses_per_lane_cycle,1
 buc_1100,bench_steady_end_ns,20481.4

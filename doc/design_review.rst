@@ -371,8 +371,8 @@ D6   high     Release 1.3's locked bench does not build at The lock takes the th
 -----------------------
 
 Release 1.6 changes the BIST controller of all three products and the power window of every level's sign-off.
-Both changes were worked through concrete cases in the same way as the plan. The faults and their cover are
-listed below.
+Both changes were worked through concrete cases in the same way as the plan, and B3 was found by sign-off on the
+first layouts of the changed tops. The faults and their cover are listed below.
 
 ==== ======== ============================================ ============================================ ==========================
 ID   Severity Failing case                                 Fix                                          Covered by
@@ -394,4 +394,11 @@ B2   medium   Sign-off took power, and with it every       Each level's ``[power
               changes about five times as many bits per    annotated.
               microsecond in the window as over the run,
               so the peak power was understated.
+B3   medium   The tops laid out again for B1 lost a port   The pass that buffers bare inputs after      sign-off ``electrical``
+              buffer each: setup repair at placement took  ``buffer_ports`` runs again after setup      (``port_buffers``) at
+              out the buffers of inputs whose first cell   repair, and the buffers it adds there are    every top in run
+              sits by the pin, so ``ring_rst_n`` (release  ``dont_touch``. The grade, which lost none,  ``release_1_6``
+              1.3) and ``grid_tvalid`` (``buc6``) met      keeps its layout.
+              logic with no buffer, and sign-off's
+              electrical check failed.
 ==== ======== ============================================ ============================================ ==========================

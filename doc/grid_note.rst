@@ -17,69 +17,69 @@ the workload's power is shared as 0.5% in a lane and 1.9% at the top, both at th
 
 The table below gives, for each lane copy and rail, the top's worst drop at that copy's M6 pins, the lane's own
 drop at that copy's power, and their sum at 1.0 and 1.25 times the workload's power (supply 0.70 V). All figures
-come from the ``grid-note`` run on the layouts of the release run (``release_1_2``). The top's figures are the
-top's drop analysis at the bump points, with the top's own cells at the per-instance power of the release run's
-top sign-off and each lane copy at its power from section 3. The voltage that the analysis reports for a lane's
-supply pin is the lowest over the nodes on its M6 pin shapes, which was checked once on VDD against a direct
-solution of the written network. The lane's figures are the drop of the release run's lane sign-off, scaled to
-the copy's power, since static drop is linear in current.
+come from the ``grid-note`` run on the layouts and sign-off runs of the release run (``release_1_6``), with power
+taken over the workload's sustained window. The top's figures are the top's drop analysis at the bump points, with
+the top's own cells at the per-instance power of the release run's top sign-off and each lane copy at its power
+from section 3. The voltage that the analysis reports for a lane's supply pin is the lowest over the nodes on its
+M6 pin shapes, which was checked once on VDD against a direct solution of the written network. The lane's figures
+are the drop of the release run's lane sign-off, scaled to the copy's power, since static drop is linear in
+current.
 
 ======= ===== ============ ============= ============= ============ =============
 Copy    Rail  Lane (mW)    Top (mV)      Lane (mV)     Sum, 1.0 x   Sum, 1.25 x
 ======= ===== ============ ============= ============= ============ =============
-0       VDD   13.97        1.117         0.493         0.230%       0.288%
-0       VSS   13.97        1.125         0.452         0.225%       0.282%
-1       VDD   13.99        1.075         0.494         0.224%       0.280%
-1       VSS   13.99        1.130         0.453         0.226%       0.283%
-2       VDD   14.03        1.076         0.495         0.224%       0.281%
-2       VSS   14.03        1.150         0.454         0.229%       0.286%
-3       VDD   14.03        1.311         0.495         0.258%       0.323%
-3       VSS   14.03        1.136         0.454         0.227%       0.284%
-4       VDD   13.97        1.205         0.493         0.243%       0.303%
-4       VSS   13.97        1.465         0.452         0.274%       0.342%
-5       VDD   13.99        1.206         0.494         0.243%       0.304%
-5       VSS   13.99        1.306         0.453         0.251%       0.314%
-6       VDD   14.03        1.232         0.495         0.247%       0.308%
-6       VSS   14.03        1.301         0.454         0.251%       0.313%
-7       VDD   14.06        1.219         0.496         0.245%       0.306%
-7       VSS   14.06        1.866         0.455         0.332%       0.414%
+0       VDD   22.98        1.901         0.512         0.345%       0.431%
+0       VSS   22.98        1.864         0.552         0.345%       0.431%
+1       VDD   23.05        1.771         0.513         0.326%       0.408%
+1       VSS   23.05        1.865         0.553         0.345%       0.432%
+2       VDD   23.21        1.779         0.517         0.328%       0.410%
+2       VSS   23.21        1.907         0.557         0.352%       0.440%
+3       VDD   23.22        2.193         0.517         0.387%       0.484%
+3       VSS   23.22        1.885         0.557         0.349%       0.436%
+4       VDD   22.95        1.994         0.511         0.358%       0.447%
+4       VSS   22.95        2.474         0.551         0.432%       0.540%
+5       VDD   23.07        1.997         0.514         0.359%       0.448%
+5       VSS   23.07        2.151         0.554         0.386%       0.483%
+6       VDD   23.20        2.040         0.516         0.365%       0.457%
+6       VSS   23.20        2.153         0.557         0.387%       0.484%
+7       VDD   23.33        2.025         0.519         0.363%       0.454%
+7       VSS   23.33        3.135         0.560         0.528%       0.660%
 ======= ===== ============ ============= ============= ============ =============
 
-The worst sum is 0.41% at 1.25 times the workload's power, on VSS at copy 7, against the specification's 3%. The
-top's worst drop anywhere in this analysis, its own cells included, is 3.65 mV on VDD and 2.37 mV on VSS (0.52% and
-0.34% of the supply), against the top's share of 1.9%. The worst VDD point lies at a clock buffer (BUFx12f) in the
-west port column, where releases 1.0 and 1.1 had their worst at a leaf buffer of the spine (1.85 mV in
-sign-off). The
-analysis takes the flow's M8 and M9 resistances, and sign-off's own figures for each level are given in the
-README. The lane's worst is 0.493 mV on VDD and 0.452 mV on VSS (0.070% and 0.065%) against 0.5%.
+The worst sum is 0.66% at 1.25 times the workload's power, on VSS at copy 7, against the specification's 3%. The
+top's worst drop anywhere in this analysis, its own cells included, is 3.95 mV on VDD and 4.13 mV on VSS (0.56% and
+0.59% of the supply), against the top's share of 1.9%. The worst VDD point lies at a leaf clock buffer in the west
+port column, and the worst VSS point at a leaf clock buffer in the east port column. The analysis takes the flow's
+M8 and M9 resistances, and sign-off's own figures for each level are given in the README. The lane's worst is 0.513
+mV on VDD and 0.552 mV on VSS (0.073% and 0.079%) against 0.5%.
 
 3 Power
 -------
 
-Sign-off of the release run (``release_1_2``) gives each lane 13.97 mW on the workload, measured on copy 0, of
-which 11.34 mW is its four SRAMs at 2.84 mW each. The SRAM figures rest on the macro's typical-only view and are
-estimates. They are above the 2.5 mW per SRAM that the specification counts, so nothing is added for the SRAMs.
-The other copies take their power from their own activity on the same workload. Every bit change under each copy
-is counted on the RTL from the start of the workload's steady window, and the lane's power outside the SRAMs is
-scaled by the copy's count against copy 0's. The SRAMs read in every cycle in every copy, so their power is the
-same. The power of each copy is listed below.
+Sign-off of the release run (``release_1_6``) gives each lane 22.98 mW over the workload's sustained window, from
+18,131 to 22,131 ns, measured on copy 0, of which 11.64 mW is its four SRAMs at 2.91 mW each. The SRAM figures rest
+on the macro's typical-only view and are estimates. They are above the 2.5 mW per SRAM that the specification
+counts, so nothing is added for the SRAMs. The other copies take their power from their own activity on the same
+workload. Every bit change under each copy is counted on the RTL from the start of the workload's steady window,
+and the lane's power outside the SRAMs is scaled by the copy's count against copy 0's. The SRAMs read in every
+cycle in every copy, so their power is the same. The power of each copy is listed below.
 
 ======= ============== ==============
 Copy    Toggle ratio   Power (mW)
 ======= ============== ==============
-0       1.0000         13.974
-1       1.0060         13.990
-2       1.0200         14.027
-3       1.0210         14.029
-4       0.9974         13.967
-5       1.0077         13.994
-6       1.0193         14.025
-7       1.0310         14.056
+0       1.0000         22.981
+1       1.0060         23.049
+2       1.0200         23.208
+3       1.0210         23.219
+4       0.9974         22.951
+5       1.0077         23.068
+6       1.0193         23.200
+7       1.0310         23.332
 ======= ============== ==============
 
-The copies differ by 0.6% at most, since every lane takes random positions from one distribution. The release
-run's top sign-off gives 120.2 mW for the whole block on the workload, of which 111.8 mW is the eight lanes, each
-at copy 0's power, and 8.4 mW the top's own cells. The spare flops, which the clock tree drives, take 35 uW in
+The copies differ by 1.5% at most, since every lane takes random positions from one distribution. The release
+run's top sign-off gives 201.0 mW for the whole block on the workload, of which 183.8 mW is the eight lanes, each
+at copy 0's power, and 17.2 mW the top's own cells. The spare flops, which the clock tree drives, take 35 uW in
 each lane and 68 uW in the top's own logic. The decap cells' estimated leakage (section 6) is not in these
 figures.
 
@@ -95,9 +95,9 @@ its west edge, which the lane's analysis leaves out, so that analysis is fed at 
 5 Margin and Cost
 -----------------
 
-The grid was sized for a trial power of 44 mW per lane, and the workload draws 13.9 mW, so the grid carries
-about a third of the current it was sized for. The worst sum of 0.41% at 1.25 times leaves about seven times the
-drop before the 3% limit. The grid is kept as sized in release 1.0.
+The grid was sized for a trial power of 44 mW per lane, and the workload draws 23.0 mW, so the grid carries
+about half of the current it was sized for. The worst sum of 0.66% at 1.25 times leaves about four and a half
+times the drop before the 3% limit. The grid is kept as sized in release 1.0.
 
 The share of each layer's routing tracks that the supply wires take, counted over the tracks' length on the
 release run's DEFs, is listed below. A track counts as taken where a wire of minimum width on it would stand
@@ -133,22 +133,23 @@ the supply current at the DC operating point. The figures are in ``doc/decap_cel
 so its capacitance is reached through the other transistor's channel (231 ohm for a DECAPx10), and its leakage is
 gate tunnelling alone. The netlists hold no layout parasitics, so the estimates leave out the cells' own wiring.
 
-The decap of each level in the final layouts of run ``release_1_2`` is listed below against the charge that the
-level switches in one cycle at the workload's power, P / (VDD x f) at 0.70 V and 1 GHz, with P from the same
-run's sign-off at TT. The top's row counts its own rows and cells alone, and the block's adds the eight lanes to them.
+The decap of each level in the final layouts of run ``release_1_6`` is listed below against the charge that the
+level switches in one cycle at the workload's power, P / (VDD x f) at 0.70 V and 1 GHz, with P from the same run's
+sign-off at TT over the workload's sustained window. The lane's layout is release 1.2's. The top's row counts its
+own rows and cells alone, and the block's adds the eight lanes to them.
 
 ======= ======== ========== =============== ============ ============== ================ ===========
 Level   Decap    Area (um2) Capacitance at  Charge at    Power (mW)     Charge per cycle Ratio
         cells               TT (pF)         0.70 V (pC)                 (pC)
 ======= ======== ========== =============== ============ ============== ================ ===========
-lane    17,517   3,929.7    46.9            32.8         13.974         20.0             1.6
-top     55,696   15,091.5   184.9           129.4        8.39 (own)     12.0             10.8
-block   195,832  46,529     560.1           392.1        120.18         171.7            2.3
+lane    17,517   3,929.7    46.9            32.8         22.981         32.8             1.0
+top     55,854   15,077.7   184.5           129.2        17.18 (own)    24.5             5.3
+block   195,990  46,515     559.7           391.8        201.03         287.2            1.4
 ======= ======== ========== =============== ============ ============== ================ ===========
 
-The lane's decap holds 1.6 times the charge that it switches in a cycle at peak. The top's own rows are mostly
-the end columns and the spine's free space, so they hold far more than the top's own cells switch, and that
-charge also sits on the top's grid between the bumps and the lanes' pins.
+The lane's decap holds as much charge as the lane switches in one cycle at peak (ratio 1.0). The top's own rows
+are mostly the end columns and the spine's free space, so they hold five times what the top's own cells switch,
+and that charge also sits on the top's grid between the bumps and the lanes' pins.
 
 The estimated leakage of the decap cells at TT is added to the sign-off power below, as an estimate. It moves
 no figure by as much as 0.01%, so the drop of section 2 stands.
@@ -156,9 +157,9 @@ no figure by as much as 0.01%, so the drop of section 2 stands.
 ======= ================= ================== =================
 Level   Sign-off (mW)     Decap leakage (uW) Sum (mW)
 ======= ================= ================== =================
-lane    13.974            0.247              13.974
-top     8.388 (own)       1.002              8.389
-block   120.181           2.978              120.184
+lane    22.981            0.247              22.981
+top     17.181 (own)      0.977              17.182
+block   201.026           2.953              201.029
 ======= ================= ================== =================
 
 No dynamic drop analysis was run. The sign-off command and OpenROAD's grid analysis compute static drop alone,
@@ -189,34 +190,34 @@ LVS                  Sign-off traces metal and vias to the cells' pins. A decap 
 
 The 1100 MHz grade keeps the grid, the feed points and the bump array of sections 1 and 4, and draws more current
 at its shorter period. The table below gives its drop per lane copy in the form of section 2, from the
-``grid-note`` run of the grade (``make GRADE=1100 grid-note``) on the layouts and sign-off runs of the grade's
-sign-off build (``grade_signoff``), with each copy's power from the grade's workload at 0.909 ns.
+``grid-note`` run of the grade (``make GRADE=1100 grid-note``) on the layouts and sign-off runs of the release run
+(``release_1_6``), with each copy's power from the sustained window of the grade's workload at 0.909 ns.
 
 ======= ===== ============ ============= ============= ============ =============
 Copy    Rail  Lane (mW)    Top (mV)      Lane (mV)     Sum, 1.0 x   Sum, 1.25 x
 ======= ===== ============ ============= ============= ============ =============
-0       VDD   15.26        1.239         0.466         0.244%       0.304%
-0       VSS   15.26        1.229         0.444         0.239%       0.299%
-1       VDD   15.29        1.175         0.467         0.235%       0.293%
-1       VSS   15.29        1.236         0.445         0.240%       0.300%
-2       VDD   15.33        1.175         0.468         0.235%       0.293%
-2       VSS   15.33        1.257         0.446         0.243%       0.304%
-3       VDD   15.33        1.444         0.468         0.273%       0.341%
-3       VSS   15.33        1.241         0.446         0.241%       0.301%
-4       VDD   15.26        1.315         0.466         0.254%       0.318%
-4       VSS   15.26        1.600         0.444         0.292%       0.365%
-5       VDD   15.29        1.317         0.467         0.255%       0.319%
-5       VSS   15.29        1.427         0.445         0.267%       0.334%
-6       VDD   15.32        1.345         0.468         0.259%       0.324%
-6       VSS   15.32        1.420         0.446         0.267%       0.333%
-7       VDD   15.35        1.331         0.469         0.257%       0.321%
-7       VSS   15.35        2.052         0.447         0.357%       0.446%
+0       VDD   25.30        2.080         0.547         0.375%       0.469%
+0       VSS   25.30        2.052         0.549         0.372%       0.464%
+1       VDD   25.42        1.953         0.550         0.358%       0.447%
+1       VSS   25.42        2.055         0.552         0.372%       0.465%
+2       VDD   25.59        1.960         0.553         0.359%       0.449%
+2       VSS   25.59        2.102         0.555         0.380%       0.475%
+3       VDD   25.59        2.432         0.553         0.426%       0.533%
+3       VSS   25.59        2.079         0.555         0.376%       0.470%
+4       VDD   25.29        2.199         0.547         0.392%       0.490%
+4       VSS   25.29        2.724         0.549         0.468%       0.584%
+5       VDD   25.42        2.200         0.550         0.393%       0.491%
+5       VSS   25.42        2.373         0.552         0.418%       0.522%
+6       VDD   25.56        2.245         0.553         0.400%       0.500%
+6       VSS   25.56        2.372         0.555         0.418%       0.523%
+7       VDD   25.71        2.232         0.556         0.398%       0.498%
+7       VSS   25.71        3.469         0.558         0.575%       0.719%
 ======= ===== ============ ============= ============= ============ =============
 
-The worst sum is 0.45% at 1.25 times the grade's workload power, on VSS at copy 7, against the specification's
-3%. The top's worst drop anywhere in this analysis is 2.76 mV on VDD and 2.53 mV on VSS (0.39% and 0.36% of the
-supply). Sign-off gives the grade's top 131.2 mW on the workload, against 120.2 mW for release 1.3, and drops of
-0.359% (VDD) and 0.294% (VSS) against 1.9%, and the grade's lane 15.26 mW and 0.067% and 0.064% against 0.5%.
+The worst sum is 0.72% at 1.25 times the grade's workload power, on VSS at copy 7, against the specification's
+3%. The top's worst drop anywhere in this analysis is 3.46 mV on VDD and 3.47 mV on VSS (0.49% and 0.50% of the
+supply). Sign-off gives the grade's top 221.4 mW on the workload, against 201.0 mW for release 1.3, and the
+grade's lane 25.30 mW. Sign-off's own drops are given in the README.
 
 8 The Six-Lane Derivative
 -------------------------
@@ -228,14 +229,12 @@ um, and feeds 3,200 points. Each lane copy is release 1.3's lane, fed at the sam
 lane's drop scales with the copy's power as in section 2. The shares of 0.5% in a lane and 1.9% at the top hold at
 the derivative's own peak workload, with six lanes taking one pulse per cycle.
 
-The figures below come from ``make DERIVATIVE=buc6 grid-note`` in the build of release 1.5.1's release run
-(``release_1_5_1``), whose derivative top equals that of run ``buc6_signoff``. Their power comes from the locked
-bench's workload (*Amherstia-BUC Verification*, section 12.1): the top's own cells take their per-instance power
-from the derivative's top sign-off at the release bars in the same run (6.20 mW in all), and each copy takes its
-power from its own activity in the workload's steady window, which starts at 13,711 ns since a six-lane lattice
-load is shorter. Release 1.5 gave the same figures from the stand-in bench, whose bench file the locked one now
-equals. The copies' toggle counts lie
-between 0.990 and 1.020 times copy 0's, and copy 0 draws the lane's 13.97 mW, of which 11.34 mW is its SRAMs.
+The figures below come from ``make DERIVATIVE=buc6 grid-note`` on the layouts and sign-off runs of the release run
+(``release_1_6``). Their power comes from the locked bench's workload (*Amherstia-BUC Verification*, section 12.1)
+over its sustained window, which starts at 13,711 ns since a six-lane lattice load is shorter. The top's own cells
+take their per-instance power from the derivative's top sign-off in the same run (11.11 mW in all), and each copy
+takes its power from its own activity in that window. The copies' toggle counts lie between 0.990 and 1.021 times
+copy 0's, and copy 0 draws the lane's 22.98 mW, of which 11.64 mW is its SRAMs.
 
 The table below gives the drop per lane copy in the form of section 2, at 1.0 and 1.25 times the derivative's own
 peak power (supply 0.70 V).
@@ -243,21 +242,21 @@ peak power (supply 0.70 V).
 ======== ===== ============ ============= ============= ============ =============
 Copy     Rail  Lane (mW)    Top (mV)      Lane (mV)     Sum, 1.0 x   Sum, 1.25 x
 ======== ===== ============ ============= ============= ============ =============
-0        VDD   13.97        1.111         0.493         0.229%       0.286%
-0        VSS   13.97        1.128         0.452         0.226%       0.282%
-1        VDD   14.00        1.071         0.494         0.224%       0.279%
-1        VSS   14.00        1.127         0.453         0.226%       0.282%
-2        VDD   14.03        1.505         0.495         0.286%       0.357%
-2        VSS   14.03        2.017         0.454         0.353%       0.441%
-3        VDD   13.95        1.205         0.492         0.242%       0.303%
-3        VSS   13.95        1.463         0.451         0.273%       0.342%
-4        VDD   14.00        1.214         0.494         0.244%       0.305%
-4        VSS   14.00        1.301         0.453         0.251%       0.313%
-5        VDD   14.03        2.327         0.495         0.403%       0.504%
-5        VSS   14.03        1.421         0.454         0.268%       0.335%
+0        VDD   22.98        1.857         0.512         0.338%       0.423%
+0        VSS   22.98        1.859         0.552         0.344%       0.430%
+1        VDD   23.08        1.765         0.514         0.326%       0.407%
+1        VSS   23.08        1.859         0.554         0.345%       0.431%
+2        VDD   23.21        2.539         0.517         0.437%       0.546%
+2        VSS   23.21        3.363         0.557         0.560%       0.700%
+3        VDD   22.87        1.985         0.509         0.356%       0.445%
+3        VSS   22.87        2.429         0.549         0.425%       0.532%
+4        VDD   23.09        2.000         0.514         0.359%       0.449%
+4        VSS   23.09        2.142         0.554         0.385%       0.481%
+5        VDD   23.20        3.881         0.517         0.628%       0.785%
+5        VSS   23.20        2.405         0.557         0.423%       0.529%
 ======== ===== ============ ============= ============= ============ =============
 
-The worst sum is 0.50% at 1.25 times the workload's power, on ``VDD`` at copy 5, and 0.44% on ``VSS`` at copy 2,
+The worst sum is 0.79% at 1.25 times the workload's power, on ``VDD`` at copy 5, and 0.70% on ``VSS`` at copy 2,
 against the specification's 3%. Copies 2 and 5 stand in the east column, next to the strip beyond the last bump
 column.
 
@@ -269,23 +268,22 @@ worst over its M6 pins.
 ============ ===== ================= ========== ======= ======== ================================
 Region       Rail  x (um)            Drop (mV)  1.0 x   1.25 x   Worst at
 ============ ===== ================= ========== ======= ======== ================================
-west strip   VDD   0 to 25           1.691      0.242%  0.302%   clock buffer at (5.94, 119.34)
-rest         VDD   25 to 375         2.084      0.298%  0.372%   clock buffer at (133.33, 96.12)
-east strip   VDD   375 to 424.548    2.803      0.400%  0.501%   clock buffer at (417.69, 42.12)
-lane pins    VDD   lane copies       2.327      0.332%  0.416%   M6 pins of copy 5
-west strip   VSS   0 to 25           2.054      0.293%  0.367%   clock buffer at (5.94, 119.61)
-rest         VSS   25 to 375         2.100      0.300%  0.375%   clock buffer at (154.33, 90.99)
-east strip   VSS   375 to 424.548    2.655      0.379%  0.474%   clock buffer at (409.32, 80.19)
-lane pins    VSS   lane copies       2.017      0.288%  0.360%   M6 pins of copy 2
+west strip   VDD   0 to 25           2.681      0.383%  0.479%   buffer at (22.36, 79.38)
+rest         VDD   25 to 375         2.768      0.395%  0.494%   clock buffer at (28.30, 79.92)
+east strip   VDD   375 to 424.548    4.252      0.607%  0.759%   end cap at (424.49, 21.60)
+lane pins    VDD   lane copies       3.881      0.554%  0.693%   M6 pins of copy 5
+west strip   VSS   0 to 25           2.371      0.339%  0.423%   input buffer at (4.48, 11.61)
+rest         VSS   25 to 375         2.483      0.355%  0.443%   clock buffer at (85.70, 80.19)
+east strip   VSS   375 to 424.548    3.463      0.495%  0.618%   clock buffer at (416.39, 154.17)
+lane pins    VSS   lane copies       3.363      0.480%  0.601%   M6 pins of copy 2
 ============ ===== ================= ========== ======= ======== ================================
 
-The east strip holds the top's worst drop on both rails, 2.803 mV on ``VDD`` (0.40% of the supply) and 2.655 mV on
-``VSS`` (0.38%), against the top's share of 1.9%. This is the rise that the plan expected from the wider strip
+The east strip holds the top's worst drop on both rails, 4.252 mV on ``VDD`` (0.61% of the supply) and 3.463 mV on
+``VSS`` (0.50%), against the top's share of 1.9%. This is the rise that the plan expected from the wider strip
 (*Amherstia-BUC Design Review Record*, section 7, case D1). At the floorplan, at the trial power of 44 mW a lane,
 the same regions gave 6.910 mV on ``VDD`` in the east strip and 7.154 mV at the lane pins (run ``buc6_trial``).
 
-As in section 2, the analysis takes the flow's M8 and M9 resistances. Sign-off's own drop of the derivative's top
-on the same workload is 0.352% on ``VDD`` (2.46 mV, at the same clock buffer in the east strip) and 0.269% on
-``VSS`` (1.88 mV, at (5.94, 119.61) um in the west strip), against release 1.3's 0.497% and 0.288%. The lane's own
-drop is release 1.3's, 0.071% on ``VDD`` and 0.065% on ``VSS``. Sign-off gives the derivative 90.04 mW on the
-workload, with each lane copy at copy 0's power, against 120.2 mW for release 1.3.
+As in section 2, the analysis takes the flow's M8 and M9 resistances, and sign-off's own drops of the derivative's
+top are given in the README. The lane's own drop is release 1.3's, 0.073% on ``VDD`` and 0.079% on ``VSS``.
+Sign-off gives the derivative 149.0 mW on the workload, with each lane copy at copy 0's power, against 201.0 mW
+for release 1.3.

@@ -774,9 +774,9 @@ registers (section 2.6). They take D from logic and keep SI and SE tied low, so 
 off the scan chains. The scan check counts them apart from the idle spare flops, 8 in use and 20 idle in the
 lane, and 64 in use and 214 idle in the top's run, which holds eight lanes and the top's own 54.
 
-In the lane's sign-off power run of run ``release_1_2`` (TT, the sustained workload), each spare flop draws about
-1.25 uW of internal power at its clock pin. The 28 of the lane draw 35 uW, 0.25% of the lane's 13.97 mW. The
-other 294 spares of the lane draw 0.4 uW of leakage. A spare flop with a tied clock pin would save that power,
+In the lane's sign-off power run of run ``release_1_6`` (TT, over the workload's sustained window), each spare
+flop draws about 1.25 uW of internal power at its clock pin. The 28 of the lane draw 35 uW, 0.15% of the lane's
+22.98 mW. The other 294 spares of the lane draw 0.4 uW of leakage (run ``release_1_2``). A spare flop with a tied clock pin would save that power,
 but the change that uses it would then have to join it to a nearby leaf of a built tree, which moves the skew of
 that leaf. Until then the timer would see an unclocked register. The spare flops are therefore clocked from the
 start.

@@ -97,17 +97,17 @@ straps are drawn in full.
 
 The block draws all of its power from ``VDD`` and returns it on ``VSS``. The power of the peak workload is listed
 below. The workload is the testbench's sustained run, with all eight lanes taking one pulse per cycle, in the
-functional mode at the TT corner.
+functional mode at the TT corner, and the power is taken over its sustained window.
 
 ======================== ========== ======================================================================
 Part                     Power      Run
 ======================== ========== ======================================================================
-block                    120.2 mW   ``release_1_2``, top sign-off
-eight lanes              111.8 mW   ``release_1_2``, each lane at the 13.97 mW of the lane's sign-off
-top's own cells          8.4 mW     ``release_1_2``, top sign-off
+block                    201.0 mW   ``release_1_6``, top sign-off
+eight lanes              183.8 mW   ``release_1_6``, each lane at the 22.98 mW of the lane's sign-off
+top's own cells          17.2 mW    ``release_1_6``, top sign-off
 ======================== ========== ======================================================================
 
-The four SRAMs draw 11.3 mW of each lane's power (run ``release_1_2``). Their only timing view is typical, so
+The four SRAMs draw 11.6 mW of each lane's power (run ``release_1_6``). Their only timing view is typical, so
 every SRAM figure is an estimate. The static drop inside the block is given, by level, rail and lane copy, in
 *Amherstia-BUC Grid Note*. The specification allows 3% per rail at 1.25 times the workload's power, from the
 bumps to the cells.
@@ -595,16 +595,16 @@ in section 3.2 at the grade's period, are listed below against the limits of the
 ================================== ========================= ==================================
 Figure                             Grade                     Limit
 ================================== ========================= ==================================
-block power                        131.2 mW                  none
-lane drop, ``VDD`` and ``VSS``     0.067%, 0.064%            0.5% at the workload's power
-top drop, ``VDD`` and ``VSS``      0.359%, 0.294%            1.9% at the workload's power
-sum of both levels at 1.25 times   0.45% (VSS, lane copy 7)  3%
+block power                        221.4 mW                  none
+lane drop, ``VDD`` and ``VSS``     0.078%, 0.078%            0.5% at the workload's power
+top drop, ``VDD`` and ``VSS``      0.474%, 0.423%            1.9% at the workload's power
+sum of both levels at 1.25 times   0.72% (VSS, lane copy 7)  3%
 ================================== ========================= ==================================
 
-The figures are those of the grade's sign-off build (run ``grade_signoff``), and the sum is that of the
-*Amherstia-BUC Grid Note*, section 7. Each lane copy draws 15.3 mW.
+The figures are those of the release run (``release_1_6``), and the sum is that of the *Amherstia-BUC Grid Note*,
+section 7. Each lane copy draws 25.3 mW.
 
-Release 1.3 draws 120.2 mW on the same workload at 1.0 GHz. The SRAMs have only a typical timing view, so every
+Release 1.3 draws 201.0 mW on the same workload at 1.0 GHz. The SRAMs have only a typical timing view, so every
 SRAM figure in the power is an estimate, as in section 3.2.
 
 12.4 Scan and Spare Cells
@@ -694,18 +694,18 @@ analysis feeds each bump at five points 4 um apart on each of the 20 M9 straps o
 points per rail and 3,200 in all, against release 1.3's 4,400.
 
 The power of the peak workload is listed below, with six lanes taking one pulse per cycle in the functional mode at
-the TT corner, from the derivative's sign-off on the locked bench (run ``buc6_locked_bench``, *Amherstia-BUC
-Verification*, section 12.1).
+the TT corner over the workload's sustained window, from the derivative's sign-off on the locked bench in the
+release run (``release_1_6``, *Amherstia-BUC Verification*, section 12.1).
 
 ======================== ========== ======================================================================
 Part                     Power      Source
 ======================== ========== ======================================================================
-block                    90.04 mW   top sign-off of ``buc6_locked_bench`` on the locked bench's workload
-six lanes                83.85 mW   each at the 13.97 mW of release 1.3's lane sign-off
-top's own cells          6.20 mW    top sign-off of ``buc6_locked_bench``
+block                    149.0 mW   top sign-off on the locked bench's workload
+six lanes                137.9 mW   each at the 22.98 mW of release 1.3's lane sign-off
+top's own cells          11.1 mW    top sign-off
 ======================== ========== ======================================================================
 
-Release 1.3 draws 120.2 mW on its own workload. The 24 SRAMs draw 2.84 mW each, and rest on the macro's
+Release 1.3 draws 201.0 mW on its own workload. The 24 SRAMs draw 2.91 mW each, and rest on the macro's
 typical-only view, so every SRAM figure is an estimate. The static drop at the workload's power is listed below
 against the specification's limits. The top's figures are those of sign-off, and the sum is the worst lane copy of
 *Amherstia-BUC Grid Note*, section 8.
@@ -713,13 +713,13 @@ against the specification's limits. The top's figures are those of sign-off, and
 ================================== ========================== ========================== ============================
 Figure                             Derivative                 Release 1.3                Limit
 ================================== ========================== ========================== ============================
-lane drop, ``VDD`` and ``VSS``     0.071%, 0.065%             0.071%, 0.065%             0.5% at the workload's power
-top drop, ``VDD`` and ``VSS``      0.352%, 0.269%             0.497%, 0.288%             1.9% at the workload's power
-sum of both levels at 1.25 times   0.50% (``VDD``, copy 5)    0.41% (``VSS``, copy 7)    3%
+lane drop, ``VDD`` and ``VSS``     0.073%, 0.079%             0.073%, 0.079%             0.5% at the workload's power
+top drop, ``VDD`` and ``VSS``      0.517%, 0.350%             0.572%, 0.441%             1.9% at the workload's power
+sum of both levels at 1.25 times   0.79% (``VDD``, copy 5)    0.66% (``VSS``, copy 7)    3%
 ================================== ========================== ========================== ============================
 
-The worst ``VDD`` point of the top lies at a clock buffer at (417.69, 42.12) um in the east strip, and the worst
-``VSS`` point at (5.94, 119.61) um in the west port column.
+The worst ``VDD`` point of the top lies at the M6 pins of lane 5 in the east column, and the worst ``VSS`` point at
+a clock buffer at (415.31, 63.99) um in the east strip.
 
 13.4 Hand-off Views
 ~~~~~~~~~~~~~~~~~~~

@@ -24,6 +24,7 @@ Release Commit         Record                       Products and levels
 1.5     ``105aa50``    ``runs/release_1_5.rst``     releases 1.3 and 1.4, and the derivative ``buc6``
 1.5.1   ``affb26a``    ``runs/release_1_5_1.rst``   release 1.3, the grade and the derivative
 1.5.2   ``a14034b``    ``runs/release_1_5_2.rst``   release 1.3, the grade and the derivative
+1.6     ``7e77c3e``    ``runs/release_1_6.rst``     release 1.3, the grade and the derivative
 ======= ============== ============================ ===================================================
 
 Figures that rest on the SRAM macro's typical-only view are estimates in every release. The kit has no LVS deck,
@@ -442,3 +443,73 @@ input of the top's clock tree stage redid that stage and those after it in each 
 
 CI on ``a14034b`` passed 22 steps, the two new ones among them, in 26 minutes (1,585 s) beside the release run.
 Alone, after the runs of ``runs/top_content_stamps.rst``, it passed 22 steps in 16 minutes (970 s).
+
+9 Release 1.6
+-------------
+
+Release 1.6 is commit ``7e77c3e``. It mends the BIST controller of all three products, takes every level's sign-off
+power on the peak workload, and states ten timings at the ports that the documents had left open. The three tops
+are laid out again, and the lanes keep their release 1.2 base, release 1.3's change in metal and release 1.4's
+grade lane, with their DEFs unchanged. Its changes are listed below:
+
+* A BIST run stopped in its drain handed the banks to the lanes' collars at once, while pulses taken just before
+  the ports closed had still to read them, so those pulses left valid with wrong codes (review case B1). Such a
+  stop now waits the same 16 retire cycles in a state of its own, and the collars take the banks only for the
+  last 8 of them, which still clears the fail bits. The lattice stays, and the ports reopen at the same edge as
+  before (``runs/bist_drain_stop.rst``).
+* A directed test, ``tests/buc_bist_stop_tb.sv``, holds ``mbist_en`` high for 1 to 12 edges under full pulse
+  traffic and checks every drive code, on all three products in both simulators. ``make bench`` runs it, and its
+  fault run, which puts the old handover back, fails the stops of 1 to 6 edges at eight lanes in every product's
+  steps and in CI.
+* Sign-off took power as the average of the whole 23.1 us workload run, of which the sustained window is 17%.
+  Every level's ``[power]`` table now takes the window that the bench prints (``steady_start_ns`` to
+  ``steady_end_ns``), with all pins annotated (review case B2). The lane draws 22.98 mW against 13.97 mW before,
+  and the block 201.1 mW against 120.2 mW.
+* *Specification*, *Interface* and *Integration Notes* give the edges at which BIST closes the ports and
+  completes (``b0 + 2``, ``b0 + 2643``, restarts and resets), the edges of a ring reset and of the first frame after
+  it, the latency of ``ARM``, ``DISARM`` and ``ENABLE`` at ``pulse_ready``, the first capture of each status event,
+  the credit round trip of the loader (7 cycles), the copy order, and a served write frame.
+* Release 1.3's top is no longer release 1.2's, so ``check-base-top`` is no step of the release. It holds up to
+  release 1.5.2 (commit ``a14034b``).
+* The placement stage of every top buffers an input again where setup repair took its port buffer out, and keeps
+  that buffer. The first release run of the changed tops failed sign-off's ``electrical`` check on ``ring_rst_n``
+  at release 1.3's top, and the derivative's ``grid_tvalid`` met logic in the same way (review case B3). The
+  grade lost no port buffer and keeps its layout.
+
+The release run, one ``make release`` from a clean checkout with an empty build folder and no continuation, took
+2 h 5 min (``runs/release_1_6.rst``). Its verdicts are listed below, each at the release bars with ``lock`` and
+``record``.
+
+=================== ================== ==============================
+Level               Verdict            Checks passed
+=================== ================== ==============================
+``buc_lane``        SIGNOFF PASS       30
+``buc``             SIGNOFF PASS       30
+``buc_lane_1100``   SIGNOFF PASS       30
+``buc_1100``        SIGNOFF PASS       31
+``buc6``            SIGNOFF PASS       30
+=================== ================== ==============================
+
+Every project step of the three products passed, and all six final DEFs matched ``release.sha256``. The main
+figures are listed below against the limits of the specification.
+
+=============================== =========================== ====================================== ================
+Target                          Limit                       Result                                 Run
+=============================== =========================== ====================================== ================
+setup at SS, top                >= 0                        +24.6 ps (1.3), +20.3 ps (grade),      release_1_6
+                                                            +29.9 ps (buc6)
+hold, top                       >= 0                        +7.8 ps, +9.6 ps, +11.0 ps             release_1_6
+flat timing, setup and hold     >= 0                        1.3 +7.8 and +8.4 ps, grade +7.8 and   release_1_6
+                                                            +6.6 ps, buc6 +11.2 and +9.0 ps
+power, peak workload            2.5 mW per SRAM counted     201.0 mW (1.3), 221.4 mW (grade),      release_1_6
+                                                            149.0 mW (buc6), lane 22.98 mW
+top static IR drop              <= 1.9% at peak power       0.572% (1.3), 0.474% (grade), 0.517%   release_1_6
+                                                            (buc6), on VDD
+static IR drop, both levels     <= 3% at 1.25 x peak power  0.66% (1.3), 0.72% (grade), 0.79%      release_1_6
+                                                            (buc6)
+=============================== =========================== ====================================== ================
+
+An earlier release run on commit ``de9dcce`` was stopped once release 1.3's top failed sign-off's ``electrical``
+check on ``ring_rst_n``, which led to the port buffer change above. CI on ``7e77c3e`` passed 23 steps in 27
+minutes, beside the release run's last part.
+

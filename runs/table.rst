@@ -68,6 +68,19 @@ release_1_5_2        final        +25.7      0         +11.4     4        0     
   (grade top)
 release_1_5_2        final        +47.2      0         +9.9      11       0     62670 (80%)
   (buc6)
+release_1_6_first    final        +48.3      0         +7.3      2        0     83680 (81%)
+  (top)
+release_1_6_first    final        +50.1      0         +4.9      10       0     62646 (80%)
+  (buc6)
+release_1_6          ECO          +26.5      0         +9.6      6        0     5251 (54%)
+  (lane)
+release_1_6 (top)    final        +24.6      0         +7.8      7        0     83675 (81%)
+release_1_6          final        +23.1      0         +8.0      1        0     5254 (54%)
+  (grade lane)
+release_1_6          final        +20.3      0         +9.6      19       0     83655 (81%)
+  (grade top)
+release_1_6          final        +29.9      0         +11.0     3        0     62653 (80%)
+  (buc6)
 ==================== ============ ========== ========= ========= ======== ===== ==================
 
 From run ``top_clock_tree_route`` on, the routed rows give setup at SS and hold at FF
@@ -84,7 +97,11 @@ The ``buc6_`` rows are the six-lane derivative's top: the flow's figures at plac
 routed top; ``buc6_locked_bench`` is sign-off's run of the same layout on the mended locked bench. The
 ``release_1_5_1`` rows are sign-off's figures of release 1.5.1's release run, whose layouts equal those of the
 rows of ``release_1_3``, ``release_1_4`` and ``buc6_signoff`` by their DEF checksums. The ``release_1_5_2`` rows
-are release 1.5.2's release run's, on the same layouts again.
+are release 1.5.2's release run's, on the same layouts again. The ``release_1_6_first`` rows are sign-off's figures of the two
+tops first laid out with the mended BIST controller, whose release run failed sign-off's ``electrical`` check on a
+lost port buffer (``runs/release_1_6.rst``). The ``release_1_6`` rows are release 1.6's release run's: the lanes
+and the grade's top keep their layouts, and release 1.3's and the derivative's tops are laid out with their port
+buffers kept.
 
 On a final or ECO row, the overflow is the count of gcell edges short of tracks that the global route stage left,
 all of which the detailed router cleared (DRC 0). The rows of the layouts that the release 1.5 run rebuilt give

@@ -464,7 +464,7 @@ grade lane, with their DEFs unchanged. Its changes are listed below:
 * Sign-off took power as the average of the whole 23.1 us workload run, of which the sustained window is 17%.
   Every level's ``[power]`` table now takes the window that the bench prints (``steady_start_ns`` to
   ``steady_end_ns``), with all pins annotated (review case B2). The lane draws 22.98 mW against 13.97 mW before,
-  and the block 201.1 mW against 120.2 mW.
+  and the block 201.0 mW against 120.2 mW.
 * *Specification*, *Interface* and *Integration Notes* give the edges at which BIST closes the ports and
   completes (``b0 + 2``, ``b0 + 2643``, restarts and resets), the edges of a ring reset and of the first frame after
   it, the latency of ``ARM``, ``DISARM`` and ``ENABLE`` at ``pulse_ready``, the first capture of each status event,

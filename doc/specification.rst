@@ -889,14 +889,14 @@ avoided, because there the centre of a ninth column at 425 um lies on the die wh
 The strip east of the last bump column is 49.548 um wide, against 34.548 um in release 1.3, and a sheet estimate
 put the worst drop there about a third above release 1.3's.
 
-Release 1.3's top drop of 0.497% leaves room for that rise under the top's share of 1.9%, so the grid is built as
-in section 10, and the shares of 0.5% in a lane and 1.9% at the top stay. Both are taken at the derivative's own
-peak workload, with six lanes taking one pulse per cycle. The drop was run on the placed top before routing, at the
-trial power of 44 mW a lane, and read by region (run ``buc6_trial``). The worst of the east strip was 6.910 mV on
-``VDD`` at the south-east corner, 1.33 times release 1.3's worst in the same corner (5.182 mV on ``VSS``), as the
-sheet estimate gave. The worst of the die, at lane 5's pins, was 1.02% of the supply, or 1.28% at 1.25 times the
-trial power, so the grid was routed as built. The drop at the workload's power is given by region in *Amherstia-BUC
-Grid Note*, section 8.
+Release 1.3's top drop of 0.572% on ``VDD`` (run ``release_1_6``) leaves room for that rise under the top's share of
+1.9%, so the grid is built as in section 10, and the shares of 0.5% in a lane and 1.9% at the top stay. Both are
+taken at the derivative's own peak workload, with six lanes taking one pulse per cycle. The drop was run on the
+placed top before routing, at the trial power of 44 mW a lane, and read by region (run ``buc6_trial``). The worst of
+the east strip was 6.910 mV on ``VDD`` at the south-east corner, 1.33 times release 1.3's worst in the same corner
+(5.182 mV on ``VSS``), as the sheet estimate gave. The worst of the die, at lane 5's pins, was 1.02% of the supply,
+or 1.28% at 1.25 times the trial power, so the grid was routed as built. The drop at the workload's power is given
+by region in *Amherstia-BUC Grid Note*, section 8.
 
 14.4 Size
 ~~~~~~~~~
